@@ -1,0 +1,49 @@
+==============================
+vblk_xlat integration notes
+==============================
+
+The block is one flat hardened macro, placed four times in the DPU, once in each
+storage-emulation tile. These notes list what the tile and the chip must provide for it to work
+as specified in *vblk_xlat ports and packet formats*.
+
+Requirements on the tile
+========================
+
+* The NoC router's input port for this block must be reset by the same ``core_rst_n``. The
+  block restarts with ``NOC_CREDITS`` credits and ignores ``noc_credit`` while in reset, so both
+  ends of the link must restart empty.
+* ``NOC_CREDITS`` must equal the depth of the router's input buffer for this port (8 by default).
+* The router must return the credit for a flit within six core_clk cycles of the flit for the
+  throughput target to hold. A slower return is safe but lowers the completion rate.
+* The NoC must deliver this port's writes to one address in the order in which they were sent.
+  The block sends the status byte and the used element before the used index that publishes
+  them, and relies on that order reaching memory.
+* Each reset must be held low for at least four cycles of its own clock, with the clock running.
+  The two resets may be asserted and released in any order.
+* The PRP-list window (bits 63:21 of the list address) must route reads of the drive to this
+  block's ``prp_`` port. The window base is set by a configuration packet.
+* The fetch engine must not send a chain for a queue before the queue's configuration packet.
+  A chain for a disabled queue is punted to firmware, not lost.
+
+Requirements on firmware
+========================
+
+* Firmware configures each queue by a configuration packet on the descriptor stream, in stream
+  order with the chains.
+* Firmware must quiesce a queue (no requests outstanding) before it moves its used ring. Whether
+  a completion racing with the move uses the old or the new ring is not specified.
+* A punted chain is served by firmware, which writes the status byte itself and then sends a
+  firmware completion packet. The block writes the used element and index, so the used index of
+  a queue has one owner.
+* A punt of a chain of more than 19 descriptors carries the first 19. Firmware reads the rest
+  from the descriptor table with the head index and the next fields.
+
+Physical hand-off
+=================
+
+The hand-off views are the routed database, GDS, netlist, extracted parasitics, Liberty for the
+SS, TT and FF corners, LEF with the pin order, and the SDC, all built by ``make handoff``. Signals
+use M1 to M7. A third of the M7 tracks over the block is left free, as vertical stripes, for the
+chip's own routes. M8 and M9 carry power, and the M9 straps are the block's supply pins. Static IR
+drop inside the block is held to its own share of the 3% limit per rail, since the chip's drop
+adds to it.

@@ -1,0 +1,261 @@
+==========================
+vblk_xlat specification
+==========================
+
+vblk_xlat sits in the storage-emulation tile of the DPU between the virtqueue fetch engine and
+the NVMe submission path. It takes virtio-blk descriptor chains, turns each legal read, write or
+flush into a 64-byte NVMe submission entry with its PRP list, and turns each NVMe completion
+back into a virtio status byte and a used-ring element. Chains that it cannot translate go to the
+tile's firmware unchanged. The block is hardened once and placed four times on the die.
+
+The ports, packet formats and ordering rules are given in *vblk_xlat ports and packet formats*.
+This note gives the structure behind them, the budgets and the physical plan.
+
+Sizes
+=====
+
+=====================================  ==============================================
+Item                                   Value
+=====================================  ==============================================
+Virtqueues (``NUM_QUEUES``)            16 planned, 8 to 24 allowed
+Tags (outstanding requests)            256, CID = {epoch[7:0], tag[7:0]}
+PRP lists                              64 lists of 16 entries in four 256x64 SRAMs
+Context store                          256 x 128 bits, one SRAM
+SQ buffer                              64 entries of 512 bits in two 64x256 SRAMs
+Chain buffer                           2 slots of 19 descriptors (header, 17 data, status)
+NoC credits (``NOC_CREDITS``)          8
+Largest translated transfer            65,536 bytes, 17 page entries
+=====================================  ==============================================
+
+The size that moves most with ``NUM_QUEUES`` is the queue table, about 170 flops a queue. Throughput
+does not depend on it.
+
+Clock domains
+=============
+
+=============  ==========  =======================================================================
+Clock          Period      Logic
+=============  ==========  =======================================================================
+``core_clk``   1.111 ns    ingress, chain buffer, translator, tags, lists, contexts, SQ buffer,
+                           completion pipeline, NoC transmitter, PRP pool and beat generation
+``pcie_clk``   2.000 ns    submission entry port, PRP read port, completion port, epoch
+=============  ==========  =======================================================================
+
+The clocks are asynchronous. Four crossings join them, each a register FIFO with Gray pointers
+and two-flop synchronizers (``sync_cell``).
+
+==============  =========  ========  ==========================================================
+Crossing        Direction  Depth     Entry
+==============  =========  ========  ==========================================================
+SQ egress       core to    4         512-bit submission entry and 16-bit SQ number
+                pcie
+PRP read data   core to    see RTL   256-bit beat with its response
+                pcie
+PRP read        pcie to    see RTL   address, length, size, burst, ID of one read
+request         core
+Completion      pcie to    8         128-bit completion entry
+                core
+==============  =========  ========  ==========================================================
+
+The SQ egress entry is a whole submission entry, so the pcie side never starts an entry whose
+second half is missing. The storage of the two core-to-pcie crossings is written in the core
+domain and stands just west of the east strip. The only other signals that cross are the flush
+handshake (request and acknowledge in each direction) and the epoch, which changes only while
+the core domain is flushing and is read after the flush.
+
+Resets and the crossing flush
+-----------------------------
+
+Each reset pin is sampled by a ``reset_sync`` into its own domain, and every register is reset
+synchronously. A crossing's pointers and their synchronized copies are not on the domain reset,
+because the far side would read a cleared pointer as a jump. They are cleared by a flush that the
+two domains run with a four-phase handshake:
+
+* A domain leaving reset holds its flush request high. The other domain stops its side of every
+  crossing at an entry boundary, finishes what it owes, clears its pointers and raises its
+  acknowledge.
+* On the acknowledge the requester clears its own pointers, takes the epoch if it is the core
+  domain, and drops its request. The responder then drops its acknowledge and reopens its ports.
+* At power-on both domains request at once, and each also answers the other.
+
+What the responder finishes and what it drops:
+
+===============  ==================================================================================
+Responder        Before it acknowledges
+===============  ==================================================================================
+pcie domain      a submission entry whose first beat was sent is finished, holding ``sqe_tvalid``
+                 until it is taken; every accepted read still owed beats is ended with SLVERR beats
+                 and ``prp_rlast``, in order; the epoch steps by one
+core domain      translation stops; requests that hold a tag reach the SQ buffer; the SQ buffer is
+                 emptied; no completion or read request is taken; a pool read under way is dropped
+===============  ==================================================================================
+
+After a pcie reset the core domain then runs the abort walk: every outstanding tag is completed
+through the completion pipeline with virtio status IOERR, and its list is freed. Translation
+restarts only after the walk, so no request translated during the walk can be both failed to
+the guest and sent to the drive. While a domain is in reset or a flush is under way no port
+takes a new transfer. The NoC credit counter restarts at ``NOC_CREDITS`` with the core reset,
+so the router's input port must be reset by the same reset (see *vblk_xlat integration notes*).
+
+Epoch
+-----
+
+The epoch is an 8-bit counter in the pcie domain. It is cleared by the pcie reset and steps by
+one each time the pcie domain answers a flush request of the core domain, so every core reset
+gives a new epoch. The core domain copies it at the end of each of its flushes. Requests in flight
+at a core reset are lost, so their late completions and list reads carry the old epoch: a
+completion of another epoch is dropped and reported, and a list read of another epoch gets
+SLVERR. A tag reused after a core reset therefore cannot be completed by its earlier owner's
+command.
+
+Request path
+============
+
+A request takes these steps.
+
+#. ``desc_ingress`` registers the pins and decodes the packet kind.
+#. ``chain_parser`` writes one beat a cycle into a free slot of the chain buffer and runs the
+   parser checks (reasons 1 to 6) as the beats arrive, along with the page count and the PRP
+   entries. Configuration, firmware completion and malformed packets also take a slot, so every
+   packet reaches the translator in stream order.
+#. ``translator`` takes one complete slot a cycle. For a chain it checks the queue (reason 8)
+   and the block alignment (reason 7) against the queue's fields as set by every configuration
+   packet ahead of it, takes a tag from the allocator's registered search result, writes the
+   context, asks ``prp_builder`` for a list when the data spans more than two pages, and hands
+   the 512-bit entry to the SQ buffer once the list is in the pool. A chain that fails a check
+   takes no tag and is handed to the NoC transmitter as a punt.
+#. ``sq_buffer`` writes the entry into its SRAMs, moves entries in order into the SQ egress
+   crossing, and the pcie side sends each as two beats.
+
+Tags and lists are granted from a search over the next-state vector: free and not granted this
+cycle, or freed this cycle. The result is registered, so a grant uses last cycle's search, and two
+grants in consecutive cycles always differ. The search is two levels of 16 x 16 find-first for the
+256 tags and one level of 64 for the lists.
+
+The final punt decision for alignment is made at the translator, because a configuration packet
+that changes a queue's LBA shift may still wait ahead of the chain in the chain buffer. A chain of
+more than 19 descriptors keeps its first 19, the rest of its beats are accepted and dropped, and
+it is punted with its full count, so ``desc_tready`` never waits on a chain that cannot fit.
+
+Completion path
+===============
+
+A completion takes these steps, counted in core_clk cycles from the cycle in which it stands in
+the completion crossing's read register.
+
+=====  ==================================================================================
+Cycle  Step
+=====  ==================================================================================
+0      issue: epoch and tag checked, flit queue room reserved
+1      status mapped; tag registered beside the context SRAM
+2      context SRAM read (wins over a translator write, which waits one cycle)
+3      context registered at the macro
+4      queue table read (used-ring base, size, used index); status-byte flit built
+5      status byte on ``noc_flit``; element address formed; used index written back; tag and
+       list freed
+6      used element on ``noc_flit``
+7      used index on ``noc_flit``
+=====  ==================================================================================
+
+The pipeline issues at most every third cycle, and only when the NoC transmitter's completion
+flit queue has room for every flit that the operation will make. The room is reserved at issue,
+so nothing stalls after issue. Credits are spent as flits leave, not at issue. The next completion
+of the same queue reads the used index at its cycle 4, at least one cycle after the previous one
+wrote it at cycle 5, so no bypass is needed.
+
+Three other operations share the issue slots and the table cycles: a ring setting from a
+configuration packet (no flits), a firmware completion (element and index, two flits) and an
+abort-walk completion (three flits). A completion of another epoch or of a tag that is not
+outstanding takes no issue slot and becomes a one-flit event message.
+
+NoC transmitter
+---------------
+
+The transmitter holds the credit counter, the completion flit queue with its bypass, the punt
+formatter and the event formatter. Completion writes go first, but a message (head and body)
+once started is sent whole. A punt reads its descriptors straight from the chain buffer slot,
+which is freed when the last body flit has been taken. ``noc_credit`` is registered, so a credit
+returned six cycles after its flit is usable eight cycles after the flit was sent, and eight
+credits then carry a flit every cycle, above the 0.75 a cycle that the throughput needs.
+
+PRP read slave
+==============
+
+Reads arrive at pcie_clk, are tracked there (ID and length, up to eight), and cross to the core
+domain. The core side splits each read into beats, checks the epoch and the list of every beat
+against ``list_busy``, reads one 256-bit row from the four pool SRAMs (bank ``e mod 4``, row
+``4L + e div 4``), and sends the beat back through the read data crossing. The pool's write port
+from the PRP builder always wins, and a pool read waits a cycle when a write takes the port.
+
+Memories
+========
+
+=====================  =====  ===================  ========================================
+Macro                  Count  Size (um)            Use
+=====================  =====  ===================  ========================================
+``fakeram_256x64``     4      16.7 x 42.0          PRP pool
+``fakeram_256x128``    1      16.7 x 84.0          context per tag
+``fakeram7_64x256``    2      33.3 x 46.8          SQ buffer, bytes 0 to 31 and 32 to 63
+=====================  =====  ===================  ========================================
+
+All seven are single-ported and clocked by core_clk. Each is used through a wrapper
+(``sram_256x64``, ``sram_256x128``, ``sram_64x256``), and read data is used only in the cycle
+after a read. The simulation models are the project's own, because the kit's models OR a write
+into the old contents and the kit ships none for the 64x256. The macros have a typical timing
+view only, so every figure that rests on them is an estimate, and sign-off derates them by 10%.
+
+Budgets
+=======
+
+Throughput
+----------
+
+The target is one three-descriptor request of up to 16 KiB every four core cycles, 225 M
+requests a second.
+
+=============================  ====================================  =====
+Resource                       Load per request                      Use
+=============================  ====================================  =====
+Descriptor ingress             3 beats in 4 cycles                   75%
+Context SRAM                   one write and one read in 4 cycles    50%
+SQ SRAMs                       one write and one read in 4 cycles    50%
+SQE port, 500 MHz              2 beats in 4.44 ns                    90%
+PRP pool                       one write cycle for up to 4 entries   25%
+PRP read data, 500 MHz         one beat for a 16 KiB list            45%
+NoC port                       3 flits in 4 cycles                   75%
+Completion pipeline            one issue in 4 cycles, 3 at most      75%
+Tags                           256 outstanding                       1,024-cycle round trip
+PRP lists                      64 outstanding                        256-cycle round trip
+=============================  ====================================  =====
+
+Completion latency
+------------------
+
+The requirement is a used-ring write within 8 core cycles of the completion leaving the
+crossing, without contention. The cycle table above gives the used-index write, which publishes
+the element, at cycle 7. One cycle remains for a repeater stage on the way west.
+
+Timing
+------
+
+At SS, 0.63 V and 100 C the core period of 1,111 ps loses about 105 ps to the flop's
+clock-to-output, 30 ps to setup, 33.4 ps to the setup uncertainty (above the limit of 33.3 ps, 3%
+of the period) and about 45 ps to a 5% derate of the data path. That leaves about 870 ps, or about
+20 RVT or 25 LVT gate levels at the kit's SS delays (NAND2 43 to 52 ps, AOI22 58 ps, XOR2 64 ps).
+The named risks are handled in the architecture:
+
+* The context SRAM read (218 ps typical, 240 ps derated by 10%) is registered at the macro pins,
+  and nothing else shares that cycle.
+* The tag search uses last cycle's registered result, and the next-state term adds about two
+  levels to a path of about 15.
+* The 512-bit entry, the 256-bit list write and the completion fields are registered at both
+  ends, and no wide bus carries logic across the block.
+
+Test
+====
+
+Full scan uses SDFH flops with synchronous reset, 16 chains on ``scan_in[15:0]`` and
+``scan_out[15:0]``, stitched by location after global placement. No chain mixes core_clk and
+pcie_clk, and none ends on a synchronizer's first stage. Shift runs both clocks at 10 ns with
+``scan_en`` high. Every register group with an enable is clocked through ``clock_gate``, an
+integrated clock gate whose test enable is ``scan_en``.
