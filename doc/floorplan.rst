@@ -1,0 +1,190 @@
+====================================
+vblk_xlat floorplan, grid and timing
+====================================
+
+The block is one flat core, wide from west to east, because requests enter on the west edge and
+leave on the east edge. The descriptor and NoC ports sit on the west edge, the NVMe side ports on
+the east edge, and the seven SRAMs stand along the north and south edges of the centre and east
+half, so that a macro-free band through the middle carries the wide buses. All pcie_clk logic and
+the four clock crossings live in a strip along the east edge.
+
+Outline
+=======
+
+The core is sized from the synthesized netlist at the floorplan step. The area counts every
+standard cell at the size it has after the scan swap (each ``DFFHQN`` flop at the size of its
+``SDFH`` twin) plus the seven macros, and that sum is 52% of the core:
+
+* macros: 4 x (16.72 x 42.0) + 16.72 x 84.0 + 2 x (33.25 x 46.8) = 7,325.6 um2
+* core area = (cell area + 7,325.6 um2) / 0.52
+* core width = sqrt(1.5 x core area), core height = width / 1.5, rounded up to whole sites
+  (0.054 um) and rows (0.270 um)
+* die = core plus 2.16 um on each side, for the edge pins and the ends of the straps
+
+With the plan's estimate of 8,500 um2 of cells, the core is 30,430 um2, about 213.7 x 142.4 um.
+The floorplan step writes the measured figures to ``build/flow/outline.txt``. Once the RTL is frozen,
+``CORE_SITES`` and ``CORE_ROWS`` fix the outline so that later netlists do not move it.
+
+Macro rows
+==========
+
+The SRAM pins are all on the left edge on M4, so each macro is turned so that its pins face the
+logic that uses them. Pairs face a shared pin channel: the west macro of a pair is mirrored (``MY``)
+and looks east, the east one is upright (``R0``) and looks west. Every macro is found by its master
+name and by the instance path of its unit (``u_request``, ``u_sq_buffer``, ``u_prp_pool``), with
+banks in name order from west to east.
+
+=================  ==================  ===========  ======================  =============================
+Row                Macros              Edge         Orientations            Width
+=================  ==================  ===========  ======================  =============================
+PRP pool           4 x fakeram_256x64  south        MY, R0, MY, R0          4 x 16.72 + 2 x 10 = 86.9 um
+SQ buffer          2 x fakeram7_64x256 north        MY, R0                  2 x 33.25 + 12 = 78.5 um
+Context SRAM       1 x fakeram_256x128 north        R0 (pins west)          16.72 um
+=================  ==================  ===========  ======================  =============================
+
+Both rows end 40 um short of the east core edge, where the pcie_clk strip begins. PRP banks 1 and
+2 stand back to back without a gap. The context SRAM is placed at the middle of the core, but never
+east of the west end of either row, so that it does not narrow the band. With the estimated core it
+stands at x = 70.1 to 86.8 um, just west of the PRP row, with its pins toward the completion
+pipeline.
+
+The channels were sized from the pin count and the vertical tracks. A PRP channel holds 2 x 139
+pins. In 10 um it has 277 M3 tracks and 208 M5 tracks, less the M5 straps, so the pins use about
+60% of them. An SQ channel holds 2 x 520 pins. Its 12 um give about 580 vertical tracks, and the
+rest of the wires leave on M6, which crosses the macros (they block M1 to M4 only).
+
+The band between the rows is the core height less both macro heights: 142.4 - 42.0 - 46.8 = 53.6 um
+for the estimated core. It carries the 512-bit entry, the 256-bit list write and the completion
+fields on M2, M4 and M6.
+
+Keep-outs
+---------
+
+* Rows are cut 2 um around every macro, so no cell stands in the halo.
+* Each pin channel has a soft placement blockage. Global placement leaves the channels empty, and
+  the hold and repair buffers at the SRAM pins can still go there.
+* Taps are placed every 20 um in each row, and every row piece ends in a tap, so cells in the short
+  rows of a channel stay within the kit's 30 um of a tap.
+
+Pins
+====
+
+Pins are placed by the flow, evenly over the whole core span of their edge, and alternate between
+M4 and M6 on the west and east edges. North and south pins are on M5.
+
+=========  =====================================  =====  ============  ======================
+Edge       Ports                                  Pins   Edge length   Pitch per layer
+=========  =====================================  =====  ============  ======================
+West       ``desc_`` (south), ``noc_`` (north)    415    142 um        0.68 um (14 M4 tracks)
+East       ``prp_``, ``cqe_``, ``sqe_``           761    142 um        0.37 um (7.8 M4 tracks)
+North      clocks and resets                      4      214 um
+South      ``scan_in``, ``scan_out``, ``scan_en`` 33     214 um
+=========  =====================================  =====  ============  ======================
+
+On the east edge the PRP ports are placed in the south part by the pool, the completion port in
+the middle where the band runs west, and the submission port in the north part by the SQ buffer.
+``core_clk`` enters above the middle of the core_clk region and ``pcie_clk`` above the middle of
+the east strip, each beside its reset.
+
+Routing layers
+==============
+
+Signals use M2 to M7 (``set_routing_layers -signal M2-M7``). M1 holds only cell pins and rails, and
+M8 and M9 only supply.
+
+A third of the M7 tracks is kept free for the chip by routing blockages that run the full die
+height. The blockages repeat every 336 M7 tracks (21.504 um) and each covers 112 tracks
+(7.168 um), starting at the west die edge. A part period at the east end is blocked for a third of
+its width. No M7 supply strap stands in a blocked stripe.
+
+Power grid
+==========
+
+=====  ===========  ==============  ==========================================================
+Layer  Width (um)   Pitch (um)      Use
+=====  ===========  ==============  ==========================================================
+M1     0.018        0.27 (rows)     cell rails
+M2     0.018        0.27 (rows)     cell rails
+M5     0.12         5.4 per pair    vertical straps, also dropping vias onto the SRAM M4 rails
+M6     0.288        5.4 per pair    horizontal straps
+M7     0.544        21.504 per pair only in the free two thirds of each reservation period
+M8     1.6          21.6 per pair   horizontal mesh
+M9     1.6          21.504 per pair vertical mesh, the block's supply pins
+=====  ===========  ==============  ==========================================================
+
+The first M7 strap of a period stands 4 um into the free part and its partner 3 um after it, and
+the M9 straps lie over them. Vias between M6 and M7 use a cut pitch of 0.34 x 0.08 um and those
+between M8 and M9 0.114 um, to keep the deck's via spacing. The kit gives M8 and M9 no resistance,
+so the flow sets 8.4e-3 and 8.9e-3 ohm per square from the extraction rules.
+
+Clocks and scan
+===============
+
+Both clock pins are on the north edge above their registers. The trees are built in a later stage.
+Every plain flop is replaced by its ``SDFH`` scan twin right after the floorplan. ``SDFH`` has only
+``QN``, so each stage of a chain inverts. The reset synchronizers keep their flops with an
+asynchronous reset, which have no scan twin.
+
+After the first global placement the flops are stitched into 16 chains by location. Chains 0 to 13
+take the core_clk flops and chains 14 and 15 the pcie_clk flops, so no chain mixes clocks. Each
+clock's flops are cut into slices of equal count from west to east. A chain runs north through the
+west half of its slice and back south through the east half, so that it starts and ends near its
+pins on the south edge. A flop that takes data from a flop of the other clock (a synchronizer's
+first stage or a crossing's read register) never ends a chain. ``scan_en`` drives a tree of
+buffers built by location, at most 24 loads a net, which repair does not rebuild.
+
+Timing constraints
+==================
+
+``constraints/func.sdc`` and ``constraints/shift.sdc`` hold one mode each. Times are in ps and
+loads in fF.
+
+=======================  ===============  ==============
+Item                     func             shift
+=======================  ===============  ==============
+core_clk period          1,111            10,000
+pcie_clk period          2,000            10,000
+Setup uncertainty        33.4 core, 60    300
+                         pcie
+Hold uncertainty         10               10
+``scan_en``              0                1
+Derates                  5% early and late on cells and nets, 10% on the SRAM cells
+Port drive and load      ``BUFx4_ASAP7_75t_R`` on every input, 10 fF on every output
+=======================  ===============  ==============
+
+The port budgets are counted from the mean clock arrival at the registers, by the sign-off procedure
+``at_mean_arrival``. The flow sources the SDC again after the clock tree with ``clock_tree_built``
+set, so that the budgets then refer to a real register.
+
+====================  ==========  =================  ==================
+Ports                 Clock       func in and out    shift in and out
+====================  ==========  =================  ==================
+``desc_``             core_clk    450                3,000
+``noc_``              core_clk    500                3,000
+``sqe_``, ``prp_``    pcie_clk    1,000              3,000
+``cqe_``              pcie_clk    900                3,000
+``scan_`` 0 to 13     core_clk    bounded, 1,111     3,000
+``scan_`` 14 and 15   pcie_clk    bounded, 1,111     3,000
+====================  ==========  =================  ==================
+
+At 1,111 ps a core path keeps about 900 ps for logic after the scan flop's clock-to-output
+(about 130 ps at SS with 5% derate) and setup (about 40 ps) and the uncertainty.
+
+Every path between the two clocks is bounded by ``set_max_delay 1111 -ignore_clock_latency`` and
+has no hold check, because each one ends in a two-flop synchronizer or in a FIFO word that is read
+only after its Gray pointer has been synchronized. The reset pins get the same bound, since they are
+asserted asynchronously and released through a synchronizer in their own domain. In func mode the
+scan ports carry no data and have no budget of their own, so they are bounded in the same way. The
+longest bound is 1,111 ps, the specification's limit for ``set_max_delay``.
+
+Checks
+======
+
+The flow stops on an unconstrained endpoint or an unclocked register, on an SDC query that matches
+nothing, on a macro that is missing, loose, off the grid, outside the core or overlapping another,
+and on any cell supply pin that is not connected. ``make check-floorplan`` then holds the placed DEF
+and the flow's settings to the targets above: the 3:2 core, utilization between 50% and 60%, the
+macro rows and orientations, the band, the halos, the pin edges and layers, the signal layers, the
+M7 reservation, every scan chain from ``scan_in`` to ``scan_out`` with one clock and no crossing
+register at its end, and the ``scan_en`` tree. ``make check-floorplan-fault`` runs the same check on
+a copy of the DEF with the context SRAM turned by 180 degrees and passes only if the check refuses it.

@@ -1,0 +1,133 @@
+set design vblk_xlat
+set kit $::env(KIT_DIR)
+set lib_dir $::env(LIB_DIR)
+set flow_dir $::env(FLOW_DIR)
+set sram_masters {fakeram_256x64 fakeram_256x128 fakeram7_64x256}
+
+# LIBRARIES
+proc read_views {} {
+    global kit lib_dir sram_masters
+    read_lef $kit/lef/asap7_tech_1x_201209.lef
+    read_lef $kit/lef/asap7sc7p5t_28_R_1x_220121a.lef
+    read_lef $kit/lef/asap7sc7p5t_28_L_1x_220121a.lef
+    foreach master $sram_masters { read_lef $kit/lef/$master.lef }
+    foreach file [lsort [glob $lib_dir/SS/*.lib]] { read_liberty $file }
+    foreach master $sram_masters { read_liberty $lib_dir/$master.lib }
+}
+
+# CONSTRAINTS
+# Every query of the SDC must match something, so a renamed port or cell stops the flow.
+proc read_constraints {sdc} {
+    foreach query {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
+        rename ::$query ::unchecked_$query
+        proc ::$query {args} [string map [list QUERY $query] {
+            set found [::unchecked_QUERY {*}$args]
+            if {![llength $found] && "-quiet" ni $args} {
+                error "constraint matches nothing: QUERY $args"
+            }
+            return $found
+        }]
+    }
+    set failed [catch {read_sdc $sdc} message]
+    foreach query {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
+        rename ::$query {}
+        rename ::unchecked_$query ::$query
+    }
+    if {$failed} { error $message }
+}
+
+proc set_wire_values {} {
+    global kit
+    source $kit/setRC.tcl
+    # The kit gives M8 and M9 no resistance; these are the extraction rules' values.
+    set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.4e-1
+    set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.4e-1
+}
+
+# STAGES
+proc load_stage {name} {
+    global flow_dir
+    read_views
+    read_db $flow_dir/$name.odb
+    read_constraints $::env(SDC)
+    set_wire_values
+}
+
+proc save_stage {name} {
+    global flow_dir
+    write_db $flow_dir/$name.odb.tmp
+    write_def $flow_dir/$name.def
+    file rename -force $flow_dir/$name.odb.tmp $flow_dir/$name.odb
+}
+
+# CHECKS
+# An endpoint that only an exception bounds (the scan inputs in func mode) counts as constrained,
+# as at sign-off, though the timer's own check lists it.
+proc check_endpoints {} {
+    with_output_to_variable text { check_setup -verbose -unconstrained_endpoints -no_clock }
+    set open {}
+    foreach line [split $text \n] {
+        if {![regexp {^\s+(\S+/\S+)$} $line -> name]} {
+            if {[regexp {\S} $line] && ![regexp {unconstrained endpoints} $line]} { lappend open $line }
+            continue
+        }
+        set pin [get_pins -quiet $name]
+        if {![llength $pin]} { set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]] }
+        with_output_to_variable paths { report_checks -to $pin -format end }
+        if {![llength $pin] || ![regexp {\((MET|VIOLATED)\)} $paths]} { lappend open $name }
+    }
+    if {[llength $open]} {
+        puts [join [lrange $open 0 19] \n]
+        error "[llength $open] unconstrained endpoints or unclocked registers"
+    }
+}
+
+proc check_supplies {} {
+    set block [ord::get_db_block]
+    set open 0
+    foreach inst [$block getInsts] {
+        foreach iterm [$inst getITerms] {
+            set type [[$iterm getMTerm] getSigType]
+            if {$type ni {POWER GROUND}} continue
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne $type} {
+                incr open
+                if {$open <= 10} { puts "unconnected supply: [$inst getName]/[[$iterm getMTerm] getName]" }
+            }
+        }
+    }
+    if {$open} { error "$open supply pins are not connected" }
+}
+
+proc check_macros {} {
+    global sram_masters
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set grid [[ord::get_db_tech] getManufacturingGrid]
+    set macros {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set name [$inst getName]
+        set box [$inst getBBox]
+        if {[[$inst getMaster] getName] ni $sram_masters} { error "unknown macro $name" }
+        if {[$inst getPlacementStatus] ne "FIRM" && [$inst getPlacementStatus] ne "LOCKED"} {
+            error "macro $name is not fixed"
+        }
+        if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin]
+            || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+            error "macro $name lies outside the core"
+        }
+        if {[$box xMin] % $grid || [$box yMin] % $grid} { error "macro $name is off the manufacturing grid" }
+        set orient [$inst getOrient]
+        if {$orient ni {R0 MY MX R180}} { error "macro $name has orientation $orient" }
+        foreach other $macros {
+            set obox [$other getBBox]
+            if {[$box xMin] < [$obox xMax] && [$obox xMin] < [$box xMax]
+                && [$box yMin] < [$obox yMax] && [$obox yMin] < [$box yMax]} {
+                error "macros $name and [$other getName] overlap"
+            }
+        }
+        lappend macros $inst
+    }
+    if {[llength $macros] != 7} { error "expected 7 macros, found [llength $macros]" }
+}

@@ -1,0 +1,164 @@
+source [file dirname [info script]]/common.tcl
+
+read_views
+read_verilog $::env(NETLIST)
+link_design $design
+read_constraints $::env(SDC)
+set_wire_values
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set units [$block getDbUnitsPerMicron]
+proc microns {value} { expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])} }
+
+# AREA OF THE SCAN NETLIST
+# Flops are counted at the size of their scan twin, which replaces them after this step.
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+        continue
+    }
+    if {[regexp {^DFFHQNx([123])_ASAP7_75t_([RL])$} [$master getName] -> drive flavour]} {
+        set twin [$db findMaster SDFHx${drive}_ASAP7_75t_$flavour]
+        set area [expr {[microns [$twin getWidth]] * [microns [$twin getHeight]]}]
+    }
+    set cell_area [expr {$cell_area + $area}]
+}
+
+# OUTLINE
+# A 3:2 core, wide west to east, at 52% utilization by cells and macros.
+set utilization 0.52
+set site_width 0.054
+set row_height 0.270
+set core_target [expr {($cell_area + $macro_area) / $utilization}]
+set sites [expr {int(ceil(sqrt(1.5 * $core_target) / $site_width))}]
+set rows [expr {int(ceil($sites * $site_width / 1.5 / $row_height))}]
+if {[info exists ::env(CORE_SITES)]} {
+    set sites $::env(CORE_SITES)
+    set rows $::env(CORE_ROWS)
+}
+set core_width [expr {$sites * $site_width}]
+set core_height [expr {$rows * $row_height}]
+
+# The margin holds the edge pins and the ends of the supply straps.
+set margin_x [expr {40 * $site_width}]
+set margin_y [expr {8 * $row_height}]
+set die_width [expr {$core_width + 2 * $margin_x}]
+set die_height [expr {$core_height + 2 * $margin_y}]
+initialize_floorplan -site asap7sc7p5t \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
+source $kit/openRoad/make_tracks.tcl
+
+set outline [open $flow_dir/outline.txt w]
+puts $outline [format "cell_area_um2 %.1f" $cell_area]
+puts $outline [format "macro_area_um2 %.1f" $macro_area]
+puts $outline [format "core_um %.3f %.3f" $core_width $core_height]
+puts $outline [format "die_um %.3f %.3f" $die_width $die_height]
+puts $outline "core_sites_rows $sites $rows"
+puts $outline [format "utilization %.3f" [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]]
+close $outline
+
+# MACROS
+# Each memory is found by its master and its unit's instance path, banks in name order.
+proc find_macros {master unit count} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq $master && [string match "${unit}*" [$inst getName]]} {
+            lappend found [$inst getName]
+        }
+    }
+    if {[llength $found] != $count} {
+        error "expected $count $master under $unit, found [llength $found]: $found"
+    }
+    return [lsort -dictionary $found]
+}
+set context [find_macros fakeram_256x128 u_request 1]
+set sq_banks [find_macros fakeram7_64x256 u_sq_buffer 2]
+set prp_banks [find_macros fakeram_256x64 u_prp_pool 4]
+
+set core_west $margin_x
+set core_south $margin_y
+set core_east [expr {$margin_x + $core_width}]
+set core_north [expr {$margin_y + $core_height}]
+
+# Macro pins face a shared channel in pairs: the west macro of a pair is mirrored (MY) so that its
+# pins look east. The channels are wide enough for each pair's pins to leave on M3 and M5.
+set strip_width 40.0
+set prp_channel 10.0
+set sq_channel 12.0
+set small_width 16.72
+set small_height 42.0
+set sq_width 33.25
+set sq_height 46.8
+set context_width 16.72
+set context_height 84.0
+set macro_east [expr {$core_east - $strip_width}]
+
+# Macro corners snap to the M4 track pitch in y, so their pins sit on tracks, and to the site in x.
+proc snap {value step} { expr {round($value / $step) * $step} }
+proc snap_down {value step} { expr {floor($value / $step + 1e-6) * $step} }
+
+# PRP pool, south edge: [bank 0 MY] channel [bank 1 R0][bank 2 MY] channel [bank 3 R0]
+# Banks 1 and 2 stand back to back with no gap.
+set prp_west [snap_down [expr {$macro_east - 4 * $small_width - 2 * $prp_channel}] $site_width]
+set x $prp_west
+set y [snap $core_south 0.048]
+if {$y < $core_south} { set y [expr {$y + 0.048}] }
+foreach bank $prp_banks orient {MY R0 MY R0} gap [list $prp_channel 0 $prp_channel 0] {
+    place_macro -macro_name $bank -location [list $x $y] -orientation $orient -exact
+    set x [expr {$x + $small_width + $gap}]
+}
+
+# SQ buffer, north edge: [bank 0 MY] channel [bank 1 R0]
+set sq_west [snap_down [expr {$macro_east - 2 * $sq_width - $sq_channel}] $site_width]
+set y [snap [expr {$core_north - $sq_height}] 0.048]
+if {$y + $sq_height > $core_north} { set y [expr {$y - 0.048}] }
+place_macro -macro_name [lindex $sq_banks 0] -location [list $sq_west $y] -orientation MY -exact
+set x [expr {$sq_west + $sq_width + $sq_channel}]
+place_macro -macro_name [lindex $sq_banks 1] -location [list $x $y] -orientation R0 -exact
+
+# Context SRAM, north edge near the middle, pins facing west to the completion pipeline. It stays
+# west of both macro rows, so the west-to-east band is not narrowed below it.
+set context_east [expr {min(($core_west + $core_east) / 2 + $context_width / 2, $prp_west, $sq_west)}]
+set x [snap [expr {$context_east - $context_width}] $site_width]
+if {$x + $context_width > $context_east} { set x [expr {$x - $site_width}] }
+set y [snap [expr {$core_north - $context_height}] 0.048]
+if {$y + $context_height > $core_north} { set y [expr {$y - 0.048}] }
+place_macro -macro_name $context -location [list $x $y] -orientation R0 -exact
+
+foreach name [concat $context $sq_banks $prp_banks] {
+    [$block findInst $name] setPlacementStatus FIRM
+}
+check_macros
+
+# KEEP-OUTS
+# Rows stop 2 um from each macro. The pin channels get soft blockages, so that global placement
+# leaves them to the buffers that repair adds at the SRAM pins.
+set halo 2.0
+proc soft_blockage {x1 y1 x2 y2} {
+    set to_dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set blockage [odb::dbBlockage_create [ord::get_db_block] \
+        [expr {round($x1 * $to_dbu)}] [expr {round($y1 * $to_dbu)}] \
+        [expr {round($x2 * $to_dbu)}] [expr {round($y2 * $to_dbu)}]]
+    $blockage setSoft
+}
+foreach {west east} [list [lindex $prp_banks 0] [lindex $prp_banks 1] [lindex $prp_banks 2] [lindex $prp_banks 3] \
+        [lindex $sq_banks 0] [lindex $sq_banks 1]] {
+    set west_box [[$block findInst $west] getBBox]
+    set east_box [[$block findInst $east] getBBox]
+    soft_blockage [microns [$west_box xMax]] [microns [$west_box yMin]] \
+        [microns [$east_box xMin]] [microns [$west_box yMax]]
+}
+
+# TAPS
+# Taps every 20 um keep each cell well inside the kit's 30 um, and the end caps are taps too,
+# so short rows beside the macros are covered.
+tapcell -distance 20 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
+    -halo_width_x $halo -halo_width_y $halo
+
+save_stage 1_floorplan
