@@ -13,7 +13,7 @@ PLACE_THREADS := 8
 export KIT_DIR LIB_DIR SDC NETLIST
 export FLOW_DIR := $(FLOW)
 
-.PHONY: all synth floorplan place picture check-floorplan check-floorplan-fault equivalence early ci-flow FORCE
+.PHONY: all synth floorplan place picture check-floorplan check-floorplan-fault equivalence early ci-flow model FORCE
 all: place
 
 include tools/tools.mk
@@ -90,3 +90,8 @@ early: $(FLOW)/6_scan_stitch.odb
 	signoff run signoff/$(DESIGN).toml --early $(FLOW)/6_scan_stitch.def
 
 ci-flow: place check-floorplan check-floorplan-fault equivalence early
+
+# PROTOCOL MODELS
+# Outside CI: the two models take about ten minutes together.
+model:
+	sh model/murphi/run.sh $(BUILD)/model

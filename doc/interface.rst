@@ -322,7 +322,9 @@ Resets
 ======
 
 Each reset is asserted asynchronously and released synchronously inside the block. It must be
-held low for at least four cycles of its own clock, with the clock running. After a domain leaves
+held low for at least four cycles of its own clock, with the clock running. Inside, the core reset
+is held for at least eight core_clk cycles after ``core_rst_n`` rises, so that the pcie side always
+sees it. After a domain leaves
 reset the two domains run a flush of the four clock crossings before any port opens. During the
 flush ``desc_tready``, ``cqe_tready`` and ``prp_arready`` are low and no new flit, submission entry
 or read burst starts.
@@ -334,7 +336,9 @@ Event                       Outcome at the ports
                             is zero, as at power-on. The epoch steps by one, so later completions
                             and PRP reads of the old epoch are refused (event, SLVERR). On the pcie side a
                             submission entry whose first beat was sent is finished, holding
-                            ``sqe_tvalid`` until it is taken; no later entry is sent; a read burst
+                            ``sqe_tvalid`` until it is taken; entries already in the crossing
+                            may still leave until the pcie side has seen the reset (one
+                            synchronizer delay), carrying the old epoch; a read burst
                             already accepted is ended with SLVERR beats and ``prp_rlast``. The block
                             restarts with ``NOC_CREDITS`` credits, so the router's input port must be reset
                             by the same reset.
