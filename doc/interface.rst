@@ -213,7 +213,7 @@ PRP-list read slave
 The port serves reads of the lists. Writes are not part of the port.
 
 * ``prp_arburst`` 0 (FIXED) and 1 (INCR) are served. WRAP and the reserved value get SLVERR on
-  every beat. ``prp_arsize`` is 0 to 5; each beat returns the whole 32-byte aligned block that
+  every beat, and so does a ``prp_arsize`` of 6 or 7. ``prp_arsize`` is 0 to 5; each beat returns the whole 32-byte aligned block that
   holds its address, on all 32 byte lanes.
 * A beat's address decodes as byte 6:0 within list 12:7, epoch 20:13. Bits 63:21 are not decoded.
   A beat is OKAY when its epoch is the current epoch and the list is allocated; otherwise it is
@@ -321,10 +321,14 @@ Ordering
 Resets
 ======
 
-Each reset is asserted asynchronously and released synchronously inside the block. It must be
-held low for at least four cycles of its own clock, with the clock running. Inside, the core reset
-is held for at least eight core_clk cycles after ``core_rst_n`` rises, so that the pcie side always
-sees it. After a domain leaves
+Each reset pin is asynchronous and is sampled by a two-flop synchronizer in its own domain. The
+logic behind it is reset, and its ports are closed, from the third edge of its own clock after
+the pin falls (the second for ``pcie_rst_n``). A reset must be held low for at least four cycles of
+its own clock, with the clock running. Inside, the core reset is held for eight core_clk cycles
+after its synchronizer releases, so that the pcie side always sees it. The other domain closes its
+ports when it sees the flush request, about four core_clk and five pcie_clk cycles after the pin
+falls. A read accepted in that window ends with SLVERR, and a completion accepted in it is dropped
+with the flush. After a domain leaves
 reset the two domains run a flush of the four clock crossings before any port opens. During the
 flush ``desc_tready``, ``cqe_tready`` and ``prp_arready`` are low and no new flit, submission entry
 or read burst starts.

@@ -44,21 +44,19 @@ Clock          Period      Logic
 The clocks are asynchronous. Four crossings join them, each a register FIFO with Gray pointers
 and two-flop synchronizers (``sync_cell``).
 
-==============  =========  ========  ==========================================================
-Crossing        Direction  Depth     Entry
-==============  =========  ========  ==========================================================
-SQ egress       core to    4         512-bit submission entry and 16-bit SQ number
-                pcie
-PRP read data   core to    see RTL   256-bit beat with its response
-                pcie
-PRP read        pcie to    see RTL   address, length, size, burst, ID of one read
-request         core
-Completion      pcie to    8         128-bit completion entry
-                core
-==============  =========  ========  ==========================================================
+==============  =============  =====  =======================================================
+Crossing        Direction      Depth  Entry
+==============  =============  =====  =======================================================
+SQ egress       core to pcie   4      512-bit submission entry, SQ number in dword 13
+PRP read data   core to pcie   4      256-bit beat with an error flag
+PRP read        pcie to core   8      address, length, size, burst and ID of one read
+request
+Completion      pcie to core   8      128-bit completion entry
+==============  =============  =====  =======================================================
 
 The SQ egress entry is a whole submission entry, so the pcie side never starts an entry whose
-second half is missing. The storage of the two core-to-pcie crossings is written in the core
+second half is missing. The SQ number rides in bits 15:0 of dword 13, which every entry leaves zero,
+and the pcie side clears that field as it sends the second beat. The storage of the two core-to-pcie crossings is written in the core
 domain and stands just west of the east strip. The only other signals that cross are the flush
 handshake (request and acknowledge in each direction) and the epoch, which changes only while
 the core domain is flushing and is read after the flush.
