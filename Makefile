@@ -13,7 +13,7 @@ PLACE_THREADS := 8
 export KIT_DIR LIB_DIR SDC NETLIST
 export FLOW_DIR := $(FLOW)
 
-.PHONY: all synth floorplan place picture check-floorplan check-floorplan-fault equivalence early ci-flow model FORCE
+.PHONY: all synth floorplan place picture check-floorplan check-floorplan-fault equivalence early ci-flow ci bench model FORCE
 all: place
 
 include tools/tools.mk
@@ -95,3 +95,10 @@ ci-flow: place check-floorplan check-floorplan-fault equivalence early
 # Outside CI: the two models take about ten minutes together.
 model:
 	sh model/murphi/run.sh $(BUILD)/model
+
+# CONTINUOUS INTEGRATION
+# The bench on the RTL, then the flow through placement with its checks, proof and early sign-off.
+bench:
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench
+
+ci: bench ci-flow
