@@ -1,0 +1,280 @@
+===================
+vblk_xlat test plan
+===================
+
+The block is verified at its ports by one self-checking SystemVerilog testbench, ``vblk_xlat_tb``,
+which runs in Verilator (``--binary --timing``) and in the four-state simulator. Its expected
+results come from a Python reference model written from *vblk_xlat ports and packet formats*.
+Neither the bench nor the model looks inside the design, and neither depends on which tag or PRP
+list the block chooses.
+
+Reference model and cases
+=========================
+
+``model/vblk_model.py`` models the block at transaction level: queue and window operations, the
+chain checks in their order of precedence, translation to the 64-byte submission entry, the PRP
+entries and list, punt and event messages, firmware completions and the NVMe to virtio status map.
+It keeps the per-queue state that configuration packets set, in stream order, so every chain is
+judged against the packets ahead of it.
+
+``model/gen_cases.py`` builds one case file for each run with the model and writes it to
+``tests/cases/NAME.hex`` (``random_1.hex`` and ``random_2.hex`` for the random mix). The files are
+generated and must not be edited by hand. To regenerate them::
+
+    python3 model/gen_cases.py
+
+The cases use every queue of the default ``NUM_QUEUES`` of 16. When ``NUM_QUEUES`` is set to another
+value, they are regenerated with ``--num-queues N``.
+
+The model's own tests, with values worked by hand from the port note, run with
+``python3 -m unittest test_vblk_model`` in ``model/``.
+
+Each line of a case file is one 320-bit record that the bench reads with ``$readmemh``.
+
+===========  ===============================================================================
+Bits         Field
+===========  ===============================================================================
+319:312      record code
+311:288      argument (``desc_tuser`` of a beat, a packet number, a queue or a knob)
+287:256      second argument (packet number and ``tlast`` of a beat, a count, a value)
+255:0        data (a beat, an expected entry half, request fields, list entries or a flit)
+===========  ===============================================================================
+
+=====  ==================  =====================================================================
+Code   Record              Use
+=====  ==================  =====================================================================
+01     beat                one descriptor-stream beat, driven in file order
+02     idle                hold ``desc_tvalid`` low for a number of cycles
+03     quiet               wait until every packet sent has its outcome at the ports
+04     sync                pause the stream for a run's own reset or AXI sequence
+05     inject              send a stale, duplicate or unknown completion, then wait until quiet
+06     knob                change a setting of the port models (below)
+07     wait                wait until every request sent has been submitted, or until N are
+                           outstanding
+10/11  entry halves        expected submission entry, CID and list address bits masked
+12     request             status address, used length, head index, queue, list size, the
+                           NVMe status to return and the virtio status it maps to
+13     list                four expected PRP list entries
+20/21  punt                expected head flit and each body flit
+22     event               expected malformed-packet event
+30     firmware            expected firmware completion (queue, head index, length)
+40     queue               a queue operation that the model accepted, with its beat
+=====  ==================  =====================================================================
+
+Port models
+===========
+
+The bench drives each input port and models the peer behind it.
+
+* The descriptor driver sends the case's beats in order, with optional gaps. It changes its
+  outputs on falling edges and learns of each transfer from the rising edge before, so it never
+  races the design's registers.
+* The NVMe model takes submission entries (with optional backpressure), reads each PRP list over
+  the AXI port as a controller would, and completes each command after a delay, in order or in a
+  random order. It can hold all completions until released. It picks the status from the case.
+* The AXI master issues the list reads and each run's own reads, up to eight ahead of their data,
+  with optional ``prp_rready`` backpressure.
+* The router model returns one credit for each flit after a set or random delay of 1 to 40
+  cycles, holds credits when told to, and resets its input buffer with ``core_rst_n``.
+
+The knobs are: completion hold, random completion order, completion delay range, list reads on or
+off, credit delay range, credit hold (for good or for a number of cycles), ``sqe_tready`` and
+``prp_rready`` duty in percent, descriptor gaps in percent, and a duplicate of every completion a
+set number of pcie cycles after it. Random choices come from the bench's own generator, seeded by
+``+seed``, so a run repeats exactly and does not depend on the simulator's ``$urandom``.
+
+Checks in every run
+===================
+
+Scoreboard:
+
+* Every submission entry equals the model's, field by field, with the CID and the list number
+  and epoch of PRP2 masked. Entries must leave in stream order, and ``sqe_tuser`` must be the
+  queue's SQ number on both beats.
+* No two outstanding requests share a tag or a list. A tag or list is outstanding from its entry
+  until the block takes the completion. All CIDs carry one epoch, and a list address carries the
+  epoch of its CID, with bits 6:0 zero.
+* Every list entry read back matches the model. Entries past those that the request wrote are not
+  compared.
+* Each completion is a status byte, a used element and a used index, with no other flit between
+  them. The status byte goes to the request's status address with the mapped status. The element
+  takes the queue's next slot, ``base + 4 + 8 * (idx mod size)``, with the head index and the used
+  length. The index write goes to ``base + 2`` with ``idx + 1``. Slots of one queue are taken in
+  the order in which completions appear.
+* A queue operation moves the used ring for every completion of a chain or firmware packet behind
+  it. A completion of an earlier chain may use the old ring or the new one, but once a completion
+  has used the new ring, no later one uses the old.
+* Firmware completions give an element and an index only, in stream order for their queue.
+* Punt messages match the model's head and body flits and come in stream order. Malformed-packet
+  events come in stream order. Completion events (stale epoch, tag not outstanding) match a
+  completion that the bench sent, by CID, reason and bits 127:64 of the entry.
+* After the run every request sent is completed exactly once, or lost in a core reset, and every
+  punt, event and firmware completion has appeared.
+
+Races with a reset are judged as follows, because the far domain learns of a reset only through
+the flush request.
+
+* A request in flight at a core reset is lost. An entry of it may still leave if its first beat
+  is taken within the same allowance as the port rules below, and it is then finished. Its later
+  completion must give a stale-epoch event. A completion taken before the reset may give that
+  event or nothing. A read taken before or during the reset may return its entries or SLVERR.
+* A request outstanding at a pcie reset, or taken on the descriptor port within 16 core cycles
+  after ``pcie_rst_n`` falls, may be completed by the abort walk with IOERR. One whose completion
+  entry was already taken may also complete with its own status. It completes exactly once either
+  way, and no entry of it appears after it has been completed.
+
+Port rules:
+
+* Valid is held with its data until ready on every stream and on both AXI channels, for the
+  design's outputs and for the bench's own inputs.
+* ``prp_rlast`` is on the last beat of each read, ``prp_rid`` follows the order in which reads were
+  accepted, and no data comes without a read outstanding.
+* The block never sends a flit without a credit. A credit returned at edge ``t`` counts for flits
+  from edge ``t + 1``, the earliest that any design with registered inputs can use it.
+* From the second core edge of a core reset, ``desc_tready`` and ``noc_valid`` are low. From the
+  second pcie edge of a pcie reset, ``sqe_tvalid``, ``prp_rvalid``, ``prp_arready`` and
+  ``cqe_tready`` are low. From the fifth pcie edge of a core reset, ``prp_arready`` and
+  ``cqe_tready`` are low. The power-on reset is given four edges before these checks start.
+  The plusarg ``+reset_edges=N`` moves the second edge to edge ``N + 1`` (and the fifth to
+  ``N + 4``) to look past a slow reset. The listed runs do not use it.
+* After both resets, no control output is unknown (in the four-state simulator).
+
+A watchdog ends a run that passes 400,000 core cycles, or that sees no transfer on any port for
+20,000 cycles. A run passes when its last line is ``BENCH PASS``. It stops after six scoreboard
+failures, while port-rule failures are counted and the run goes on.
+
+Runs
+====
+
+Each run is one plusargs entry. Findings are numbered as in the design review.
+
+====================  ============================================================  ==================
+Plusargs              Drives and checks                                             Covers
+====================  ============================================================  ==================
+``+test=workload``    240 three-descriptor 16 KiB chains, reads and writes on four  throughput
+                      queues, with no gaps. The NVMe model takes every entry at     target, power
+                      once, reads each list and completes 4 to 12 pcie cycles       workload
+                      later. Credits come back 6 cycles after their flit.
+                      Prints ``FIGURE cycles_per_request``.
+``+test=latency``     Twelve single requests, each completed alone after a random   finding 7
+                      delay. Requires the status byte, element and index at cycles
+                      5, 6 and 7. Prints ``FIGURE used_ring_latency_cycles``.
+``+test=translate``   Reads, writes and flushes with LBA shifts 0 to 3: PRP1 only,  translation, PRP
+                      PRP1 and PRP2, lists of 3 to 16 entries, the 64 KiB chain of  lists
+                      17 data descriptors at page offset 512, chains of two to
+                      five descriptors of different page counts, addresses near
+                      the top of the 64-bit space, noise in the ignored bits of
+                      later beats, NVMe errors. Then every queue is configured and
+                      used, with its own SQ number, namespace and ring size.
+``+test=punt``        Every punt reason 1 to 8, ties between reasons, a chain of    chain checks
+                      22, 23 and 302 descriptors, 64 KiB plus one page, zero
+                      blocks and misaligned sectors, a queue at or above
+                      ``NUM_QUEUES`` and a disabled queue, with translated chains
+                      between them.
+``+test=config``      Queue operations between chains of the same queue while       finding 5
+                      their completions are outstanding (ring moves, shift
+                      changes, index near wrap, ring sizes 1 to 32,768), window
+                      operations between list chains, firmware completions beside
+                      block completions on the same queue, nine kinds of malformed
+                      packet.
+``+test=completion``  Three rounds of 24 requests held, then completed in random    finding 4, case
+                      order with twelve NVMe status values, then a duplicate, an    duplicate inside
+                      unknown tag and two stale epochs (events). Then single        the pipeline
+                      requests whose completion is sent twice, 1 to 6 pcie cycles   window
+                      apart.
+``+test=credit``      Credits held for 800 cycles while completions and punts wait  findings 3, 6,
+                      and the stream stalls behind them, 32 back-to-back            case duplicate
+                      completions of one queue with credits cut off mid-way, a      held behind the
+                      completion sent twice while a 21-flit punt is stalled and a   event path
+                      new request may take its tag, then credit delays of 1 to 40.
+``+test=axi``         With eleven lists held: INCR and FIXED reads, sizes 0 to 5,   read slave
+                      unaligned starts, reads into the next lists, bursts of up to
+                      256 beats, WRAP and the reserved burst (SLVERR), undecoded
+                      high address bits, eight reads ahead of their data with
+                      ``prp_rready`` low, then random backpressure. With all lists
+                      free: every list once and two other epochs (SLVERR, zero
+                      data).
+``+test=core_reset``  First a pcie reset with nothing outstanding. Then a core      findings 2, 3, 4,
+                      reset with credits out, the CQE crossing full, entries held   case epoch after a
+                      in the SQ crossing, one entry between its beats and a         pcie reset alone
+                      16-beat read in flight. Credits offered during the reset
+                      must be ignored. A configuration packet, an AR and a stale
+                      completion are offered in the first cycle after. Later
+                      completions must give stale-epoch events, old list reads
+                      SLVERR, and new CIDs the next epoch. A second core reset
+                      with empty crossings follows.
+``+test=pcie_reset``  Pcie reset with the same crossings full and chains arriving   finding 2, case
+                      during it. Every outstanding request must complete once with  reset arriving
+                      IOERR, no entry of an aborted request may appear later, and   while a flush edge
+                      chains waiting in the chain buffer are translated after the   is still in its
+                      walk. A completion and a read of another epoch are offered    synchronizer
+                      in the first cycle after. A second reset with empty
+                      crossings follows. Then six rounds of: both resets released
+                      together and a core reset 2 to 17 cycles later, a chain, a
+                      core reset 3 to 18 cycles after it and a pcie reset one
+                      cycle after its entry leaves (or 40 cycles later), and a
+                      chain that must be translated once.
+``+test=exhaust``     256 requests outstanding with two more waiting, then all      finding 1, SQ
+                      completed back to back in random order. Then 64 lists held    buffer
+                      with two more waiting, and released the same way. Then 240
+                      list requests completed in random order after 40 to 500 pcie
+                      cycles, so that lists are freed and granted in many
+                      patterns. Last, submission entries refused for 600 cycles
+                      while 80 requests arrive, so that the SQ buffer fills.
+``+test=random``      A random mix from the model (seed 1): every kind of request,  all
+``+seed=1``           punts, firmware completions, malformed packets, queue and
+                      window operations, injected completions and idle gaps, with
+                      random backpressure on every port.
+====================  ============================================================  ==================
+
+``random_2.hex`` is generated too and runs with ``+test=random +seed=2`` outside the listed runs.
+
+Figures
+=======
+
+``cycles_per_request`` is measured at the descriptor port. The bench notes the core edge at which
+the last beat of each chain is taken, and divides the edges between chain 20 and chain 220 by 200.
+The driver offers beats back to back, so the figure is set by ``desc_tready``. The run fails above
+4.0.
+
+``used_ring_latency_cycles`` follows the Performance section of the port note. The bench counts
+core edges after the pcie edge at which the block took the completion entry. The third of them is
+cycle 0. A flit seen at edge ``m`` was put on the port after edge ``m - 1``, so its cycle is
+``m - 4`` in that count. The figure is the worst used-index cycle over the twelve samples. A core
+edge that falls at the same instant as the pcie edge is counted as after it.
+
+Running the bench
+=================
+
+The bench top is ``vblk_xlat_tb`` in ``tb/vblk_xlat_tb.sv``, with the modules
+``tb/noc_router_model.sv``, ``tb/stream_hold_checker.sv``, ``tb/axi_read_checker.sv`` and
+``tb/reset_port_checker.sv``. It reads ``tests/cases`` from the project's root and needs a time unit
+of 1 ns with 1 ps precision. The
+sign-off command adds ``+period_ns`` for ``core_clk``. The pcie clock is fixed at 2.000 ns. By hand,
+with the RTL, the macro models in ``sim/macros`` and the bench listed in ``FILES.f``::
+
+    verilator --binary --timing -Wno-fatal --top-module vblk_xlat_tb -f FILES.f -o sim
+    obj_dir/sim +test=workload +period_ns=1.111
+
+Each run ends with ``BENCH PASS`` or ``BENCH FAIL`` and a count of the failures. The lines before
+it give the tallies of the run (requests, completions, punts, events, read beats, peak tags and
+lists) and, for the two measured runs, the ``FIGURE`` line.
+
+What the bench does not check
+=============================
+
+* The length of the crossing flush after a reset, which is not visible at the ports beyond the
+  ready and valid rules above.
+* Bits that the port note leaves undefined: flit bits above the data of a write, head bits 23:21,
+  bits 63:48 of an event head and the queue field of a completion event, and the data of WRAP and
+  reserved-burst beats.
+* The order of completion events among themselves and against punts and malformed-packet events.
+* Whether the read slave accepts the full eight reads ahead of data. The bench requires at least
+  one.
+* The latency of completions that meet contention, and the latency in runs other than
+  ``latency``. The throughput figure is taken only with the workload's settings.
+* Resets in the random mix, and injected completions while other requests are outstanding (apart
+  from the duplicate cases, which run with one request in flight).
+* The 16-cycle window for chains racing a pcie reset is the bench's own allowance. The port note
+  gives no bound.
+* Scan shift, which has its own simulation.
