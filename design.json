@@ -81,11 +81,12 @@
       "+test=completion",
       "+test=credit",
       "+test=axi",
-      "+test=core_reset",
-      "+test=pcie_reset",
+      "+test=core_reset +reset_edges=4",
+      "+test=pcie_reset +reset_edges=4",
       "+test=exhaust",
       "+test=random +seed=1"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/spec.rst",
   "model": "model/vblk_model.py",

@@ -18,6 +18,10 @@ Requirements on the tile
 * The NoC must deliver this port's writes to one address in the order in which they were sent.
   The block sends the status byte and the used element before the used index that publishes
   them, and relies on that order reaching memory.
+* The NVMe submission path must take the second beat of a submission entry whose first beat it
+  has taken without waiting on the completion port. During a core reset the block finishes a
+  started entry before it reopens ``cqe_tready``, so a receiver that waits for completions there
+  would deadlock the flush.
 * Each reset must be held low for at least four cycles of its own clock, with the clock running.
   The two resets may be asserted and released in any order.
 * The PRP-list window (bits 63:21 of the list address) must route reads of the drive to this
@@ -32,6 +36,9 @@ Requirements on firmware
   order with the chains.
 * Firmware must quiesce a queue (no requests outstanding) before it moves its used ring. Whether
   a completion racing with the move uses the old or the new ring is not specified.
+* After a core reset firmware must send a queue's configuration packet before any firmware
+  completion packet for that queue. The block does not refuse a firmware completion for a queue
+  whose used ring is unset, and would write the element and index near address zero.
 * A punted chain is served by firmware, which writes the status byte itself and then sends a
   firmware completion packet. The block writes the used element and index, so the used index of
   a queue has one owner.
@@ -45,5 +52,5 @@ The hand-off views are the routed database, GDS, netlist, extracted parasitics, 
 SS, TT and FF corners, LEF with the pin order, and the SDC, all built by ``make handoff``. Signals
 use M1 to M7. A third of the M7 tracks over the block is left free, as vertical stripes, for the
 chip's own routes. M8 and M9 carry power, and the M9 straps are the block's supply pins. Static IR
-drop inside the block is held to its own share of the 3% limit per rail, since the chip's drop
-adds to it.
+drop inside the block is held to 1.5% of the supply per rail, half of the 3% limit, and the other
+half is left to the chip's grid, since the two drops add.

@@ -321,17 +321,21 @@ Ordering
 Resets
 ======
 
-Each reset pin is asynchronous and is sampled by a two-flop synchronizer in its own domain. The
-logic behind it is reset, and its ports are closed, from the third edge of its own clock after
-the pin falls (the second for ``pcie_rst_n``). A reset must be held low for at least four cycles of
-its own clock, with the clock running. Inside, the core reset is held for eight core_clk cycles
-after its synchronizer releases, so that the pcie side always sees it. The other domain closes its
-ports when it sees the flush request, about four core_clk and five pcie_clk cycles after the pin
-falls. A read accepted in that window ends with SLVERR, and a completion accepted in it is dropped
-with the flush. After a domain leaves
-reset the two domains run a flush of the four clock crossings before any port opens. During the
-flush ``desc_tready``, ``cqe_tready`` and ``prp_arready`` are low and no new flit, submission entry
-or read burst starts.
+Each reset pin is asynchronous and is sampled by a two-flop synchronizer in its own domain.
+Counting the rising edges of the domain's own clock from the first one after the pin falls:
+
+* a transfer on a ready port of the domain (``desc_tready``, ``cqe_tready``, ``prp_arready``) can
+  be taken at edges 1 to 3, and none is taken from edge 4 on;
+* the logic behind the ports enters reset at edge 4, so a transfer taken at edges 1 to 3 is lost
+  with the reset, never taken by logic that is already in reset;
+* the domain's valid outputs (``noc_valid``, ``sqe_tvalid``, ``prp_rvalid``) are low from edge 5.
+
+A reset must be held low for at least four cycles of its own clock, with the clock running.
+Inside, the core reset is held for eight core_clk cycles after its synchronizer releases, so
+that the pcie side always sees it. The pcie side closes ``cqe_tready`` and ``prp_arready`` for a
+core reset when it sees the core's flush request, at the latest from the tenth pcie_clk edge after
+``core_rst_n`` falls. A read accepted before then ends with SLVERR, and a completion accepted
+before then is dropped with the flush, without an event.
 
 ==========================  ===============================================================================
 Event                       Outcome at the ports
@@ -348,7 +352,13 @@ Event                       Outcome at the ports
                             by the same reset.
 ``pcie_rst_n`` alone        The NVMe side has lost its commands. Translation stops, the SQ buffer is
                             emptied, and every outstanding tag is completed with IOERR (status byte,
-                            element and index as usual). Translation restarts after that walk.
+                            element and index as usual). Translation restarts after that walk. A
+                            completion already taken before the reset either completes its
+                            request with its own status before the walk, or is dropped after the
+                            walk with an event (reason 1 or 2), its request completed by the walk.
+                            Chains taken in the 16 core_clk cycles after the pin falls may be
+                            translated before translation stops, and are then completed by the
+                            walk.
 both                        Power-on. Every queue is disabled and the window base is zero.
 ==========================  ===============================================================================
 
@@ -359,8 +369,8 @@ Performance
 
 Cycle counts are core_clk cycles, counted at rising edges.
 
-* Throughput. With ``sqe_tready`` high, completions returned within 1,024 cycles, list reads
-  answered as they come and credits returned within six cycles, the block accepts a chain of
+* Throughput. With ``sqe_tready`` high, each completion returned within 200 cycles of its
+  submission entry, list reads answered as they come and credits returned within six cycles, the block accepts a chain of
   three descriptors (header, one 16 KiB page-aligned data descriptor, status) every four cycles
   or better, measured over at least 200 chains after the first 20.
 * Completion latency. The CQE crossing has a fixed latency: an entry accepted at a pcie_clk edge

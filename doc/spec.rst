@@ -64,9 +64,10 @@ the core domain is flushing and is read after the flush.
 Resets and the crossing flush
 -----------------------------
 
-Each reset pin is sampled by a ``reset_sync`` into its own domain, and every register is reset
-synchronously. A crossing's pointers and their synchronized copies are not on the domain reset,
-because the far side would read a cleared pointer as a jump. They are cleared by a flush that the
+Each reset pin is sampled by a ``reset_sync`` into its own domain, and every control register is
+reset synchronously. A crossing's storage, its pointers and their synchronized copies are not on
+the domain reset, because the far side would read a cleared pointer as a jump and could still be
+sending an entry from the storage. They are cleared by a flush that the
 two domains run with a four-phase handshake:
 
 * A domain leaving reset holds its flush request high. The other domain stops its side of every
@@ -75,6 +76,17 @@ two domains run with a four-phase handshake:
 * On the acknowledge the requester clears its own pointers, takes the epoch if it is the core
   domain, and drops its request. The responder then drops its acknowledge and reopens its ports.
 * At power-on both domains request at once, and each also answers the other.
+
+The handshake was model-checked before its RTL was written (*Protocol models of the completion
+side*), and three rules come from that work:
+
+* The request and acknowledge of a domain cross as one 2-bit value through one synchronizer, and
+  the far side acts only on a value that two samples in a row agree on. These synchronizers are not
+  on the receiving domain's reset, so a domain leaving reset sees the other side's state at once.
+* The internal core reset is held for eight core_clk cycles after its synchronizer releases,
+  because a shorter reset can end before the pcie side has seen it.
+* A side clears its pointers two of its own cycles before its next handshake edge, so every stage
+  of the far side's synchronized copy holds zero by the time the edge arrives.
 
 What the responder finishes and what it drops:
 
@@ -100,7 +112,9 @@ Epoch
 
 The epoch is an 8-bit counter in the pcie domain. It is cleared by the pcie reset and steps by
 one each time the pcie domain answers a flush request of the core domain, so every core reset
-gives a new epoch. The core domain copies it at the end of each of its flushes. Requests in flight
+gives a new epoch. The core domain copies it at the end of every flush, as requester and as
+responder. Without the copy after a pcie reset, the cleared epoch could later step back to the
+value that the core still holds, and a command of the old epoch would read a new request's list. Requests in flight
 at a core reset are lost, so their late completions and list reads carry the old epoch: a
 completion of another epoch is dropped and reported, and a list read of another epoch gets
 SLVERR. A tag reused after a core reset therefore cannot be completed by its earlier owner's
@@ -135,6 +149,15 @@ that changes a queue's LBA shift may still wait ahead of the chain in the chain 
 more than 19 descriptors keeps its first 19, the rest of its beats are accepted and dropped, and
 it is punted with its full count, so ``desc_tready`` never waits on a chain that cannot fit.
 
+The translator is a fetch stage, which takes the next complete slot and registers its queue's
+fields, and an issue stage, which grants the tag, the list and the context write and loads the
+entry register in one cycle. A grant waits for the entry register to be empty, which keeps
+``sq_ready`` out of the tag search, so requests of three descriptors issue every three cycles.
+Configuration, firmware completion and malformed packets are applied at the fetch stage, once the
+issue stage is empty. One punt is outstanding at a time, because the punt read port selects one
+slot. An entry that needs a list is offered to the SQ buffer in the cycle in which the last list
+row reaches the pool's SRAMs, long before the drive can see the entry.
+
 Completion path
 ===============
 
@@ -156,7 +179,8 @@ Cycle  Step
 =====  ==================================================================================
 
 The pipeline issues at most every third cycle, and only when the NoC transmitter's completion
-flit queue has room for every flit that the operation will make. The room is reserved at issue,
+flit queue (six flits) has room for every flit that the operation will make. Completions and
+translator operations take the issue slot in turn. The room is reserved at issue,
 so nothing stalls after issue. Credits are spent as flits leave, not at issue. The next completion
 of the same queue reads the used index at its cycle 4, at least one cycle after the previous one
 wrote it at cycle 5, so no bypass is needed.
@@ -164,7 +188,18 @@ wrote it at cycle 5, so no bypass is needed.
 Three other operations share the issue slots and the table cycles: a ring setting from a
 configuration packet (no flits), a firmware completion (element and index, two flits) and an
 abort-walk completion (three flits). A completion of another epoch or of a tag that is not
-outstanding takes no issue slot and becomes a one-flit event message.
+outstanding takes no issue slot and becomes a one-flit event message. A tag that is still in
+stages 1 to 5 counts as not outstanding, because ``tag_busy`` shows the free only from cycle 6,
+and the check is made once, in the entry's first cycle in the read register, and held while the
+entry waits for the event path. Otherwise a duplicate completion could take a second used slot. A duplicate is recognised only
+until its tag is granted again: after that it is indistinguishable from the new request's own
+completion, because the CID names only the epoch and the tag.
+
+The abort walk steps through the tags one a cycle and issues an IOERR completion for each busy
+tag that is not already in the pipeline, at most one every three cycles. A flush clears the held
+check of an entry left in the read register, and the entry is checked again after the walk, when
+the walk has freed its tag, so it is dropped with an event and never completes the tag twice. No completion entry is
+taken and no translator operation issues while it runs.
 
 NoC transmitter
 ---------------
@@ -221,9 +256,11 @@ SQE port, 500 MHz              2 beats in 4.44 ns                    90%
 PRP pool                       one write cycle for up to 4 entries   25%
 PRP read data, 500 MHz         one beat for a 16 KiB list            45%
 NoC port                       3 flits in 4 cycles                   75%
-Completion pipeline            one issue in 4 cycles, 3 at most      75%
+Completion pipeline            one issue in 4 cycles, 3.5 at most    86%
 Tags                           256 outstanding                       1,024-cycle round trip
-PRP lists                      64 outstanding                        256-cycle round trip
+PRP lists                      64 outstanding                        256-cycle round trip, of
+                                                                     which the block takes about
+                                                                     21 cycles
 =============================  ====================================  =====
 
 Completion latency
@@ -248,6 +285,12 @@ The named risks are handled in the architecture:
   levels to a path of about 15.
 * The 512-bit entry, the 256-bit list write and the completion fields are registered at both
   ends, and no wide bus carries logic across the block.
+
+Unit notes
+==========
+
+The registers, stalls and decisions of each part are given in *Request path microarchitecture*,
+*Completion path microarchitecture* and *Clock crossings and the pcie-side units*.
 
 Test
 ====

@@ -16,7 +16,8 @@ module reset_control (
 
   // PCIE DOMAIN
   input  logic       pcie_clk,
-  input  logic       pcie_rst,
+  input  logic       pcie_reset_synced,     // from the pcie reset synchronizer
+  output logic       pcie_rst,              // one cycle behind the synchronizer
   output logic       pcie_open,
   output logic       pcie_clear,
   input  logic       pcie_drained           // no read owes a beat, no entry half sent
@@ -241,18 +242,23 @@ module reset_control (
     end
   end
 
+  logic core_open_state;
+
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
-      core_open <= 1'b0;
+      core_open_state <= 1'b0;
       xlat_run <= 1'b0;
     end else begin
-      core_open <= (core_requester_next == REQ_DONE) && (core_responder_next == RESP_IDLE
+      core_open_state <= (core_requester_next == REQ_DONE) && (core_responder_next == RESP_IDLE
                                                          || core_responder_next == RESP_WALK_START
                                                          || core_responder_next == RESP_WALK);
       xlat_run <= (core_requester_next == REQ_DONE) && (core_responder_next == RESP_IDLE);
     end
   end
 
+  // The ports close on the synchronizer's output, one cycle before the core logic enters reset,
+  // so no transfer is taken by logic that is already in reset.
+  assign core_open = core_open_state && !core_reset_synced;
   assign ingress_open = core_open;
   assign noc_open = core_open;
 
@@ -362,12 +368,23 @@ module reset_control (
     end
   end
 
+  // PCIE RESET DELAY
+  // The pcie logic enters reset one cycle after the synchronizer, and its ports close on the
+  // synchronizer's output, so no transfer is taken by logic that is already in reset.
+  always_ff @(posedge pcie_clk) begin
+    pcie_rst <= pcie_reset_synced;
+  end
+
+  logic pcie_open_state;
+
   always_ff @(posedge pcie_clk) begin
     if (pcie_rst) begin
-      pcie_open <= 1'b0;
+      pcie_open_state <= 1'b0;
     end else begin
-      pcie_open <= (pcie_requester_next == REQ_DONE) && (pcie_responder_next == RESP_IDLE);
+      pcie_open_state <= (pcie_requester_next == REQ_DONE) && (pcie_responder_next == RESP_IDLE);
     end
   end
+
+  assign pcie_open = pcie_open_state && !pcie_reset_synced;
 
 endmodule

@@ -59,6 +59,7 @@ module vblk_xlat #(
 );
 
   logic         core_reset_synced;
+  logic         pcie_reset_synced;
   logic         core_rst;
   logic         pcie_rst;
   logic         core_open;
@@ -156,7 +157,7 @@ module vblk_xlat #(
   reset_sync u_pcie_reset (
     .clk       (pcie_clk),
     .rst_n_pin (pcie_rst_n),
-    .rst       (pcie_rst)
+    .rst       (pcie_reset_synced)
   );
 
   assign pcie_drained = reads_drained && !entry_started;
@@ -175,6 +176,7 @@ module vblk_xlat #(
     .walk_start        (walk_start),
     .walk_busy         (walk_busy),
     .pcie_clk          (pcie_clk),
+    .pcie_reset_synced (pcie_reset_synced),
     .pcie_rst          (pcie_rst),
     .pcie_open         (pcie_open),
     .pcie_clear        (pcie_clear),

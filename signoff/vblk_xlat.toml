@@ -30,3 +30,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# The block keeps half of the 3% drop, because the chip's grid adds its own.
+[[goal]]
+figure = "ir_drop_pct"
+max = 1.5
