@@ -103,9 +103,11 @@ module prp_read_port (
     if (rst) begin
       beat_count <= '0;
       prp_rvalid <= 1'b0;
+      prp_rlast <= 1'b0;
     end else begin
       if (load) begin
         beat_count <= head_last ? 8'd0 : beat_count + 8'd1;
+        prp_rlast <= head_last;
       end
       if (load) begin
         prp_rvalid <= 1'b1;
@@ -131,7 +133,6 @@ module prp_read_port (
       prp_rdata <= '0;
       prp_rresp <= RESP_SLVERR;
     end
-    prp_rlast <= head_last;
     prp_rid <= head_id;
   end
 

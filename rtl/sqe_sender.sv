@@ -37,9 +37,11 @@ module sqe_sender #(
     if (rst) begin
       entry_started <= 1'b0;
       sqe_tvalid <= 1'b0;
+      sqe_tlast <= 1'b0;
     end else begin
       if (load) begin
         entry_started <= !entry_started;
+        sqe_tlast <= entry_started;
       end
       if (load) begin
         sqe_tvalid <= 1'b1;
@@ -60,7 +62,6 @@ module sqe_sender #(
   always_ff @(posedge beat_clk) begin
     sqe_tdata <= entry_started ? high_half : head_entry[255:0];
     sqe_tuser <= head_entry[SQID_LSB+15:SQID_LSB];
-    sqe_tlast <= entry_started;
   end
 
 endmodule
