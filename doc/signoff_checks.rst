@@ -1,0 +1,199 @@
+=======================
+Checks beside sign-off
+=======================
+
+The sign-off command judges timing, the layout, the decks and the bench, but it does not trace
+scan chains, run the design in four states or measure every target of the block. We cover the
+rest with six short checks of our own. ``make own-checks`` runs them all and fails if any of them
+fails, and ``make own-checks-faults`` plants a fault in a copy of each check's input and passes
+only if every check refuses its fault for the stated reason. A check whose input is missing
+fails.
+
+Targets and who measures them
+=============================
+
+=====================================================  ==================================================
+Target                                                 Measured by
+=====================================================  ==================================================
+core_clk at 900 MHz and pcie_clk at 500 MHz at SS,     sign-off (sdc, corners, slack)
+scan shift at 100 MHz, setup and hold uncertainty
+Functional and shift modes                             sign-off (slack in every mode)
+Port budgets of every interface                        sign-off (sdc)
+Full scan with synchronous reset, clock gating         scan shift simulation (own), chain structure in
+                                                       the floorplan check
+No control output unknown after reset                  four-state reset simulation (own)
+3:2 outline at 52% starting utilization                outline check (own)
+Signals on M1 to M7, M8 and M9 for supply              sign-off (routing, grid)
+A third of the M7 tracks left free                     M7 check (own)
+Static IR drop within 3% per rail                      sign-off (ir)
+No SLVT instance in the final netlist or GDS,          Vt census (own)
+counts of RVT and LVT
+Used-ring write within 8 core cycles                   sign-off (goal on the bench figure)
+One request every four core cycles                     sign-off (goal on the bench figure)
+Clock skew and insertion delay                         clock tree check (own); sign-off judges only the
+                                                       spread at port registers and the clock slew
+=====================================================  ==================================================
+
+Sign-off reports the die size and the final utilization, but the requirement is on the
+starting utilization, which only the floorplan shows, so the outline check measures both.
+
+Inputs
+======
+
+Every input is a make variable. By default the checks read the hand-off views of the final run,
+so they fail until that run exists. To check an earlier stage, point the variables at its files,
+for example::
+
+    make own-checks CHECK_NETLIST=build/flow/6_scan_stitch.v CHECK_DEF=build/flow/7_cts.def
+
+=====================  =====================================  ==============================================
+Variable               Default                                Read by
+=====================  =====================================  ==============================================
+``CHECK_NETLIST``      ``build/handoff/vblk_xlat.v``          scan shift, reset, Vt census
+``CHECK_CHAINS``       ``build/flow/6_chains.txt``            scan shift
+``CHECK_DEF``          ``build/handoff/vblk_xlat.def``        outline, M7, clock tree
+``CHECK_START_DEF``    ``build/flow/2_scan_swap.def``         outline
+``CHECK_GDS``          ``build/handoff/vblk_xlat.gds``        Vt census, M7
+``CHECK_SPEF``         ``build/handoff/vblk_xlat.spef``       clock tree, when the file exists
+=====================  =====================================  ==============================================
+
+The checks
+==========
+
+Scan shift simulation
+---------------------
+
+The simulator runs the stitched netlist from an unknown state with the kit's cell models and
+without their timing, with ``scan_en`` high and both clocks at 10 ns. The kit ships Verilog
+models of its RVT cells only, so the build makes a copy with LVT names at run time. Each chain
+gets its own pseudo-random sequence of 256 bits on its ``scan_in``, and every bit must appear on
+``scan_out`` exactly the chain's length later. The length comes from the chain list that the
+stitching step writes. ``SDFH`` has only ``QN``, so a bit arrives inverted when the length is odd
+(chains 6, 13 and 15 today). The output must still be unknown one cycle before the first bit is
+due, which shows that no chain is shorter than listed.
+
+* Limit: all 16 chains, 256 bits each, with no mismatch.
+* Faults: one scan flop with its ``SE`` tied low (chain 5 then fails on all 256 bits), and a chain
+  list that gives chain 4 one flop more than it has.
+
+Four-state reset simulation
+---------------------------
+
+The simulator runs the RTL, and then the netlist, in four states from an unknown start. Data
+inputs are driven unknown while their valid is low, valids and ``noc_credit`` are low and the
+readies high. Both resets are held for 16 core cycles, and after 300 idle cycles each reset is
+pulsed alone, followed by another 300. The control outputs are sampled at every falling edge of
+their own clock from the fourth rising edge on:
+
+=================  ==========  ==========================================
+Output             Clock       Checked in
+=================  ==========  ==========================================
+``desc_tready``    core_clk    RTL, netlist
+``noc_valid``      core_clk    RTL, netlist
+``noc_kind``       core_clk    RTL, netlist
+``sqe_tvalid``     pcie_clk    RTL, netlist
+``sqe_tlast``      pcie_clk    RTL, netlist
+``prp_arready``    pcie_clk    RTL, netlist
+``prp_rvalid``     pcie_clk    RTL, netlist
+``prp_rlast``      pcie_clk    RTL, netlist
+``cqe_tready``     pcie_clk    RTL, netlist
+``scan_out``       core_clk    RTL only
+=================  ==========  ==========================================
+
+In the netlist ``scan_out`` shows the last flop of each chain, a data flop that needs no reset in
+functional mode, so it is not checked there.
+
+* Limit: no unknown sample of any listed output.
+* Fault: a copy of ``desc_ingress`` whose beat count has lost its reset, which leaves
+  ``desc_tready`` unknown.
+
+Vt census
+---------
+
+The census counts the instances of the final netlist and the cell references of the GDS by
+flavor, with tap, fill and decap cells counted apart. It also looks for any SLVT cell definition
+in the GDS and for any shape on the SLVT implant layer (97/0) anywhere below the top cell.
+
+* Limit: no SLVT instance, definition or implant shape, and no standard cell of unknown flavor
+  in the netlist.
+* Faults: one inverter of the netlist turned into its SLVT twin, and one SLVT cell with its
+  implant placed in a copy of the GDS.
+
+Outline and starting utilization
+--------------------------------
+
+The check reads the DEF written right after the scan swap and the final DEF. The starting
+utilization is the area of every standard cell (taps left out) plus the seven macros, over the
+core, where the core is the extent of the rows. The die and the core of both layouts must be
+wider west to east than north to south, in the ratio 3:2, and the final outline must equal the
+starting one.
+
+* Limits: a ratio within 0.5% of 1.5, and a starting utilization within half a point of 52%.
+  Rounding to whole sites and rows moves either figure by less than 0.1%, and the rest of the
+  allowance covers netlist changes after the outline is frozen.
+* Faults: a final DEF whose die is turned on its side, and a starting DEF whose top 20 rows are
+  removed (53.9%).
+
+M7 reservation
+--------------
+
+The reserved stripes are the M7 routing blockages that run the full die height. The check counts
+the vertical M7 tracks under them, then reads the DEF once for signal routing and pins and once
+for supply routing and fill, and finds every M7 shape that overlaps a stripe. The reader gives
+the vias of supply nets with the signal routing too, so shapes that the supply reading also has
+are not counted as signal. Last, every shape on M7 in the GDS (70/0) is held to the same stripes,
+which also covers fill added to the GDS alone.
+
+* Limit: at least a third of the vertical M7 tracks reserved, and no signal, supply, fill or GDS
+  shape on them.
+* Fault: a signal net given an M7 wire in the first stripe.
+
+Clock skew and insertion delay
+------------------------------
+
+The timer reads the DEF after the clock tree, the functional constraints and the library copies
+of one corner, with propagated clocks, in one run for SS and one for FF. It takes the
+extracted parasitics when ``CHECK_SPEF`` exists and the placement estimate otherwise. For each
+clock it reads the latest rising arrival at every register and macro clock pin (clock gates
+left out), and prints the insertion delay (least, mean and most) and the skew, the spread of
+those arrivals across the whole clock, which is more than the skew between related pairs. Every
+register must be reached by one of the clocks.
+
+* Limits: skew at most 10% of the clock's period, insertion delay at most 600 ps, and no leaf net
+  with more than 64 sinks, which would mean that no tree was built. The specification sets no
+  bound on either figure. These bounds are the check's own, chosen to flag a broken tree, and the
+  figures are recorded for the hand-off.
+* Fault: one core_clk flop taken off its leaf and hung on the root net (skew 376 ps at SS).
+
+Results
+=======
+
+The first runs read the placed and clock-tree outputs. The GDS used there for the census and the
+M7 check was written from the placed DEF with cell abstracts, not from the real stream. The
+second runs read the first routed outputs (``9_final``) while the flow was being run again, so the
+starting and final DEFs came from different runs, and no GDS existed yet.
+
+=====================  ======================================  =======================================
+Check                  Placed and tree outputs                 Routed outputs
+=====================  ======================================  =======================================
+Scan shift             pass: 16 chains of 776 to 1,271 flops,  pass
+                       1,527 cycles, 2 s
+Reset, RTL             fail: ``sqe_tlast`` and ``prp_rlast``   fail: the same
+                       unknown after reset
+Reset, netlist         fail: the same two outputs              fail: the same
+Vt census              pass: 43,140 RVT, 545 LVT, no SLVT      fail: no GDS; netlist 49,432 RVT,
+                                                               4,146 LVT, no SLVT
+Outline                fail: die 222.75 x 150.12 um (1.484),   fail: the same die, and the final
+                       core 218.43 x 145.80 um (1.498),        outline differs from the starting one
+                       starting utilization 51.93%
+M7 reservation         pass: 1,161 of 3,480 tracks (33.4%)     fail: no GDS; in the DEF, 3,358 signal
+                       reserved, nothing on them               shapes on M7, none on reserved tracks
+Clock tree, SS         pass: core_clk 357 to 422 ps, skew      pass, with parasitics: core_clk 275 to
+                       65 ps; pcie_clk 251 to 269 ps, 17 ps    330 ps, skew 55 ps; pcie_clk 226 to
+                                                               233 ps, 7 ps
+Clock tree, FF         pass: core_clk 217 to 280 ps, 62 ps;    pass: core_clk 161 to 187 ps, 26 ps;
+                       pcie_clk 149 to 167 ps, 18 ps           pcie_clk 110 to 116 ps, 6 ps
+=====================  ======================================  =======================================
+
+The figures of the first runs rest on the placement estimate of the wires. Every fault above was
+refused on the placed and tree outputs.
