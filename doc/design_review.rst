@@ -75,8 +75,9 @@ Third round
     waits for completions, and ``cqe_tready`` is closed                   taken without waiting on completions         tested (a property of the receiver)
 3   The specification said every register is reset, which       medium    none in the RTL, which already keeps the     ``core_reset``
     would zero a started entry in the egress crossing                     storage off the reset; text corrected
-4   A firmware completion for a queue unset since a core reset  medium    integration requirement on firmware; no      open: no guard in the RTL
-    writes near address zero                                              guard in the RTL
+4   A firmware completion for a queue unset since a core reset  medium    such a packet is refused as malformed        open: no bench case yet
+    writes near address zero                                              (event reason 3); firmware must configure
+                                                                          the queue first
 5   A completion held in the read register across a pcie        medium    none in the RTL, which clears the held       ``pcie_reset``
     flush completes its tag twice                                         check at the walk and checks again after;
                                                                           text added

@@ -37,8 +37,9 @@ Requirements on firmware
 * Firmware must quiesce a queue (no requests outstanding) before it moves its used ring. Whether
   a completion racing with the move uses the old or the new ring is not specified.
 * After a core reset firmware must send a queue's configuration packet before any firmware
-  completion packet for that queue. The block does not refuse a firmware completion for a queue
-  whose used ring is unset, and would write the element and index near address zero.
+  completion packet for that queue. The block refuses a firmware completion for a queue that has
+  had no queue operation since reset, with a malformed-packet event, and the chain then stays
+  unpublished until firmware sends the packet again.
 * A punted chain is served by firmware, which writes the status byte itself and then sends a
   firmware completion packet. The block writes the used element and index, so the used index of
   a queue has one owner.

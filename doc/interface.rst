@@ -132,8 +132,9 @@ Malformed packets
 -----------------
 
 A packet of kind 3, a configuration packet with an unknown operation, a configuration or firmware
-completion packet for a queue at or above ``NUM_QUEUES``, or a configuration or firmware completion
-packet of more than one beat is dropped whole and reported by an event message with reason 3.
+completion packet for a queue at or above ``NUM_QUEUES``, a firmware completion packet for a queue
+that has had no queue operation since reset, or a configuration or firmware completion packet of
+more than one beat is dropped whole and reported by an event message with reason 3.
 
 Chain checks
 ============

@@ -9,6 +9,7 @@ module queue_table #(
   // TRANSLATOR FIELDS
   input  logic [4:0]  xlat_rd_queue,
   output logic        xlat_rd_enable,
+  output logic        xlat_rd_configured,    // a queue operation came since reset
   output logic [2:0]  xlat_rd_shift,
   output logic [15:0] xlat_rd_sqid,
   output logic [31:0] xlat_rd_nsid,
@@ -35,6 +36,7 @@ module queue_table #(
 );
 
   typedef struct packed {
+    logic        configured;
     logic        enable;
     logic [2:0]  shift;
     logic [15:0] sqid;
@@ -93,7 +95,7 @@ module queue_table #(
       if (rst) begin
         xlat_stored <= '0;
       end else begin
-        xlat_stored <= '{enable: xlat_wr_enable, shift: xlat_wr_shift, sqid: xlat_wr_sqid, nsid: xlat_wr_nsid};
+        xlat_stored <= '{configured: 1'b1, enable: xlat_wr_enable, shift: xlat_wr_shift, sqid: xlat_wr_sqid, nsid: xlat_wr_nsid};
       end
     end
 
@@ -123,12 +125,14 @@ module queue_table #(
   // READ PORTS
   always_comb begin
     xlat_rd_enable = 1'b0;
+    xlat_rd_configured = 1'b0;
     xlat_rd_shift = '0;
     xlat_rd_sqid = '0;
     xlat_rd_nsid = '0;
     for (int q = 0; q < NUM_QUEUES; q++) begin
       if (xlat_rd_queue == 5'(q)) begin
         xlat_rd_enable = xlat[q].enable;
+        xlat_rd_configured = xlat[q].configured;
         xlat_rd_shift = xlat[q].shift;
         xlat_rd_sqid = xlat[q].sqid;
         xlat_rd_nsid = xlat[q].nsid;

@@ -219,6 +219,7 @@ module request_path
   // QUEUE TABLE
   logic [4:0]  table_rd_queue;
   logic        table_rd_enable;
+  logic        table_rd_configured;
   logic [2:0]  table_rd_shift;
   logic [15:0] table_rd_sqid;
   logic [31:0] table_rd_nsid;
@@ -237,6 +238,7 @@ module request_path
     .scan_en        (scan_en),
     .xlat_rd_queue  (table_rd_queue),
     .xlat_rd_enable (table_rd_enable),
+    .xlat_rd_configured (table_rd_configured),
     .xlat_rd_shift  (table_rd_shift),
     .xlat_rd_sqid   (table_rd_sqid),
     .xlat_rd_nsid   (table_rd_nsid),
@@ -354,6 +356,7 @@ module request_path
     .slot_release      (xlat_release),
     .table_rd_queue    (table_rd_queue),
     .table_rd_enable   (table_rd_enable),
+    .table_rd_configured (table_rd_configured),
     .table_rd_shift    (table_rd_shift),
     .table_rd_sqid     (table_rd_sqid),
     .table_rd_nsid     (table_rd_nsid),

@@ -35,6 +35,7 @@ module translator
   // QUEUE TABLE
   output logic [4:0]        table_rd_queue,
   input  logic              table_rd_enable,
+  input  logic              table_rd_configured,
   input  logic [2:0]        table_rd_shift,
   input  logic [15:0]       table_rd_sqid,
   input  logic [31:0]       table_rd_nsid,
@@ -113,6 +114,7 @@ module translator
   logic [1:0]  fetch_kind;
   logic        fetch_queue_ok;
   logic        fetch_enable;
+  logic        fetch_configured;
   logic [2:0]  fetch_shift;
   logic [15:0] fetch_sqid;
   logic [31:0] fetch_nsid;
@@ -139,6 +141,7 @@ module translator
     fetch_kind <= slot_kind[next_slot];
     fetch_queue_ok <= 32'(slot_queue[next_slot]) < NUM_QUEUES;
     fetch_enable <= table_rd_enable;
+    fetch_configured <= table_rd_configured;
     fetch_shift <= table_rd_shift;
     fetch_sqid <= table_rd_sqid;
     fetch_nsid <= table_rd_nsid;
@@ -383,12 +386,16 @@ module translator
   logic         window_op;
   logic         needs_op;
   logic         needs_event;
+  logic         unset_ring;
 
   assign body = slot_first[fetch_slot];
   assign queue_op = fetch_kind == KIND_CONFIG && body[7:0] == CFG_QUEUE;
   assign window_op = fetch_kind == KIND_CONFIG && body[7:0] != CFG_QUEUE;
-  assign needs_op = queue_op || fetch_kind == KIND_FW_CPL;
-  assign needs_event = fetch_kind == KIND_RESERVED;
+  // A firmware completion for a queue whose used ring is unset since reset would write near
+  // address zero, so it is refused as a malformed packet.
+  assign unset_ring = fetch_kind == KIND_FW_CPL && !fetch_configured;
+  assign needs_op = queue_op || (fetch_kind == KIND_FW_CPL && fetch_configured);
+  assign needs_event = fetch_kind == KIND_RESERVED || unset_ring;
   assign packet_go = xlat_run && fetch_valid && fetch_kind != KIND_CHAIN && !issue_valid
                   && !(needs_op && op_valid) && !(needs_event && event_valid);
 
