@@ -1,4 +1,4 @@
-lassign $argv file_list sdc lib_dir out threads
+lassign $argv file_list sdc lib_dir out threads queues
 
 # LIBRARIES
 # RVT before LVT, so that registers and the first choice of each function are RVT.
@@ -32,7 +32,7 @@ foreach file $files {
         if {[regexp "\\mmodule\\s+$macro\\M" $text]} { lappend boxes -blackbox $macro }
     }
 }
-read_rtl -top vblk_xlat {*}$boxes {*}$files
+read_rtl -top vblk_xlat -parameter NUM_QUEUES=$queues {*}$boxes {*}$files
 
 # REGISTERS
 # Registers keep their names and are never joined or inverted, so that the scan swap,

@@ -1,11 +1,12 @@
 SYNTHESIS := gatesyn
 LAYOUT := laypnr -exit -no_init -no_splash -threads $(PLACE_THREADS)
+export LAYOUT_HOOKS := tools/layout_hooks.tcl
 SIMULATOR := poppy
 EQUIVALENCE := eqcheck
 
 # SYNTHESIS
 $(NETLIST): $(SYNTH)/synth.sum
-	$(SYNTHESIS) tools/synth.tcl $(SYNTH)/files.txt $(SDC) $(LIB_DIR) $(SYNTH) $(SYNTH_THREADS) \
+	$(SYNTHESIS) tools/synth.tcl $(SYNTH)/files.txt $(SDC) $(LIB_DIR) $(SYNTH) $(SYNTH_THREADS) $(NUM_QUEUES) \
 	    > $(SYNTH)/synth.log 2>&1 || (tail -30 $(SYNTH)/synth.log; exit 1)
 	grep -h 'FLOW-040' $(SYNTH)/synth.log
 
