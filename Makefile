@@ -1,9 +1,13 @@
 DESIGN := vblk_xlat
 BUILD := build
-SYNTH := $(BUILD)/synth
-FLOW := $(BUILD)/flow
+
+# Queue count for synthesis. Other counts than the RTL's default build in folders of their own.
+NUM_QUEUES ?= 16
+QUEUE_SUFFIX := $(if $(filter-out 16,$(NUM_QUEUES)),_q$(NUM_QUEUES))
+SYNTH := $(BUILD)/synth$(QUEUE_SUFFIX)
+FLOW := $(BUILD)/flow$(QUEUE_SUFFIX)
 KIT_DIR ?= $(FLOW_HOME)/platforms/asap7
-LIB_DIR := $(FLOW)/lib
+LIB_DIR := $(BUILD)/flow/lib
 SDC := constraints/func.sdc
 NETLIST := $(SYNTH)/$(DESIGN).v
 SRAM_MASTERS := fakeram_256x64 fakeram_256x128 fakeram7_64x256
@@ -13,7 +17,7 @@ PLACE_THREADS := 8
 export KIT_DIR LIB_DIR SDC NETLIST
 export FLOW_DIR := $(FLOW)
 
-.PHONY: all synth floorplan place picture check-floorplan check-floorplan-fault equivalence early ci-flow ci bench model FORCE
+.PHONY: all synth floorplan place cts global-route route finish gds layout handoff eco picture check-floorplan check-floorplan-fault equivalence early ci-flow ci bench model FORCE
 all: place
 
 include tools/tools.mk
@@ -26,13 +30,14 @@ $(SYNTH) $(FLOW):
 # content changes, so a step runs again only when one of its inputs really changed.
 # $(call sum_rule,SUM_FILE,INPUTS)
 define sum_rule
-$(1): $(2) FORCE | $(SYNTH) $(FLOW)
+$(1): $(2) FORCE
+	@mkdir -p $(dir $(1))
 	@sha256sum $(2) > $(1).new
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "changed: $(1)"; fi
 endef
 
 # LIBRARIES WITHOUT SLVT
-$(LIB_DIR)/libraries.sum: flow/setup.tcl | $(FLOW)
+$(LIB_DIR)/libraries.sum: flow/setup.tcl
 	tclsh flow/setup.tcl $(KIT_DIR) $(LIB_DIR)
 	cd $(LIB_DIR) && sha256sum */*.lib *.lib > libraries.sum
 
@@ -41,7 +46,10 @@ RTL := $(sort $(wildcard rtl/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard 
 $(SYNTH)/files.txt: FORCE | $(SYNTH)
 	@printf '%s\n' $(abspath $(RTL)) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-$(eval $(call sum_rule,$(SYNTH)/synth.sum,$(SYNTH)/files.txt $(RTL) tools/synth.tcl $(SDC) $(LIB_DIR)/libraries.sum))
+$(SYNTH)/parameters.txt: FORCE | $(SYNTH)
+	@echo "NUM_QUEUES=$(NUM_QUEUES)" > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+$(eval $(call sum_rule,$(SYNTH)/synth.sum,$(SYNTH)/files.txt $(SYNTH)/parameters.txt $(RTL) tools/synth.tcl $(SDC) $(LIB_DIR)/libraries.sum))
 
 synth: $(NETLIST)
 
@@ -59,15 +67,77 @@ $(eval $(call stage_rule,4_power,flow/power.tcl,$(FLOW)/3_pins.odb $(SDC)))
 $(eval $(call stage_rule,5_global_place,flow/place.tcl,$(FLOW)/4_power.odb $(SDC)))
 $(eval $(call stage_rule,6_scan_stitch,flow/scan_stitch.tcl,$(FLOW)/5_global_place.odb $(SDC)))
 
+$(eval $(call stage_rule,7_cts,flow/cts.tcl,$(FLOW)/6_scan_stitch.odb $(SDC)))
+$(eval $(call stage_rule,8_1_global_route,flow/global_route.tcl,$(FLOW)/7_cts.odb $(SDC)))
+$(eval $(call stage_rule,8_2_detailed_route,flow/detailed_route.tcl,$(FLOW)/8_1_global_route.odb $(SDC)))
+$(eval $(call stage_rule,9_final,flow/finish.tcl,$(FLOW)/8_2_detailed_route.odb $(SDC)))
+
+# ECO
+# A change to the final layout is a script of its own: make eco ECO_SCRIPT=eco/NAME.tcl
+ECO_SCRIPT ?=
+eco: $(FLOW)/9_final.odb
+	test -n "$(ECO_SCRIPT)" && test -f "$(ECO_SCRIPT)"
+	ECO_SCRIPT=$(abspath $(ECO_SCRIPT)) $(call layout_stage,flow/eco.tcl,$(FLOW)/10_eco.log)
+
 floorplan: $(FLOW)/4_power.odb
 place: $(FLOW)/6_scan_stitch.odb
+cts: $(FLOW)/7_cts.odb
+global-route: $(FLOW)/8_1_global_route.odb
+route: $(FLOW)/8_2_detailed_route.odb
+finish: $(FLOW)/9_final.odb
 
-# PICTURE
-# The router draws no pictures, so OpenROAD draws the placed DEF.
+# GDS
+# KLayout streams the final DEF with the platform's layer map and puts the kit's cell layouts in
+# place of their LEF views. The SRAMs have no layout in the kit and keep their abstracts.
+PYTHON ?= $(or $(PYTHON_EXE),python3)
+CELL_LEFS := $(addprefix $(KIT_DIR)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_R_1x_220121a.lef \
+    asap7sc7p5t_28_L_1x_220121a.lef $(addsuffix .lef,$(SRAM_MASTERS)))
+CELL_GDS := $(addprefix $(KIT_DIR)/gds/,asap7sc7p5t_28_R_220121a.gds asap7sc7p5t_28_L_220121a.gds)
+
+gds: $(FLOW)/$(DESIGN).gds
+$(FLOW)/$(DESIGN).gds: $(FLOW)/9_final.odb flow/gds_merge.py
+	$(PYTHON) flow/gds_merge.py --tech $(KIT_DIR)/KLayout/asap7.lyt --def $(FLOW)/9_final.def \
+	    --lef $(CELL_LEFS) --cells $(CELL_GDS) --abstract '^fakeram' --top $(DESIGN) -o $(FLOW)/$(DESIGN).tmp.gds
+	mv $(FLOW)/$(DESIGN).tmp.gds $@
+
+layout: gds $(FLOW)/9_final.png
+
+# HAND-OFF VIEWS
+# Everything comes from the final database. Each timing view is written in a run of its own with its
+# corner alone, from the constraints without the driving cell, which would count into every arc.
+HANDOFF := $(BUILD)/handoff
+VIEW_CORNERS := SS TT FF
+export HANDOFF_DIR := $(HANDOFF)
+
+handoff: $(HANDOFF)/$(DESIGN).gds $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/$(DESIGN)_$(shell echo $(corner) | tr A-Z a-z).lib)
+
+$(HANDOFF)/$(DESIGN).gds: $(FLOW)/$(DESIGN).gds
+	mkdir -p $(HANDOFF)
+	cp $< $@
+
+$(HANDOFF)/$(DESIGN).spef: $(FLOW)/9_final.odb flow/handoff.tcl $(SDC)
+	mkdir -p $(HANDOFF)
+	$(call layout_stage,flow/handoff.tcl,$(HANDOFF)/handoff.log)
+
+$(HANDOFF)/views.sdc: $(SDC)
+	mkdir -p $(HANDOFF)
+	grep -v 'set_driving_cell' $(SDC) > $@
+
+$(HANDOFF)/$(DESIGN)_%.lib: $(HANDOFF)/$(DESIGN).spef $(HANDOFF)/views.sdc flow/timing_view.tcl
+	VIEW_CORNER=$(shell echo $* | tr a-z A-Z) $(call layout_stage,flow/timing_view.tcl,$(HANDOFF)/view_$*.log)
+	test -s $@
+
+# PICTURES
+# The router draws no pictures, so OpenROAD draws the DEF of the stage.
 picture: $(FLOW)/6_scan_stitch.png
+$(FLOW)/%.png: $(FLOW)/%.odb flow/picture.tcl
+	PICTURE_STAGE=$* QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash flow/picture.tcl \
+	    > $(FLOW)/picture_$*.log 2>&1 || (tail -20 $(FLOW)/picture_$*.log; exit 1)
+	test -s $@
+
 $(FLOW)/6_scan_stitch.png: $(FLOW)/6_scan_stitch.odb flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash flow/picture.tcl > $(FLOW)/picture.log 2>&1 \
-	    || (tail -20 $(FLOW)/picture.log; exit 1)
+	PICTURE_STAGE=6_scan_stitch QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash flow/picture.tcl \
+	    > $(FLOW)/picture.log 2>&1 || (tail -20 $(FLOW)/picture.log; exit 1)
 	test -s $@
 	python3 flow/density_map.py $(FLOW)/6_scan_stitch.def $(FLOW)/6_density.png \
 	    $(addprefix $(KIT_DIR)/lef/,asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_L_1x_220121a.lef $(addsuffix .lef,$(SRAM_MASTERS)))

@@ -117,10 +117,9 @@ the M9 straps lie over them. Vias between M6 and M7 use a cut pitch of 0.34 x 0.
 between M8 and M9 0.114 um, to keep the deck's via spacing. The kit gives M8 and M9 no resistance,
 so the flow sets 8.4e-3 and 8.9e-3 ohm per square from the extraction rules.
 
-Clocks and scan
-===============
+Scan
+====
 
-Both clock pins are on the north edge above their registers. The trees are built in a later stage.
 Every plain flop is replaced by its ``SDFH`` scan twin right after the floorplan. ``SDFH`` has only
 ``QN``, so each stage of a chain inverts. The reset synchronizers keep their flops with an
 asynchronous reset, which have no scan twin.
@@ -132,6 +131,118 @@ west half of its slice and back south through the east half, so that it starts a
 pins on the south edge. A flop that takes data from a flop of the other clock (a synchronizer's
 first stage or a crossing's read register) never ends a chain. ``scan_en`` drives a tree of
 buffers built by location, at most 24 loads a net, which repair does not rebuild.
+
+Clock trees
+===========
+
+Both clock pins are on the north edge above their registers, and each clock gets one tree from its
+pin. The trees are built after placement, once slew and load have been repaired.
+
+==========================  ===================  ===================
+Item                        core_clk             pcie_clk
+==========================  ===================  ===================
+Sinks (flops and gates)     about 17,800         about 1,550
+Tree buffers                about 1,150          about 175
+Insertion delay at SS       306 to 324 ps        228 to 231 ps
+Tree skew at SS             17.6 ps              3.8 ps
+Skew bound (``-max_skew``)  25 ps                25 ps
+==========================  ===================  ===================
+
+* The tree is made of LVT buffers (``BUFx4``, ``BUFx8``, ``BUFx12``, with a ``BUFx12`` root) and
+  clock wires are estimated on M5, where the trunks run. At about 315 ps of insertion, the 5%
+  derate on the unshared part of two clock paths costs at most 2 x 0.05 x 315 = 32 ps, and less
+  for neighbours that share most of their tree.
+* The 185 clock gates of the RTL are swapped to their LVT twins before the tree, so the whole clock
+  path has one threshold voltage and a tree balanced at SS stays balanced at FF.
+* Clock nets route on M4 to M7. Only the root nets get a non-default rule.
+* The builder's own skew is the 25 ps bound. By the timer, with derates and both edges, the
+  registers of core_clk lie within about 62 ps of each other.
+
+SRAM clocks
+-----------
+
+The seven SRAM clock pins are taken off their nets before the tree is built, because the builder
+would otherwise put them on a macro tree of their own. Afterwards each SRAM gets a ``BUFx8`` of its
+own at its clock pin. The pin loads about 25 fF, as much as fifty flops, so it must not hang at the
+end of a leaf net. The buffer is fed from a net on the way from the clock pin to the nearest leaf
+buffer, chosen so that the SRAM clock arrives at the fast corner about 10 ps before the mean arrival
+at the flops (about 166 ps). The measured arrivals are 157 to 172 ps.
+
+The SRAMs ask for 50 ps of hold on every input at every corner, because their only view is
+typical. With the clock 10 ps early, most of that is covered by the flop's clock-to-output and the
+gate in front of the pin, and hold repair adds the rest with the kit's delay cells.
+
+Hold repair
+-----------
+
+Hold is repaired at the slow and the fast corner together, with a margin of 4 ps after the tree
+and 8 ps at global route. Only ends below the margin are repaired. The kit's ``HB`` delay cells,
+barred elsewhere with the other fractional drives, may be used for hold.
+
+After the tree, the flow sets ``clock_tree_built`` and reads the constraints again, so the port
+budgets count from the mean clock arrival at the registers before any timing repair.
+
+Routing
+=======
+
+Signals route on M2 to M7 and clocks on M4 to M7. M1 holds only cell pins and rails, and M8 and M9
+only supply. The M7 reservation is made of obstructions, so both routers see it.
+
+The global router works on gcells of 0.57 um. A gcell row holds these tracks per layer, before the
+adjustment that keeps room for detailed routing:
+
+=====  =====  =========  ==========  ===========  =================
+Layer  Dir.   Pitch um   Tracks per  Adjustment   Use after routing
+                         gcell
+=====  =====  =========  ==========  ===========  =================
+M2     H      0.036      15.8        0.50         22%
+M3     V      0.036      15.8        0.15         24%
+M4     H      0.048      11.9        0.10         29%
+M5     V      0.048      11.9        0.25         16%
+M6     H      0.064      8.9         0.10         28%
+M7     V      0.064      8.9 (5.9    0.25         15%
+                         free)
+=====  =====  =========  ==========  ===========  =================
+
+M2 gives up half its room to pin access under the rails. The tightest place is the west edge of
+the east SQ bank. Its 520 signal pins on M4 stand over 46.8 um, 6.3 in every gcell row, and they
+all leave west into the 12 um channel. The wires that pass over the bank can use M6 alone, since
+the macros block M1 to M4. With 0.25 on M4 and M6, 28 gcell edges overflowed there, 21 of them on
+M6. M4 and M6 are about a third full elsewhere, so they keep 90% of their room (10.7 M4 and 8.0 M6
+tracks a row). One vertical M3 edge at the south mouth of the same channel still reads one track
+over the adjusted capacity, within the real tracks.
+
+Repair on the global routes runs for setup, hold and slew. The repaired cells are legalized and
+their nets routed again incrementally before detailed routing, which runs on 8 threads.
+
+Fill and final views
+====================
+
+Every row is filled with ``FILLER`` and ``FILLERxp5`` cells of both flavours, and the taps stay.
+Decaps are not used, since a decap placed after routing can break spacing to the wires above it.
+The flow counts the empty sites afterwards and stops unless there are none. The final database and
+DEF are written before extraction, which would drop the router's patches.
+
+The GDS is streamed by KLayout from the final DEF with the platform's layer map. The kit's cell
+layouts replace their LEF views and stay instances. The SRAMs have no layout in the kit and keep
+their LEF abstracts. The block's pin shapes, which the DEF reader puts on the pin datatype (251)
+alone, are copied to the drawn datatype (0) of their metal, so that the top's wires meet real
+metal at the edge.
+
+``make handoff`` writes the views for chip integration from the final database into
+``build/handoff``: the GDS, an abstract LEF, the pin order (one line a pin, edge by edge), the
+netlist without fill and taps, the SPEF extracted with the platform's rules, the constraints as
+read after the tree, and a Liberty model for each of SS, TT and FF. Each model is written in a
+run of its own with its corner alone, from the constraints without ``set_driving_cell``, which would
+count the driver into every arc.
+
+Changes to the final layout
+---------------------------
+
+``make eco ECO_SCRIPT=FILE`` applies a script of edits to the final database. It reads the final
+SPEF for both corners, takes the fill out, runs the edits inside an incremental global route,
+legalizes, routes again every net of a new, resized or moved cell, fills and extracts. The result is
+``10_eco`` beside the final stage, with its own summary.
 
 Timing constraints
 ==================

@@ -4,15 +4,37 @@ set lib_dir $::env(LIB_DIR)
 set flow_dir $::env(FLOW_DIR)
 set sram_masters {fakeram_256x64 fakeram_256x128 fakeram7_64x256}
 
+# Options that only the installed router takes come from its own hook file, if the make include names one.
+set hold_repair_options {}
+if {[info exists ::env(LAYOUT_HOOKS)] && $::env(LAYOUT_HOOKS) ne ""} { source $::env(LAYOUT_HOOKS) }
+
 # LIBRARIES
-proc read_views {} {
-    global kit lib_dir sram_masters
+proc read_layouts {} {
+    global kit sram_masters
     read_lef $kit/lef/asap7_tech_1x_201209.lef
     read_lef $kit/lef/asap7sc7p5t_28_R_1x_220121a.lef
     read_lef $kit/lef/asap7sc7p5t_28_L_1x_220121a.lef
     foreach master $sram_masters { read_lef $kit/lef/$master.lef }
+}
+
+proc read_views {} {
+    global lib_dir sram_masters
+    read_layouts
     foreach file [lsort [glob $lib_dir/SS/*.lib]] { read_liberty $file }
     foreach master $sram_masters { read_liberty $lib_dir/$master.lib }
+}
+
+# From the clock tree on, the slow and the fast corner are timed together. The SRAM views are
+# typical only and stand in at both.
+set corner_folders {slow SS fast FF}
+proc read_corner_views {} {
+    global lib_dir sram_masters corner_folders
+    define_corners {*}[dict keys $corner_folders]
+    read_layouts
+    dict for {corner folder} $corner_folders {
+        foreach file [lsort [glob $lib_dir/$folder/*.lib]] { read_liberty -corner $corner $file }
+        foreach master $sram_masters { read_liberty -corner $corner $lib_dir/$master.lib }
+    }
 }
 
 # CONSTRAINTS
@@ -45,9 +67,9 @@ proc set_wire_values {} {
 }
 
 # STAGES
-proc load_stage {name} {
+proc load_stage {name {corners slow}} {
     global flow_dir
-    read_views
+    if {$corners eq "slow"} { read_views } else { read_corner_views }
     read_db $flow_dir/$name.odb
     read_constraints $::env(SDC)
     set_wire_values
@@ -67,6 +89,11 @@ proc check_endpoints {} {
     with_output_to_variable text { check_setup -verbose -unconstrained_endpoints -no_clock }
     set open {}
     foreach line [split $text \n] {
+        # An input that the logic does not read has no net and nothing to time.
+        if {[regexp {^\s+(\S+)$} $line -> name] && [set bterm [[ord::get_db_block] findBTerm $name]] ne "NULL"
+            && [$bterm getIoType] eq "INPUT" && ([$bterm getNet] eq "NULL" || [[$bterm getNet] getITermCount] == 0)} {
+            continue
+        }
         if {![regexp {^\s+(\S+/\S+)$} $line -> name]} {
             if {[regexp {\S} $line] && ![regexp {unconstrained endpoints} $line]} { lappend open $line }
             continue
@@ -130,4 +157,72 @@ proc check_macros {} {
         lappend macros $inst
     }
     if {[llength $macros] != 7} { error "expected 7 macros, found [llength $macros]" }
+}
+
+# REPORTS
+# Standard cells apart from fill, taps and decaps, which the size target leaves out.
+proc count_instances {} {
+    set count 0
+    set macros 0
+    set physical 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock]} {
+            incr macros
+        } elseif {[regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
+            incr physical
+        } else {
+            incr count
+        }
+    }
+    list $count $macros $physical
+}
+
+proc slack_sums {clock corner delay} {
+    set worst [get_property [lindex [find_timing_paths -path_group $clock -scenes $corner -path_delay $delay \
+        -group_path_count 1] 0] slack]
+    set total 0.0
+    set failing 0
+    foreach path [find_timing_paths -path_group $clock -scenes $corner -path_delay $delay \
+            -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
+        set slack [get_property $path slack]
+        set total [expr {$total + $slack}]
+        incr failing
+    }
+    list $worst $total $failing
+}
+
+# One line a clock and corner, then the counts, in ps and um2.
+proc write_summary {stage} {
+    global flow_dir corner_folders
+    set summary [open $flow_dir/${stage}_summary.txt w]
+    foreach corner [dict keys $corner_folders] {
+        foreach clock {core_clk pcie_clk} {
+            lassign [slack_sums $clock $corner max] setup_worst setup_total setup_failing
+            lassign [slack_sums $clock $corner min] hold_worst hold_total hold_failing
+            puts $summary [format "%s %s setup_wns_ps %.1f setup_tns_ps %.1f setup_failing %d hold_wns_ps %.1f hold_tns_ps %.1f hold_failing %d" \
+                $clock $corner $setup_worst $setup_total $setup_failing $hold_worst $hold_total $hold_failing]
+        }
+    }
+    lassign [count_instances] count macros physical
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set units [$block getDbUnitsPerMicron]
+    set core_area [expr {[$core dx] * double([$core dy]) / $units / $units}]
+    set cell_area 0.0
+    set macro_area 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[regexp {^FILLER} [$master getName]]} continue
+        set area [expr {[$master getWidth] * double([$master getHeight]) / $units / $units}]
+        if {[$master isBlock]} {
+            set macro_area [expr {$macro_area + $area}]
+        } else {
+            set cell_area [expr {$cell_area + $area}]
+        }
+    }
+    puts $summary "instances $count macros $macros fill_tap_decap $physical"
+    puts $summary [format "cell_area_um2 %.1f macro_area_um2 %.1f utilization %.3f" $cell_area $macro_area \
+        [expr {($cell_area + $macro_area) / $core_area}]]
+    close $summary
 }

@@ -4,7 +4,17 @@ read_lef $kit/lef/asap7_tech_1x_201209.lef
 read_lef $kit/lef/asap7sc7p5t_28_R_1x_220121a.lef
 read_lef $kit/lef/asap7sc7p5t_28_L_1x_220121a.lef
 foreach master {fakeram_256x64 fakeram_256x128 fakeram7_64x256} { read_lef $kit/lef/$master.lef }
-read_def $flow_dir/6_scan_stitch.def
+set stage 6_scan_stitch
+if {[info exists ::env(PICTURE_STAGE)]} { set stage $::env(PICTURE_STAGE) }
+read_def $flow_dir/$stage.def
 
-save_image -resolution 0.1 -display_option {Nets/Signal false} -display_option {Nets/Power false} \
-    -display_option {Nets/Ground false} $flow_dir/6_scan_stitch.png
+# The placed view shows cells alone, the routed view its signal wires too.
+set wires [expr {$stage eq "6_scan_stitch" ? "false" : "true"}]
+set resolution 0.1
+set picture $flow_dir/$stage.png
+if {[info exists ::env(PICTURE_FILE)]} {
+    set resolution 0.4
+    set picture $::env(PICTURE_FILE)
+}
+save_image -resolution $resolution -display_option [list Nets/Signal $wires] -display_option {Nets/Power false} \
+    -display_option {Nets/Ground false} $picture

@@ -1,0 +1,14 @@
+source [file dirname [info script]]/common.tcl
+set handoff_dir $::env(HANDOFF_DIR)
+set corner $::env(VIEW_CORNER)
+
+# One corner a run: with several loaded, every view got the slow corner's clock-to-output.
+read_layouts
+foreach file [lsort [glob $lib_dir/$corner/*.lib]] { read_liberty $file }
+foreach master $sram_masters { read_liberty $lib_dir/$master.lib }
+read_db $flow_dir/9_final.odb
+set ::clock_tree_built 1
+read_constraints $handoff_dir/views.sdc
+read_spef $handoff_dir/$design.spef
+
+write_timing_model -library_name ${design}_[string tolower $corner] $handoff_dir/${design}_[string tolower $corner].lib

@@ -1,0 +1,12 @@
+run,record,rtl_cells,stage_reached,core_setup_wns_slow_ps,core_setup_tns_slow_ps,hold_wns_fast_ps,hold_tns_fast_ps,overflow_edges,router_drc,cell_area_um2,utilization,instances,note
+r01,clock_tree_hold,39566,7_cts (stopped),,,-104.5,,,,,,,SRAM clocks on the nearest leaf net; hold repair stopped at its cap of 10107 buffers; unread inputs stopped the endpoint check
+r02,clock_tree_hold,39566,7_cts,0 failing,0,0 failing,0,,,10806.9,0.569,55616,own buffer at each SRAM clock pin fed one level above the leaf; 10067 hold buffers; tree hold WNS -61.1 TNS -42751.8
+r03,clock_tree_hold,39566,7_cts,0 failing,0,0 failing,0,,,10867.1,0.571,56156,clock gates swapped to LVT; 10171 hold buffers; tree hold WNS -57.9 TNS -37507.6
+r04,clock_tree_hold,39566,7_cts,0 failing,0,0 failing,0,,,10717.9,0.567,54338,SRAM tap chosen by fast-corner arrival; hold margin 5 ps; 8191 hold buffers; tree hold WNS -30.7 TNS -8973.3
+r04b,clock_tree_hold,39566,7_cts,0 failing,0,0 failing,0,,,10429.4,0.558,51701,hold margin 2 ps with HB delay cells; 5554 hold buffers
+r05,global_route_layers,39566,8_1_global_route,0 failing,0,0 failing,0,28,,10534.8,0.561,53585,adjustment 0.5 on M2 and 0.25 above; overflow at the west edge of the east SQ bank (21 on M6)
+r05b,global_route_layers,39566,8_1_global_route,0 failing,0,0 failing,0,1,,10538.2,0.561,53579,M4 and M6 at 0.10; one M3 edge over by a track
+r06,global_route_layers,39566,9_final,114.0,0,3.7,0,1,0,10538.1,0.561,53578,first routed run; M3 at 0.15; the M3 edge stays one track over the adjusted capacity within the real tracks
+r07,routed_hold_padding,40615,9_final,67.8,0,1.8,0,1,0,10412.9,0.555,51968,new RTL; hold repair at global route padded 1852 buffers for 39 failing ends
+r08,routed_hold_padding,40615,9_final,53.4,0,-0.1,-0.1,1,0,10285.9,0.551,49684,only failing ends repaired; margin 4 ps at tree and global route; one scan end misses by 0.1 ps after extraction
+r09,routed_hold_padding,40615,9_final,53.3,0,1.7,0,1,0,10430.5,0.555,52161,margin 8 ps at global route; 3019 hold buffers there; clean at both corners
