@@ -51,6 +51,8 @@ Code   Record              Use
 06     knob                change a setting of the port models (below)
 07     wait                wait until every request sent has been submitted, or until N are
                            outstanding
+08     release             complete the requests that hold one or two named PRP lists, while
+                           every other completion stays held
 10/11  entry halves        expected submission entry, CID and list address bits masked
 12     request             status address, used length, head index, queue, list size, the
                            NVMe status to return and the virtio status it maps to
@@ -71,7 +73,8 @@ The bench drives each input port and models the peer behind it.
   races the design's registers.
 * The NVMe model takes submission entries (with optional backpressure), reads each PRP list over
   the AXI port as a controller would, and completes each command after a delay, in order or in a
-  random order. It can hold all completions until released. It picks the status from the case.
+  random order. It can hold all completions until released, or release only the requests that
+  hold chosen PRP lists. It picks the status from the case.
 * The AXI master issues the list reads and each run's own reads, up to eight ahead of their data,
   with optional ``prp_rready`` backpressure.
 * The router model returns one credit for each flit after a set or random delay of 1 to 40
@@ -111,17 +114,22 @@ Scoreboard:
 * After the run every request sent is completed exactly once, or lost in a core reset, and every
   punt, event and firmware completion has appeared.
 
-Races with a reset are judged as follows, because the far domain learns of a reset only through
-the flush request.
+Races with a reset are judged by the Resets section of the port note, because the far domain
+learns of a reset only through the flush request.
 
 * A request in flight at a core reset is lost. An entry of it may still leave if its first beat
-  is taken within the same allowance as the port rules below, and it is then finished. Its later
-  completion must give a stale-epoch event. A completion taken before the reset may give that
-  event or nothing. A read taken before or during the reset may return its entries or SLVERR.
+  is taken by the tenth pcie edge after ``core_rst_n`` falls, and an entry whose first beat was
+  taken before the reset must be finished whole and equal to the model's. A completion taken from
+  the fall of ``core_rst_n`` until ``cqe_tready`` reopens is dropped without an event, and so is
+  one already inside the block. A completion of the old epoch taken after that must give a
+  stale-epoch event. A read taken before or during the reset may return its entries or SLVERR.
 * A request outstanding at a pcie reset, or taken on the descriptor port within 16 core cycles
-  after ``pcie_rst_n`` falls, may be completed by the abort walk with IOERR. One whose completion
-  entry was already taken may also complete with its own status. It completes exactly once either
-  way, and no entry of it appears after it has been completed.
+  after ``pcie_rst_n`` falls, may be completed by the abort walk with IOERR. It completes exactly
+  once, and no entry of it appears after it has been completed.
+* A completion taken before a pcie reset and not yet written either completes its request with
+  its own status, with no event, or is dropped with an event (reason 1 or 2) that comes after the
+  walk has completed the request with IOERR. When the walk wrote IOERR and the entry's own status
+  maps to something else, the event is required.
 
 Port rules:
 
@@ -131,12 +139,16 @@ Port rules:
   accepted, and no data comes without a read outstanding.
 * The block never sends a flit without a credit. A credit returned at edge ``t`` counts for flits
   from edge ``t + 1``, the earliest that any design with registered inputs can use it.
-* From the second core edge of a core reset, ``desc_tready`` and ``noc_valid`` are low. From the
-  second pcie edge of a pcie reset, ``sqe_tvalid``, ``prp_rvalid``, ``prp_arready`` and
-  ``cqe_tready`` are low. From the fifth pcie edge of a core reset, ``prp_arready`` and
-  ``cqe_tready`` are low. The power-on reset is given four edges before these checks start.
-  The plusarg ``+reset_edges=N`` moves the second edge to edge ``N + 1`` (and the fifth to
-  ``N + 4``) to look past a slow reset. The listed runs do not use it.
+* Each domain is checked at the edges of its own clock, counted from the first edge after its
+  pin falls. Its ready outputs (``desc_tready``, or ``cqe_tready`` and ``prp_arready``) must be low
+  from edge 4 and its valid outputs (``noc_valid``, or ``sqe_tvalid`` and ``prp_rvalid``) from
+  edge 5, for as long as the pin is low. After the pin rises both stay low through edge 10 in the
+  core domain, which holds its reset for the synchronizer and eight more cycles, and through edge 3
+  in the pcie domain. The power-on reset is judged the same way, counted from the first edge.
+* For a core reset, ``cqe_tready`` and ``prp_arready`` must be low from the tenth pcie edge after
+  ``core_rst_n`` falls until the core domain is out of reset as above.
+* The bench prints how many edges each of these rules judged, and the reset runs fail if a rule
+  judged none.
 * After both resets, no control output is unknown (in the four-state simulator).
 
 A watchdog ends a run that passes 400,000 core cycles, or that sees no transfer on any port for
@@ -196,20 +208,27 @@ Plusargs              Drives and checks                                         
                       data).
 ``+test=core_reset``  First a pcie reset with nothing outstanding. Then a core      findings 2, 3, 4,
                       reset with credits out, the CQE crossing full, entries held   case epoch after a
-                      in the SQ crossing, one entry between its beats and a         pcie reset alone
-                      16-beat read in flight. Credits offered during the reset
-                      must be ignored. A configuration packet, an AR and a stale
-                      completion are offered in the first cycle after. Later
-                      completions must give stale-epoch events, old list reads
-                      SLVERR, and new CIDs the next epoch. A second core reset
-                      with empty crossings follows.
+                      in the SQ crossing, a 16-beat read in flight and one entry    pcie reset alone,
+                      between its beats while ``sqe_tready`` is low, which must be  case core reset
+                      finished whole. Credits offered during the reset must be      between the beats
+                      ignored. A configuration packet, an AR and a stale            of an entry, case
+                      completion are offered in the first cycle after. Later        firmware
+                      completions must give stale-epoch events, old list reads      completion after
+                      SLVERR, and new CIDs the next epoch. Firmware completions     a core reset
+                      then use the rings configured after the reset. A second
+                      core reset with empty crossings follows.
 ``+test=pcie_reset``  Pcie reset with the same crossings full and chains arriving   finding 2, case
                       during it. Every outstanding request must complete once with  reset arriving
                       IOERR, no entry of an aborted request may appear later, and   while a flush edge
                       chains waiting in the chain buffer are translated after the   is still in its
-                      walk. A completion and a read of another epoch are offered    synchronizer
-                      in the first cycle after. A second reset with empty
-                      crossings follows. Then six rounds of: both resets released
+                      walk. A completion and a read of another epoch are offered    synchronizer,
+                      in the first cycle after. A second reset with empty           case completion
+                      crossings follows. Then three completions wait behind a       held in the read
+                      stalled 21-flit punt, two in the flit queue and one in the    register at a
+                      read register, when a third reset falls. The last must be     pcie reset
+                      dropped with an event after the walk has completed its
+                      request, never completed twice. Then six rounds of: both
+                      resets released
                       together and a core reset 2 to 17 cycles later, a chain, a
                       core reset 3 to 18 cycles after it and a pcie reset one
                       cycle after its entry leaves (or 40 cycles later), and a
@@ -219,8 +238,11 @@ Plusargs              Drives and checks                                         
                       with two more waiting, and released the same way. Then 240
                       list requests completed in random order after 40 to 500 pcie
                       cycles, so that lists are freed and granted in many
-                      patterns. Last, submission entries refused for 600 cycles
-                      while 80 requests arrive, so that the SQ buffer fills.
+                      patterns. Then, with all 64 lists held, pairs of lists are
+                      freed and taken again: every list against list 0, each
+                      power of two below it and its neighbour below. Last,
+                      submission entries refused for 600 cycles while 80
+                      requests arrive, so that the SQ buffer fills.
 ``+test=random``      A random mix from the model (seed 1): every kind of request,  all
 ``+seed=1``           punts, firmware completions, malformed packets, queue and
                       window operations, injected completions and idle gaps, with
@@ -228,6 +250,11 @@ Plusargs              Drives and checks                                         
 ====================  ============================================================  ==================
 
 ``random_2.hex`` is generated too and runs with ``+test=random +seed=2`` outside the listed runs.
+
+The ``pcie_reset`` run fails at present. Completions that were taken before ``pcie_rst_n`` fell and
+still wait in the completion crossing are discarded by the flush, and the walk completes their
+requests with IOERR without an event, which the Resets table of the port note does not allow. The
+failure is listed as open in ``tb/pending``.
 
 Figures
 =======
@@ -275,6 +302,9 @@ What the bench does not check
   ``latency``. The throughput figure is taken only with the workload's settings.
 * Resets in the random mix, and injected completions while other requests are outstanding (apart
   from the duplicate cases, which run with one request in flight).
-* The 16-cycle window for chains racing a pcie reset is the bench's own allowance. The port note
-  gives no bound.
+* How long the ports stay closed after the reset has ended inside, and the exact epoch values,
+  which depend on how the flushes of the two domains overlap.
+* Which free list or tag the search picks. Only duplicates are seen, so a fault that picks another
+  free list is invisible. The free-list pairs cover lists only, not the 256 tags.
+* Entries past the end of a list, which the port note leaves undefined.
 * Scan shift, which has its own simulation.

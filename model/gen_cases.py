@@ -16,6 +16,7 @@ OP_SYNC = 0x04
 OP_INJECT = 0x05
 OP_KNOB = 0x06
 OP_WAIT = 0x07
+OP_RELEASE = 0x08
 OP_SQE_LOW = 0x10
 OP_SQE_HIGH = 0x11
 OP_REQUEST = 0x12
@@ -86,6 +87,9 @@ class Case:
 
     def inject(self, kind, value=0):
         self.emit(OP_INJECT, kind, value)
+
+    def release(self, first, second=0xFF):
+        self.emit(OP_RELEASE, first, second)
 
     # PACKETS
 
@@ -592,6 +596,11 @@ def core_reset():
     case.sync(2)
     standard_queues(case, 4)
     case.window(0x0000_0080_0000_0000)
+
+    # Firmware completions on queues configured after the reset
+    for queue in (1, 3):
+        sequence, outcome = case.chain(queue, 8, 0, [(case.data_address(), 4096)])
+        case.firmware(queue, (outcome.head >> 32) & 0xFFFF, 300 + queue)
     case.knob(KNOB_LIST_READ, 1)
     case.knob(KNOB_HOLD, 0)
     for number in range(20):
@@ -628,6 +637,20 @@ def pcie_reset():
     case.sync(4)
     for number in range(4):
         case.transfer(number, TYPE_IN, 8192)
+    case.quiet()
+
+    # Completions held behind a stalled punt: two in the flit queue, one in the read register
+    case.knob(KNOB_DELAY_MIN, 0)
+    case.knob(KNOB_DELAY_MAX, 0)
+    case.knob(KNOB_HOLD, 1)
+    for number in range(3):
+        case.transfer(number, TYPE_IN, 4096, nvme_status=0x002 if number == 1 else 0)
+    case.wait_submitted()
+    case.knob(KNOB_CREDIT_HOLD, 1)
+    case.chain(3, 8, 0, [(case.data_address(), 4096)] * 17)
+    case.idle(40)
+    case.knob(KNOB_HOLD, 0)
+    case.sync(5)
     case.quiet()
 
     for step in range(6):
@@ -672,6 +695,27 @@ def exhaustion():
     case.knob(KNOB_DELAY_MAX, 500)
     for number in range(240):
         case.transfer(number % 2, TYPE_IN if number % 3 else TYPE_OUT, 4096 * (3 + number % 14))
+    case.quiet()
+
+    # Pairs of free lists
+    # With every list held, two lists are freed and taken again. The two lowest free lists decide
+    # the search, so each pair pits one list against a lower one.
+    case.knob(KNOB_DELAY_MIN, 0)
+    case.knob(KNOB_DELAY_MAX, 0)
+    case.knob(KNOB_LIST_READ, 0)
+    case.knob(KNOB_HOLD, 1)
+    for number in range(64):
+        case.transfer(number % 2, TYPE_IN, 16384)
+    case.wait_outstanding(64)
+    for upper in range(1, 64):
+        lowers = sorted({1 << bit for bit in range(6) if 1 << bit < upper} | {0, upper - 1})
+        for lower in lowers:
+            case.release(lower, upper)
+            case.transfer(0, TYPE_IN, 16384)
+            case.transfer(1, TYPE_OUT, 16384)
+            case.wait_outstanding(64)
+    case.knob(KNOB_HOLD, 0)
+    case.knob(KNOB_LIST_READ, 1)
     case.quiet()
 
     # SQ buffer full
