@@ -2,8 +2,8 @@ DESIGN := vblk_xlat
 BUILD := build
 
 # Queue count for synthesis. Other counts than the RTL's default build in folders of their own.
-NUM_QUEUES ?= 16
-QUEUE_SUFFIX := $(if $(filter-out 16,$(NUM_QUEUES)),_q$(NUM_QUEUES))
+NUM_QUEUES ?= 11
+QUEUE_SUFFIX := $(if $(filter-out 11,$(NUM_QUEUES)),_q$(NUM_QUEUES))
 SYNTH := $(BUILD)/synth$(QUEUE_SUFFIX)
 FLOW := $(BUILD)/flow$(QUEUE_SUFFIX)
 KIT_DIR ?= $(FLOW_HOME)/platforms/asap7
@@ -17,10 +17,11 @@ PLACE_THREADS := 8
 export KIT_DIR LIB_DIR SDC NETLIST
 export FLOW_DIR := $(FLOW)
 
-.PHONY: all synth floorplan place cts global-route route finish gds layout handoff eco picture check-floorplan check-floorplan-fault equivalence early ci-flow ci bench model FORCE
+.PHONY: all synth floorplan place cts global-route route finish gds layout handoff eco picture check-floorplan check-floorplan-fault equivalence early ci-flow ci bench model signoff FORCE
 all: place
 
 include tools/tools.mk
+include scripts/checks.mk
 
 $(SYNTH) $(FLOW):
 	mkdir -p $@
@@ -109,11 +110,16 @@ HANDOFF := $(BUILD)/handoff
 VIEW_CORNERS := SS TT FF
 export HANDOFF_DIR := $(HANDOFF)
 
-handoff: $(HANDOFF)/$(DESIGN).gds $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/$(DESIGN)_$(shell echo $(corner) | tr A-Z a-z).lib)
+handoff: $(HANDOFF)/$(DESIGN).gds $(HANDOFF)/$(DESIGN).def $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/$(DESIGN)_$(shell echo $(corner) | tr A-Z a-z).lib)
 
 $(HANDOFF)/$(DESIGN).gds: $(FLOW)/$(DESIGN).gds
 	mkdir -p $(HANDOFF)
 	cp $< $@
+
+$(HANDOFF)/$(DESIGN).def: $(FLOW)/9_final.odb
+	mkdir -p $(HANDOFF)
+	cp $(FLOW)/9_final.def $@
+	cp $(FLOW)/9_final.odb $(HANDOFF)/$(DESIGN).odb
 
 $(HANDOFF)/$(DESIGN).spef: $(FLOW)/9_final.odb flow/handoff.tcl $(SDC)
 	mkdir -p $(HANDOFF)
@@ -172,3 +178,9 @@ bench:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench
 
 ci: bench ci-flow
+
+# SIGN-OFF
+# Outside CI: the layout to GDS, the hand-off views, the whole sign-off run and the own checks.
+signoff: layout handoff
+	signoff run signoff/$(DESIGN).toml
+	$(MAKE) own-checks

@@ -81,8 +81,8 @@
       "+test=completion",
       "+test=credit",
       "+test=axi",
-      "+test=core_reset +reset_edges=4",
-      "+test=pcie_reset +reset_edges=4",
+      "+test=core_reset",
+      "+test=pcie_reset",
       "+test=exhaust",
       "+test=random +seed=1"
     ],

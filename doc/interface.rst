@@ -354,9 +354,12 @@ Event                       Outcome at the ports
 ``pcie_rst_n`` alone        The NVMe side has lost its commands. Translation stops, the SQ buffer is
                             emptied, and every outstanding tag is completed with IOERR (status byte,
                             element and index as usual). Translation restarts after that walk. A
-                            completion already taken before the reset either completes its
-                            request with its own status before the walk, or is dropped after the
-                            walk with an event (reason 1 or 2), its request completed by the walk.
+                            completion already taken before the reset has one of three outcomes:
+                            it completes its request with its own status before the walk; it is
+                            still in the crossing, is dropped with the flush without an event,
+                            and the walk completes its request with IOERR; or it waits in the
+                            crossing's read register and is dropped after the walk with an event
+                            (reason 1 or 2), its request completed by the walk.
                             Chains taken in the 16 core_clk cycles after the pin falls may be
                             translated before translation stops, and are then completed by the
                             walk.

@@ -44,8 +44,9 @@ if {[info exists ::env(CORE_SITES)]} {
 set core_width [expr {$sites * $site_width}]
 set core_height [expr {$rows * $row_height}]
 
-# The margin holds the edge pins and the ends of the supply straps.
-set margin_x [expr {40 * $site_width}]
+# The margin holds the edge pins and the ends of the supply straps. It is 1.5 times wider on the
+# west and east sides, so that the die keeps the core's 3:2.
+set margin_x [expr {60 * $site_width}]
 set margin_y [expr {8 * $row_height}]
 set die_width [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]

@@ -3,7 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/synth/vblk_xlat.v"
-def = "build/flow/6_scan_stitch.def"
+def = "build/flow/9_final.def"
+gds = "build/flow/vblk_xlat.gds"
 
 [[mode]]
 name = "func"
