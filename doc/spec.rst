@@ -17,7 +17,7 @@ Sizes
 =====================================  ==============================================
 Item                                   Value
 =====================================  ==============================================
-Virtqueues (``NUM_QUEUES``)            16 planned, 8 to 24 allowed
+Virtqueues (``NUM_QUEUES``)            11, chosen from 8 to 24 by the routed count
 Tags (outstanding requests)            256, CID = {epoch[7:0], tag[7:0]}
 PRP lists                              64 lists of 16 entries in four 256x64 SRAMs
 Context store                          256 x 128 bits, one SRAM
@@ -27,8 +27,11 @@ NoC credits (``NOC_CREDITS``)          8
 Largest translated transfer            65,536 bytes, 17 page entries
 =====================================  ==============================================
 
-The size that moves most with ``NUM_QUEUES`` is the queue table, about 170 flops a queue. Throughput
-does not depend on it.
+The size that moves most with ``NUM_QUEUES`` is the queue table, about 140 flops and 330
+synthesized cells a queue. Throughput does not depend on it. The plan was 16 queues. The routed
+block held 53,835 instances at 16 queues (fill, taps and decaps aside) against 40,615 at
+synthesis, a growth of 1.33, so the count was set to 11, which routed to 50,870, nearest the
+planned 50,000 (see the queue count record under runs/).
 
 Clock domains
 =============

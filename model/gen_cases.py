@@ -91,6 +91,9 @@ class Case:
     def release(self, first, second=0xFF):
         self.emit(OP_RELEASE, first, second)
 
+    def core_reset(self):
+        self.block.reset()
+
     # PACKETS
 
     def packet(self, user, beats, nvme_status=0):
@@ -386,7 +389,8 @@ def punts():
     case.chain(4, TYPE_IN, 0, [(data(), 4096)])
     case.chain(5, TYPE_FLUSH, 0, [])
     case.chain(31, TYPE_IN, 3, [(data(), 1000)])
-    case.chain(24, TYPE_OUT, 0, [(data(), 4096)])
+    case.chain(NUM_QUEUES, TYPE_OUT, 0, [(data(), 4096)])
+    case.chain(NUM_QUEUES - 1, TYPE_OUT, 0, [(data(), 4096)])
     case.configure(2, enable=0)
     case.chain(2, TYPE_IN, 0, [(data(), 4096)])
     case.configure(2, shift=0)
@@ -401,6 +405,7 @@ def configuration():
     case.knob(KNOB_DELAY_MIN, 60)
     case.knob(KNOB_DELAY_MAX, 240)
     case.knob(KNOB_RANDOM_ORDER, 1)
+    case.firmware(5, 0x0505, 40)
     case.configure(0, shift=0, size_log2=3)
     case.configure(1, shift=0, size_log2=8, used_index=0xFFFC)
     case.configure(2, shift=2, size_log2=0)
@@ -441,6 +446,7 @@ def configuration():
     case.quiet()
     case.configure(2, enable=0, shift=2, size_log2=0, base=0x0000_0020_0020_0000)
     case.transfer(2, TYPE_IN, 4096, shift=2)
+    case.firmware(2, 0x0202, 9)
     case.configure(2, enable=1, shift=0, size_log2=1, base=0x0000_0020_0030_0000, used_index=7)
     case.transfer(2, TYPE_IN, 4096)
     case.transfer(2, TYPE_OUT, 512)
@@ -451,13 +457,18 @@ def configuration():
     case.packet(vm.tuser(vm.KIND_CONFIG, 1, 0x333), [0])
     case.packet(vm.tuser(vm.KIND_CONFIG, 1, 0x334), [3 | 1 << 8])
     case.packet(vm.tuser(vm.KIND_CONFIG, 1, 0x335), [0xFF])
-    case.configure(24, user_queue=24)
+    case.configure(NUM_QUEUES, user_queue=NUM_QUEUES)
     case.configure(31, user_queue=31)
     case.packet(vm.tuser(vm.KIND_CONFIG, 1, 0x336),
                 [vm.queue_config_beat(1, 0, 8, 1, 1, 0x50_0000, 0), vm.queue_config_beat(1, 0, 8, 1, 1, 0, 0)])
-    case.packet(vm.tuser(vm.KIND_FIRMWARE, 30, 0x337), [16])
+    case.packet(vm.tuser(vm.KIND_FIRMWARE, NUM_QUEUES, 0x337), [16])
     case.packet(vm.tuser(vm.KIND_FIRMWARE, 1, 0x338), [16, 16])
+    case.firmware(NUM_QUEUES - 1, 0x339, 16)
     case.transfer(1, TYPE_IN, 4096)
+
+    # The firmware completion refused at the start, once its queue is configured
+    case.configure(5, size_log2=4)
+    case.firmware(5, 0x0505, 40)
     case.quiet()
     return case
 
@@ -594,6 +605,7 @@ def core_reset():
     for number in range(10):
         case.transfer(number % 4, TYPE_IN, 4096 * (2 + number % 4))
     case.sync(2)
+    case.core_reset()
     standard_queues(case, 4)
     case.window(0x0000_0080_0000_0000)
 
@@ -607,7 +619,10 @@ def core_reset():
         case.transfer(number % 4, TYPE_IN if number % 3 else TYPE_OUT, 4096 * (1 + number % 5))
     case.quiet()
     case.sync(3)
+    case.core_reset()
+    case.firmware(1, 0x0631, 12)
     case.configure(1)
+    case.firmware(1, 0x0631, 12)
     for number in range(6):
         case.transfer(1, TYPE_IN, 8192)
     case.quiet()
@@ -637,6 +652,7 @@ def pcie_reset():
     case.sync(4)
     for number in range(4):
         case.transfer(number, TYPE_IN, 8192)
+    case.firmware(2, 0x0424, 77)
     case.quiet()
 
     # Completions held behind a stalled punt: two in the flit queue, one in the read register
@@ -644,7 +660,7 @@ def pcie_reset():
     case.knob(KNOB_DELAY_MAX, 0)
     case.knob(KNOB_HOLD, 1)
     for number in range(3):
-        case.transfer(number, TYPE_IN, 4096, nvme_status=0x002 if number == 1 else 0)
+        case.transfer(number, TYPE_IN, 4096, nvme_status=0x001 if number == 1 else 0)
     case.wait_submitted()
     case.knob(KNOB_CREDIT_HOLD, 1)
     case.chain(3, 8, 0, [(case.data_address(), 4096)] * 17)
@@ -656,9 +672,11 @@ def pcie_reset():
     for step in range(6):
         case.knob(KNOB_HOLD, 1)
         case.sync(10 + 2 * step)
+        case.core_reset()
         case.configure(0)
         case.transfer(0, TYPE_IN, 4096)
         case.sync(11 + 2 * step)
+        case.core_reset()
         case.knob(KNOB_HOLD, 0)
         case.configure(0)
         case.transfer(0, TYPE_IN, 4096)

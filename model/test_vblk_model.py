@@ -92,8 +92,26 @@ class ModelTest(unittest.TestCase):
         event = self.block.packet(vm.tuser(vm.KIND_CONFIG, 2, 0x77), [0x03])
         self.assertEqual(event.head & 0xFFFF, 0x0302)
         self.assertEqual((event.head >> 32) & 0xFFFF, 0x77)
-        self.assertIsInstance(self.block.packet(vm.tuser(vm.KIND_FIRMWARE, 24, 0), [5]), vm.Event)
-        self.assertIsInstance(self.block.packet(vm.tuser(vm.KIND_FIRMWARE, 3, 0), [5, 5]), vm.Event)
+        self.assertIsInstance(self.block.packet(vm.tuser(vm.KIND_FIRMWARE, vm.NUM_QUEUES, 0), [5]), vm.Event)
+        self.assertIsInstance(self.block.packet(vm.tuser(vm.KIND_CONFIG, vm.NUM_QUEUES, 0), [0x101]), vm.Event)
+        self.assertIsInstance(self.block.packet(vm.tuser(vm.KIND_FIRMWARE, 1, 0), [5, 5]), vm.Event)
+        self.assertIsInstance(self.block.packet(vm.tuser(vm.KIND_CONFIG, vm.NUM_QUEUES - 1, 0), [0x101]),
+                              vm.QueueUpdate)
+
+    def test_firmware_completion_needs_queue_operation(self):
+        packet = vm.tuser(vm.KIND_FIRMWARE, 3, 0x1234)
+        event = self.block.packet(packet, [40])
+        self.assertIsInstance(event, vm.Event)
+        self.assertEqual(event.head & 0xFFFF, 0x0302)
+        self.assertEqual((event.head >> 16) & 31, 3)
+        self.assertEqual((event.head >> 32) & 0xFFFF, 0x1234)
+        self.configure(3, shift=0, enable=0)
+        completion = self.block.packet(packet, [40])
+        self.assertEqual((completion.queue, completion.head, completion.length), (3, 0x1234, 40))
+        self.block.reset()
+        self.assertIsInstance(self.block.packet(vm.tuser(vm.KIND_FIRMWARE, 0, 7), [40]), vm.Event)
+        self.configure(0, shift=0)
+        self.assertIsInstance(self.block.packet(vm.tuser(vm.KIND_FIRMWARE, 0, 7), [40]), vm.FirmwareCompletion)
 
     # STATUS
 

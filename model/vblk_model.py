@@ -1,7 +1,7 @@
 from dataclasses import dataclass, field
 
 PAGE = 4096
-NUM_QUEUES = 16
+NUM_QUEUES = 11
 MAX_DESCRIPTORS = 19
 MAX_DATA_BYTES = 65536
 
@@ -142,6 +142,7 @@ class FirmwareCompletion:
 class Block:
     num_queues: int = NUM_QUEUES
     queues: list = field(default_factory=list)
+    configured: list = field(default_factory=list)     # a queue operation since reset
     window: int = 0
 
     def __post_init__(self):
@@ -149,6 +150,7 @@ class Block:
 
     def reset(self):
         self.queues = [Queue() for _ in range(32)]
+        self.configured = [False] * 32
         self.window = 0
 
     def packet(self, user, beats):
@@ -168,10 +170,15 @@ class Block:
                               namespace=(data >> 32) & 0xFFFFFFFF, base=(data >> 64) & MASK64,
                               used_index=(data >> 128) & 0xFFFF)
                 self.queues[queue] = state
+                self.configured[queue] = True
                 return QueueUpdate(queue, Queue(**vars(state)))
             if operation == 2:
                 self.window = (data >> 64) & MASK64
                 return None
+            return malformed(queue, head)
+
+        # A queue left unconfigured since reset has no ring, so its firmware completion is refused.
+        if not self.configured[queue]:
             return malformed(queue, head)
         return FirmwareCompletion(queue, head, data & 0xFFFFFFFF)
 
