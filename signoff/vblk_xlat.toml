@@ -36,3 +36,33 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 [[goal]]
 figure = "ir_drop_pct"
 max = 1.5
+
+# CLOCK CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "pcie_rst_n"]
+reason = "asynchronous reset pins, each sampled by a two-flop synchronizer in its own domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cqe_crossing.u_fifo.write_gray", "u_cqe_crossing.u_fifo.read_gray",
+        "u_prp_read.u_request_crossing.write_gray",
+        "u_prp_read.u_data_crossing.write_gray", "u_prp_read.u_data_crossing.read_gray",
+        "u_sq_buffer.u_egress.write_gray", "u_sq_buffer.u_egress.read_gray"]
+reason = "Gray pointers of the four crossing FIFOs"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reset.core_req", "u_reset.core_ack", "u_reset.pcie_req", "u_reset.pcie_ack"]
+reason = "flush request and acknowledge of each domain, crossing as one 2-bit value taken when two samples agree"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reset.pcie_epoch"]
+reason = "the epoch changes only while the core domain flushes and is copied after the acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cqe_crossing.u_fifo.g_entry*", "u_prp_read.u_request_crossing.g_entry*",
+        "u_prp_read.u_data_crossing.g_entry*", "u_sq_buffer.u_egress.g_entry*"]
+reason = "FIFO words, read only after the synchronized write pointer shows them"
