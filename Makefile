@@ -9,6 +9,7 @@ FLOW := $(BUILD)/flow$(QUEUE_SUFFIX)
 KIT_DIR ?= $(FLOW_HOME)/platforms/asap7
 LIB_DIR := $(BUILD)/flow/lib
 SDC := constraints/func.sdc
+LAYOUT_SDC := constraints/layout.sdc
 NETLIST := $(SYNTH)/$(DESIGN).v
 SRAM_MASTERS := fakeram_256x64 fakeram_256x128 fakeram7_64x256
 SYNTH_THREADS := 4
@@ -55,11 +56,12 @@ $(eval $(call sum_rule,$(SYNTH)/synth.sum,$(SYNTH)/files.txt $(SYNTH)/parameters
 synth: $(NETLIST)
 
 # LAYOUT
+# The layout stages read their own constraints, the functional ones with scan_en free.
 # $(call stage_rule,NAME,SCRIPT,INPUTS)
 define stage_rule
-$(eval $(call sum_rule,$(FLOW)/$(1).sum,flow/common.tcl $(2) $(3)))
+$(eval $(call sum_rule,$(FLOW)/$(1).sum,flow/common.tcl $(2) $(3) $(LAYOUT_SDC)))
 $(FLOW)/$(1).odb: $(FLOW)/$(1).sum
-	$$(call layout_stage,$(2),$(FLOW)/$(1).log)
+	SDC=$(LAYOUT_SDC) $$(call layout_stage,$(2),$(FLOW)/$(1).log)
 endef
 $(eval $(call stage_rule,1_floorplan,flow/floorplan.tcl,$(NETLIST) $(SDC) $(LIB_DIR)/libraries.sum))
 $(eval $(call stage_rule,2_scan_swap,flow/scan_swap.tcl,$(FLOW)/1_floorplan.odb $(SDC)))
@@ -78,7 +80,7 @@ $(eval $(call stage_rule,9_final,flow/finish.tcl,$(FLOW)/8_2_detailed_route.odb 
 ECO_SCRIPT ?=
 eco: $(FLOW)/9_final.odb
 	test -n "$(ECO_SCRIPT)" && test -f "$(ECO_SCRIPT)"
-	ECO_SCRIPT=$(abspath $(ECO_SCRIPT)) $(call layout_stage,flow/eco.tcl,$(FLOW)/10_eco.log)
+	ECO_SCRIPT=$(abspath $(ECO_SCRIPT)) SDC=$(LAYOUT_SDC) $(call layout_stage,flow/eco.tcl,$(FLOW)/10_eco.log)
 
 floorplan: $(FLOW)/4_power.odb
 place: $(FLOW)/6_scan_stitch.odb

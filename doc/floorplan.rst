@@ -124,13 +124,23 @@ Every plain flop is replaced by its ``SDFH`` scan twin right after the floorplan
 ``QN``, so each stage of a chain inverts. The reset synchronizers keep their flops with an
 asynchronous reset, which have no scan twin.
 
-After the first global placement the flops are stitched into 16 chains by location. Chains 0 to 13
-take the core_clk flops and chains 14 and 15 the pcie_clk flops, so no chain mixes clocks. Each
-clock's flops are cut into slices of equal count from west to east. A chain runs north through the
-west half of its slice and back south through the east half, so that it starts and ends near its
-pins on the south edge. A flop that takes data from a flop of the other clock (a synchronizer's
-first stage or a crossing's read register) never ends a chain. ``scan_en`` drives a tree of
-buffers built by location, at most 24 loads a net, which repair does not rebuild.
+After the first global placement the flops are stitched into 16 chains. Chains 0 to 13 take the
+core_clk flops and chains 14 and 15 the pcie_clk flops, so no chain mixes clocks. Each clock's
+flops are cut into slices of equal count from west to east. Within a slice the path runs north
+through the west half and back south through the east half, so that the chain starts and ends near
+its pins on the south edge. The flops behind one clock gate are then taken one after another, in
+the order in which the path meets them, and the gates follow each other by the mean position of
+their flops on the path. Flops of one gate share a branch of the clock tree, so most steps of a
+chain see little skew. Ordering by location alone cost about 3,500 more hold buffers, nearly all of
+them on ``SI`` pins. A flop that takes data from a flop of the other clock (a synchronizer's first
+stage or a crossing's read register) never ends a chain.
+
+Each ``scan_in`` and ``scan_out`` pin has its own ``BUFx4`` next to it. These buffers are marked
+dont_touch, because timing-driven placement otherwise removes the input buffers as needless. Their
+nets stay free, so hold repair can add delay behind them. ``scan_en`` drives a tree of buffers built
+by location, at most 24 loads a net, which repair does not rebuild. The tree's nets carry the
+suffix ``_net``, since a netlist reader refuses a cell and a net of the same name. The final stage
+stops on any such pair.
 
 Clock trees
 ===========
@@ -179,6 +189,18 @@ Hold is repaired at the slow and the fast corner together, with a margin of 4 ps
 and 8 ps at global route. Only ends below the margin are repaired. The kit's ``HB`` delay cells,
 barred elsewhere with the other fractional drives, may be used for hold.
 
+The layout stages read ``constraints/layout.sdc``. It reads the functional constraints and then
+leaves ``scan_en`` free, so that one repair covers the functional paths and the shift paths
+together. With ``scan_en`` held at 0 the flow never timed hold from the ``scan_in`` pins, and
+sign-off found 16 of them failing in shift mode. The scan ports get the shift mode's hold checks
+against the clock of their chain and keep the functional bound of one core period for setup.
+``scan_en`` itself is bounded to one core period without a hold check, since it is constant in
+both signed-off modes.
+
+Sign-off measures the port budgets from the clock arrival of its own extraction, which lay a few ps
+earlier than the flow's, and a port path that the flow repaired to 8 ps missed by 0.7 ps at FF.
+Every input is therefore taken 10 ps early at its minimum in the layout constraints.
+
 After the tree, the flow sets ``clock_tree_built`` and reads the constraints again, so the port
 budgets count from the mean clock arrival at the registers before any timing repair.
 
@@ -195,12 +217,12 @@ adjustment that keeps room for detailed routing:
 Layer  Dir.   Pitch um   Tracks per  Adjustment   Use after routing
                          gcell
 =====  =====  =========  ==========  ===========  =================
-M2     H      0.036      15.8        0.50         22%
-M3     V      0.036      15.8        0.15         24%
+M2     H      0.036      15.8        0.50         21%
+M3     V      0.036      15.8        0.10         25%
 M4     H      0.048      11.9        0.10         29%
-M5     V      0.048      11.9        0.25         16%
-M6     H      0.064      8.9         0.10         28%
-M7     V      0.064      8.9 (5.9    0.25         15%
+M5     V      0.048      11.9        0.25         20%
+M6     H      0.064      8.9         0.10         27%
+M7     V      0.064      8.9 (5.9    0.25         19%
                          free)
 =====  =====  =========  ==========  ===========  =================
 
@@ -209,11 +231,12 @@ the east SQ bank. Its 520 signal pins on M4 stand over 46.8 um, 6.3 in every gce
 all leave west into the 12 um channel. The wires that pass over the bank can use M6 alone, since
 the macros block M1 to M4. With 0.25 on M4 and M6, 28 gcell edges overflowed there, 21 of them on
 M6. M4 and M6 are about a third full elsewhere, so they keep 90% of their room (10.7 M4 and 8.0 M6
-tracks a row). One vertical M3 edge at the south mouth of the same channel still reads one track
-over the adjusted capacity, within the real tracks.
+tracks a row). M3 is a quarter full and keeps 90%.
 
-Repair on the global routes runs for setup, hold and slew. The repaired cells are legalized and
-their nets routed again incrementally before detailed routing, which runs on 8 threads.
+Repair on the global routes runs for setup, hold and slew. The repaired cells are legalized and the
+whole design is routed again with the congestion iterations before detailed routing, which runs on
+8 threads. An incremental route of the repaired nets left one gcell edge by the SQ channel over
+its adjusted capacity, which the full route clears in about a second.
 
 Fill and final views
 ====================
@@ -247,8 +270,9 @@ legalizes, routes again every net of a new, resized or moved cell, fills and ext
 Timing constraints
 ==================
 
-``constraints/func.sdc`` and ``constraints/shift.sdc`` hold one mode each. Times are in ps and
-loads in fF.
+``constraints/func.sdc`` and ``constraints/shift.sdc`` hold one mode each, and sign-off times
+both. The layout stages read ``constraints/layout.sdc``, described under hold repair. Times are in
+ps and loads in fF.
 
 =======================  ===============  ==============
 Item                     func             shift

@@ -126,6 +126,16 @@ proc check_supplies {} {
     if {$open} { error "$open supply pins are not connected" }
 }
 
+# A netlist reader refuses a cell that has the name of a net.
+proc check_names {} {
+    set block [ord::get_db_block]
+    set clashes {}
+    foreach inst [$block getInsts] {
+        if {[$block findNet [$inst getName]] ne "NULL"} { lappend clashes [$inst getName] }
+    }
+    if {[llength $clashes]} { error "[llength $clashes] cells have the name of a net: [lrange $clashes 0 9]" }
+}
+
 proc check_macros {} {
     global sram_masters
     set block [ord::get_db_block]

@@ -25,6 +25,7 @@ if {$cell_width != $row_width} {
     error "rows not filled: [expr {($row_width - $cell_width) / 54}] sites empty"
 }
 check_supplies
+check_names
 
 # FINAL DATABASE
 # Written before extraction, which drops the router's patches.

@@ -12,15 +12,17 @@ unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_R */HB*xp67_ASAP7_75t_L}]
 # east SQ bank (x = 147.1 to 148.2 um), where the bank's 520 M4 pins leave into the channel and
 # the wires over the bank can only pass on M6. M4 and M6 are a third full elsewhere, so they keep
 # 90% of their room. That left one vertical M3 edge over by a track at the south mouth of the same
-# channel, and M3 is a quarter full, so it keeps 85%.
+# channel, and M3 is a quarter full, so it keeps 90%.
 set_global_routing_layer_adjustment M2 0.50
-set_global_routing_layer_adjustment M3 0.15
+set_global_routing_layer_adjustment M3 0.10
 set_global_routing_layer_adjustment M4 0.10
 set_global_routing_layer_adjustment M5 0.25
 set_global_routing_layer_adjustment M6 0.10
 set_global_routing_layer_adjustment M7 0.25
 
 # GLOBAL ROUTE
+# The router writes a congestion report only where an edge is over, so the last run's are removed.
+file delete $flow_dir/8_1_congestion.rpt $flow_dir/8_1_congestion_repaired.rpt
 global_route -congestion_iterations 100 -congestion_report_file $flow_dir/8_1_congestion.rpt -verbose
 
 # REPAIR ON GLOBAL ROUTES
@@ -31,10 +33,11 @@ repair_timing -setup -setup_margin 5
 # the hold margin here is twice that of the tree stage.
 repair_timing -hold -hold_margin 8 -setup_margin 0 {*}$::hold_repair_options
 
-# The repaired cells are legalized and their nets routed again.
-global_route -start_incremental
+# The repaired cells are legalized and the whole design is routed again. The incremental route
+# left one edge over capacity next to the east SQ bank, which a full route with its congestion
+# iterations clears in about a second.
 detailed_placement
-global_route -end_incremental -congestion_report_file $flow_dir/8_1_congestion_repaired.rpt
+global_route -congestion_iterations 100 -congestion_report_file $flow_dir/8_1_congestion_repaired.rpt
 check_placement
 
 # REPORTS

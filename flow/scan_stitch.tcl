@@ -37,13 +37,28 @@ proc centre {inst} {
     set box [$inst getBBox]
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
+# Flops behind one clock gate share a branch of the tree, so a chain takes them one after another,
+# in the order in which the path meets them. A step between branches costs hold buffers for the skew
+# between them, and ordering by location alone made thousands of such steps.
 proc order_chain {members} {
     set placed [lmap inst $members { concat [centre $inst] $inst }]
     set placed [lsort -integer -index 0 $placed]
     set half [expr {[llength $placed] / 2}]
     set west [lsort -integer -index 1 [lrange $placed 0 [expr {$half - 1}]]]
     set east [lsort -integer -decreasing -index 1 [lrange $placed $half end]]
-    lmap item [concat $west $east] { lindex $item 2 }
+
+    set groups {}
+    set sums {}
+    set position 0
+    foreach item [concat $west $east] {
+        set inst [lindex $item 2]
+        set clock_net [[$inst findITerm CLK] getNet]
+        dict lappend groups $clock_net $inst
+        dict incr sums $clock_net $position
+        incr position
+    }
+    set ranked [lmap {clock_net group} $groups { list [expr {[dict get $sums $clock_net] / double([llength $group])}] $group }]
+    concat {*}[lmap item [lsort -real -index 0 $ranked] { lindex $item 1 }]
 }
 proc slice {members count} {
     set placed [lsort -integer -index 0 [lmap inst $members { concat [centre $inst] $inst }]]
@@ -96,6 +111,7 @@ proc port_location {name} {
     list [$box xMin] [$box yMin]
 }
 
+set port_buffers {}
 set index 0
 foreach chain $chains {
     set port_in [[$block findBTerm "scan_in\[$index\]"] getNet]
@@ -105,6 +121,7 @@ foreach chain $chains {
     [$buffer findITerm A] connect $port_in
     set previous [odb::dbNet_create $block "scan_in_buffered_$index"]
     [$buffer findITerm Y] connect $previous
+    lappend port_buffers $buffer
 
     foreach inst $chain {
         [$inst findITerm SI] connect $previous
@@ -136,6 +153,7 @@ foreach chain $chains {
         if {[$tie_net getITermCount] == 0} { odb::dbNet_destroy $tie_net }
     }
     [$buffer findITerm A] connect $previous
+    lappend port_buffers $buffer
 
     puts [format "scan: chain %2d %s %5d flops" $index $domain([lindex $chain 0]) [llength $chain]]
     incr index
@@ -190,7 +208,7 @@ while {[llength $loads] > 24 || $level == 0} {
         }
         set name "scan_enable_${level}_[llength $drivers]"
         set buffer [new_buffer $name $master [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]]
-        set net [odb::dbNet_create $block $name]
+        set net [odb::dbNet_create $block ${name}_net]
         foreach iterm $group {
             $iterm disconnect
             $iterm connect $net
@@ -204,7 +222,7 @@ while {[llength $loads] > 24 || $level == 0} {
 }
 lassign [port_location scan_en] x y
 set root [new_buffer scan_enable_root BUFx12_ASAP7_75t_R $x $y]
-set root_net [odb::dbNet_create $block scan_enable_root]
+set root_net [odb::dbNet_create $block scan_enable_root_net]
 foreach iterm $loads {
     $iterm disconnect
     $iterm connect $root_net
@@ -216,6 +234,10 @@ puts "scan: scan_en tree of $level levels"
 # Repair must not rebuild the tree.
 set_dont_touch [get_nets scan_enable_*]
 set_dont_touch [get_cells scan_enable_*]
+
+# Timing-driven placement removed the scan_in buffers as needless, which left the ports on the first
+# flop of each chain. Their nets stay free, so hold repair can still pad behind them.
+set_dont_touch [get_cells [lmap buffer $port_buffers { $buffer getName }]]
 
 # PLACEMENT OF THE NEW CELLS
 global_connect
@@ -229,6 +251,7 @@ check_placement
 estimate_parasitics -placement
 check_endpoints
 check_supplies
+check_names
 report_design_area
 foreach clock {core_clk pcie_clk} {
     report_checks -path_group $clock -group_path_count 3 -fields {fanout} -digits 1 > $flow_dir/6_timing_$clock.rpt

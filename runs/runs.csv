@@ -10,3 +10,6 @@ r06,global_route_layers,39566,9_final,114.0,0,3.7,0,1,0,10538.1,0.561,53578,firs
 r07,routed_hold_padding,40615,9_final,67.8,0,1.8,0,1,0,10412.9,0.555,51968,new RTL; hold repair at global route padded 1852 buffers for 39 failing ends
 r08,routed_hold_padding,40615,9_final,53.4,0,-0.1,-0.1,1,0,10285.9,0.551,49684,only failing ends repaired; margin 4 ps at tree and global route; one scan end misses by 0.1 ps after extraction
 r09,routed_hold_padding,40615,9_final,53.3,0,1.7,0,1,0,10430.5,0.555,52161,margin 8 ps at global route; 3019 hold buffers there; clean at both corners
+r10a,layout_signoff_faults,39066,9_final,50.7,0,1.2,0,0,0,10044.3,0.555,50139,layout constraints with scan_en free and inputs 10 ps early at hold; scan port buffers kept; M3 at 0.10; chains by location; 5169 hold buffers
+r10b,layout_signoff_faults,39066,9_final,84.5,0,1.2,0,1,0,9830.9,0.548,46809,chains ordered by clock gate; 1665 hold buffers; the incremental route left one edge at capacity
+r10,layout_signoff_faults,39066,9_final,83.1,0,1.3,0,0,0,9830.9,0.548,46809,full global route after repair; sign-off slack electrical parasitics clocks pass; hold at FF 2.0 ps at sign-off
