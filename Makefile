@@ -2,8 +2,8 @@ DESIGN := vblk_xlat
 BUILD := build
 
 # Queue count for synthesis. Other counts than the RTL's default build in folders of their own.
-NUM_QUEUES ?= 11
-QUEUE_SUFFIX := $(if $(filter-out 11,$(NUM_QUEUES)),_q$(NUM_QUEUES))
+NUM_QUEUES ?= 22
+QUEUE_SUFFIX := $(if $(filter-out 22,$(NUM_QUEUES)),_q$(NUM_QUEUES))
 SYNTH := $(BUILD)/synth$(QUEUE_SUFFIX)
 FLOW := $(BUILD)/flow$(QUEUE_SUFFIX)
 KIT_DIR ?= $(FLOW_HOME)/platforms/asap7
@@ -175,9 +175,9 @@ model:
 	sh model/murphi/run.sh $(BUILD)/model
 
 # CONTINUOUS INTEGRATION
-# The bench on the RTL, then the flow through placement with its checks, proof and early sign-off.
+# The bench, its coverage and its mutants on the RTL, then the flow through placement with its checks, proof and early sign-off.
 bench:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants
 
 ci: bench ci-flow
 

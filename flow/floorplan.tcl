@@ -30,13 +30,13 @@ foreach inst [$block getInsts] {
 }
 
 # OUTLINE
-# A 3:2 core, wide west to east, at 52% utilization by cells and macros.
-set utilization 0.52
+# A 3:2 core, wide west to east, at 52% utilization by cells and macros. The outline is fixed at
+# RTL freeze: the frozen netlist (22 queues, 9,654 um2 of scan cells and 7,326 um2 of macros)
+# gave 4,099 sites by 547 rows, and the die stays so while the netlist moves under later repair.
 set site_width 0.054
 set row_height 0.270
-set core_target [expr {($cell_area + $macro_area) / $utilization}]
-set sites [expr {int(ceil(sqrt(1.5 * $core_target) / $site_width))}]
-set rows [expr {int(ceil($sites * $site_width / 1.5 / $row_height))}]
+set sites 4099
+set rows 547
 if {[info exists ::env(CORE_SITES)]} {
     set sites $::env(CORE_SITES)
     set rows $::env(CORE_ROWS)

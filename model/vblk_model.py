@@ -1,7 +1,7 @@
 from dataclasses import dataclass, field
 
 PAGE = 4096
-NUM_QUEUES = 11
+NUM_QUEUES = 22
 MAX_DESCRIPTORS = 19
 MAX_DATA_BYTES = 65536
 

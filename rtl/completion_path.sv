@@ -2,7 +2,7 @@
 module completion_path
   import vblk_xlat_pkg::*;
 #(
-  parameter int unsigned NUM_QUEUES  = 11,
+  parameter int unsigned NUM_QUEUES  = 22,
   parameter int unsigned NOC_CREDITS = 8
 ) (
   input  logic         clk,                 // core_clk

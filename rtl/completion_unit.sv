@@ -2,7 +2,7 @@
 module completion_unit
   import vblk_xlat_pkg::*;
 #(
-  parameter int unsigned NUM_QUEUES = 11,
+  parameter int unsigned NUM_QUEUES = 22,
   parameter int unsigned ROOM_BITS  = 3
 ) (
   input  logic                 clk,

@@ -1,6 +1,6 @@
 // Per-queue table: translator fields written in stream order, used-ring fields owned by completions.
 module queue_table #(
-  parameter int unsigned NUM_QUEUES = 11
+  parameter int unsigned NUM_QUEUES = 22
 ) (
   input  logic        clk,
   input  logic        rst,

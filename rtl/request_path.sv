@@ -2,7 +2,7 @@
 module request_path
   import vblk_xlat_pkg::*;
 #(
-  parameter int unsigned NUM_QUEUES = 11
+  parameter int unsigned NUM_QUEUES = 22
 ) (
   input  logic         clk,                 // core_clk
   input  logic         rst,                 // synchronous, active high

@@ -2,7 +2,7 @@
 module translator
   import vblk_xlat_pkg::*;
 #(
-  parameter int unsigned NUM_QUEUES = 11
+  parameter int unsigned NUM_QUEUES = 22
 ) (
   input  logic              clk,
   input  logic              rst,

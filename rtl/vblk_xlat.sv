@@ -1,6 +1,6 @@
 // virtio-blk to NVMe request translator.
 module vblk_xlat #(
-  parameter int unsigned NUM_QUEUES  = 11,
+  parameter int unsigned NUM_QUEUES  = 22,
   parameter int unsigned NOC_CREDITS = 8
 ) (
   input  logic         core_clk,
