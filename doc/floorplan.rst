@@ -11,7 +11,7 @@ the four clock crossings live in a strip along the east edge.
 Outline
 =======
 
-The core is sized from the synthesized netlist at the floorplan step. The area counts every
+The core was sized from the synthesized netlist at RTL freeze. The area counts every
 standard cell at the size it has after the scan swap (each ``DFFHQN`` flop at the size of its
 ``SDFH`` twin) plus the seven macros, and that sum is 52% of the core:
 
@@ -19,11 +19,13 @@ standard cell at the size it has after the scan swap (each ``DFFHQN`` flop at th
 * core area = (cell area + 7,325.6 um2) / 0.52
 * core width = sqrt(1.5 x core area), core height = width / 1.5, rounded up to whole sites
   (0.054 um) and rows (0.270 um)
-* die = core plus 2.16 um on each side, for the edge pins and the ends of the straps
+* die = core plus 2.16 um at the north and south and 3.24 um at the west and east, for the edge
+  pins and the ends of the straps, so that the die keeps the core's 3:2
 
-With the plan's estimate of 8,500 um2 of cells, the core is 30,430 um2, about 213.7 x 142.4 um.
-The floorplan step writes the measured figures to ``build/flow/outline.txt``. Once the RTL is frozen,
-``CORE_SITES`` and ``CORE_ROWS`` fix the outline so that later netlists do not move it.
+The frozen netlist at 22 queues has 9,654 um2 of cells after the scan swap, so the core is
+(9,654 + 7,326) / 0.52 = 32,654 um2 at 4,099 sites by 547 rows, 221.3 x 147.7 um, in a die of
+227.8 x 152.0 um. The floorplan script holds these numbers, and the floorplan step writes the
+utilization that the netlist of the day gives to ``build/flow/outline.txt``.
 
 Macro rows
 ==========
@@ -44,9 +46,9 @@ Context SRAM       1 x fakeram_256x128 north        R0 (pins west)          16.7
 
 Both rows end 40 um short of the east core edge, where the pcie_clk strip begins. PRP banks 1 and
 2 stand back to back without a gap. The context SRAM is placed at the middle of the core, but never
-east of the west end of either row, so that it does not narrow the band. With the estimated core it
-stands at x = 70.1 to 86.8 um, just west of the PRP row, with its pins toward the completion
-pipeline.
+east of the west end of either row, so that it does not narrow the band. In the frozen die it
+stands at x = 80.9 to 97.7 um, just west of the PRP row (which starts at 97.7 um), with its pins
+toward the completion pipeline.
 
 The channels were sized from the pin count and the vertical tracks. A PRP channel holds 2 x 139
 pins. In 10 um it has 277 M3 tracks and 208 M5 tracks, less the M5 straps, so the pins use about
@@ -54,7 +56,7 @@ pins. In 10 um it has 277 M3 tracks and 208 M5 tracks, less the M5 straps, so th
 rest of the wires leave on M6, which crosses the macros (they block M1 to M4 only).
 
 The band between the rows is the core height less both macro heights: 142.4 - 42.0 - 46.8 = 53.6 um
-for the estimated core. It carries the 512-bit entry, the 256-bit list write and the completion
+for the estimated core, and 147.7 - 42.0 - 46.8 = 58.9 um for the frozen one. It carries the 512-bit entry, the 256-bit list write and the completion
 fields on M2, M4 and M6.
 
 Keep-outs
@@ -121,8 +123,8 @@ Scan
 ====
 
 Every plain flop is replaced by its ``SDFH`` scan twin right after the floorplan. ``SDFH`` has only
-``QN``, so each stage of a chain inverts. The reset synchronizers keep their flops with an
-asynchronous reset, which have no scan twin.
+``QN``, so each stage of a chain inverts. Every flop of the design has a synchronous reset or none,
+so every one has a scan twin, the synchronizers included.
 
 After the first global placement the flops are stitched into 16 chains. Chains 0 to 13 take the
 core_clk flops and chains 14 and 15 the pcie_clk flops, so no chain mixes clocks. Each clock's

@@ -11,7 +11,7 @@ Parameters
 ==============  =======  ====================================================================
 Parameter       Default  Meaning
 ==============  =======  ====================================================================
-``NUM_QUEUES``  11       virtqueues served (8 to 24); queue numbers 0 to ``NUM_QUEUES`` - 1
+``NUM_QUEUES``  22       virtqueues served (8 to 24); queue numbers 0 to ``NUM_QUEUES`` - 1
 ``NOC_CREDITS`` 8        flits the router's input buffer holds for this block
 ==============  =======  ====================================================================
 

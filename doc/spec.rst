@@ -17,7 +17,7 @@ Sizes
 =====================================  ==============================================
 Item                                   Value
 =====================================  ==============================================
-Virtqueues (``NUM_QUEUES``)            11, chosen from 8 to 24 by the routed count
+Virtqueues (``NUM_QUEUES``)            22, chosen from 8 to 24 by the routed count
 Tags (outstanding requests)            256, CID = {epoch[7:0], tag[7:0]}
 PRP lists                              64 lists of 16 entries in four 256x64 SRAMs
 Context store                          256 x 128 bits, one SRAM
@@ -28,10 +28,21 @@ Largest translated transfer            65,536 bytes, 17 page entries
 =====================================  ==============================================
 
 The size that moves most with ``NUM_QUEUES`` is the queue table, about 140 flops and 330
-synthesized cells a queue. Throughput does not depend on it. The plan was 16 queues. The routed
-block held 53,835 instances at 16 queues (fill, taps and decaps aside) against 40,615 at
-synthesis, a growth of 1.33, so the count was set to 11, which routed to 50,870, nearest the
-planned 50,000 (see the queue count record under runs/).
+synthesized cells a queue. Throughput does not depend on it. The plan was 16 queues. The count was
+set from routed layouts (fill, taps and decaps aside), and it moved once the flow changed: with
+scan chains ordered by location, 16 queues routed to 53,835 instances and 11 to 50,870; once the
+chains were ordered by clock gate, which removed about 3,500 hold buffers, 11 queues routed to
+46,809 and 18 to 22 queues to between 47,959 and 50,010. The count is 22, nearest the planned
+50,000. The queue count record under runs/ has the figures.
+
+RTL freeze
+----------
+
+The RTL is frozen at 22 queues. The outline that 52% starting utilization gives for the frozen
+netlist (9,654 um2 of scan cells and 7,326 um2 of macros) is a core of 4,099 sites by 547 rows,
+221.3 x 147.7 um, in a die of 227.8 x 152.0 um, 3:2 and wide west to east. The floorplan script
+holds these numbers. Later RTL changes need a reason from a report, a review or a failing test,
+named in their commit.
 
 Clock domains
 =============

@@ -40,12 +40,29 @@ Queues     Synthesized  Registers  Routed, estimated    Routed, estimated with
 A queue costs about 320 synthesized cells between 8 and 16 queues and about 225 between 16 and 24,
 about 137 registers each way, so about 410 routed instances below 16 queues.
 
-Recommendation: NUM_QUEUES = 11, which comes to about 50,200 routed instances with the flow as it
-stands (10 gives about 49,700). This rests on two things that can move it:
+The first recommendation was NUM_QUEUES = 11, which rested on the growth measured at 16 queues.
 
-* The hold margin at global route. r08, with 4 ps, routed 49,684 instances at 16 queues and then
-  16 would be the nearest. That run missed hold by 0.1 ps at one scan input, so it is not the
-  flow's setting.
-* The estimate for 11 queues assumes the growth measured at 16. No layout was run at 11.
+Measured counts
+===============
 
-The RTL default is left at 16.
+Routed layouts at several counts (fill, taps and decaps aside), each from the RTL of its time:
+
+=========  =====  ===========  ========  ===================================================
+Queues     Run    Synthesized  Routed    Flow
+=========  =====  ===========  ========  ===================================================
+16         r09    40,615       52,161    chains by location, 8 ps hold margin at global route
+11         r11    39,066       50,870    same flow
+9          r12    38,988       52,251    same flow; more hold buffers than at 11
+11         r10    39,066       46,809    chains by clock gate (1,665 hold buffers)
+18         r13    40,200       47,959    chains by clock gate
+19         r14    40,705       49,301    chains by clock gate
+20         r15    41,446       49,357    chains by clock gate
+21         r16    40,984       49,466    chains by clock gate
+22         r17    41,705       50,010    chains by clock gate
+=========  =====  ===========  ========  ===================================================
+
+The count moves by a few hundred instances from run to run, because hold repair does not add the
+same number of buffers each time; r12 at 9 queues routed to more than r11 at 11. Ordering the chains
+by clock gate (r10) removed about 3,500 hold buffers, so the growth over synthesis fell from 1.30
+to 1.20, and the count had to be measured again. With that flow 22 queues route to 50,010, the
+nearest to 50,000, and NUM_QUEUES is 22. The RTL default and the bench's cases follow it.

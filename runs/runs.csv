@@ -1,4 +1,5 @@
 run,record,rtl_cells,stage_reached,core_setup_wns_slow_ps,core_setup_tns_slow_ps,hold_wns_fast_ps,hold_tns_fast_ps,overflow_edges,router_drc,cell_area_um2,utilization,instances,note
+r00,first_placement,40204,6_scan_stitch,-5.6,-7.7,,,,,9582,0.531,43685,first placement of the whole RTL at 16 queues; ideal clocks; the floorplan check passes
 r01,clock_tree_hold,39566,7_cts (stopped),,,-104.5,,,,,,,SRAM clocks on the nearest leaf net; hold repair stopped at its cap of 10107 buffers; unread inputs stopped the endpoint check
 r02,clock_tree_hold,39566,7_cts,0 failing,0,0 failing,0,,,10806.9,0.569,55616,own buffer at each SRAM clock pin fed one level above the leaf; 10067 hold buffers; tree hold WNS -61.1 TNS -42751.8
 r03,clock_tree_hold,39566,7_cts,0 failing,0,0 failing,0,,,10867.1,0.571,56156,clock gates swapped to LVT; 10171 hold buffers; tree hold WNS -57.9 TNS -37507.6
@@ -13,3 +14,10 @@ r09,routed_hold_padding,40615,9_final,53.3,0,1.7,0,1,0,10430.5,0.555,52161,margi
 r10a,layout_signoff_faults,39066,9_final,50.7,0,1.2,0,0,0,10044.3,0.555,50139,layout constraints with scan_en free and inputs 10 ps early at hold; scan port buffers kept; M3 at 0.10; chains by location; 5169 hold buffers
 r10b,layout_signoff_faults,39066,9_final,84.5,0,1.2,0,1,0,9830.9,0.548,46809,chains ordered by clock gate; 1665 hold buffers; the incremental route left one edge at capacity
 r10,layout_signoff_faults,39066,9_final,83.1,0,1.3,0,0,0,9830.9,0.548,46809,full global route after repair; sign-off slack electrical parasitics clocks pass; hold at FF 2.0 ps at sign-off
+r11,queue_count,39066,9_final,78.5,0,1.8,0,,0,10102.4,0.557,50870,11 queues with chains by location (r09 flow)
+r12,queue_count,38988,9_final,54.8,0,1.4,0,0,0,10127.5,0.560,52251,9 queues with chains by location; more hold buffers than at 11
+r13,queue_count,40200,9_final,67.4,0,1.9,0,0,0,10268.4,0.548,47959,trial at 18 queues with chains by clock gate
+r14,queue_count,40705,9_final,61.7,0,-1.0,0,0,0,10444.1,0.552,49301,trial at 19 queues with chains by clock gate
+r15,queue_count,41446,9_final,57.9,0,4.2,0,0,0,10484.1,0.549,49357,trial at 20 queues with chains by clock gate
+r16,queue_count,40984,9_final,89.4,0,3.1,0,0,0,10503.5,0.550,49466,trial at 21 queues with chains by clock gate
+r17,queue_count,41705,9_final,65.2,0,1.7,0,0,0,10632.7,0.549,50010,trial at 22 queues with chains by clock gate
