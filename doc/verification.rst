@@ -329,7 +329,7 @@ What the bench does not check
 Mutants
 =======
 
-Sign-off draws 30 mutants over the RTL and 20 more in control logic, and the bench catches 26 and
+Sign-off draws 30 mutants over the RTL and 20 more in control logic, and the bench catches 28 and
 18 of them, above the bars of 26 and 14. Four survive, and none can be seen at the ports by any
 test, so they are listed here and no design or draw was changed for them:
 

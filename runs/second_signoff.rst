@@ -1,0 +1,54 @@
+==========================================
+Whole sign-off at RTL freeze (22 queues)
+==========================================
+
+The second whole run of the sign-off command read the routed block built from commit d452176
+(``make layout handoff``, then ``signoff run signoff/vblk_xlat.toml --record``). It took 18
+minutes. Twenty-five checks passed, among them every timing check in both modes at SS, TT and FF,
+``drc``, ``lvs``, ``routing``, ``power``, ``ir``, ``equiv``, ``rtl``, ``crossings``, ``bench``,
+``coverage`` and ``mutants``:
+
+::
+
+    PASS  slack        36 of 36 items passed, 333 s
+    PASS  ir           2 of 2 items passed, 668 s
+            note: static, with ideal supplies: VDD over its 10 pin shapes on M9; VSS over its 10 pin shapes on M9
+    FAIL  gatesim      21 of 24 items passed, 300 s
+            fail final/test=axi: fails from seed1, seed2, seed3, ones: BENCH FAIL: [9427030] punt message
+            00000000000000000202000f03010201 not expected
+    FAIL  goals        2 of 3 items passed, 0 s
+            fail ir_drop_pct: 1.503 (at most 1.5)
+    SIGNOFF FAIL vblk_xlat (not signed off): 25 passed; failed: gatesim, structure, goals
+
+Three items stay open:
+
+* ``structure`` listed 107 unread inputs: dwords 0 and 1 of a completion entry and bits 63:21 of a
+  list read address, which the port contract leaves unused. They are now listed under
+  ``[[allow]]``, and a run of that check alone passed (7 of 7 items).
+* ``gatesim`` fails three runs on the routed netlist, while the synthesized netlist passes all
+  twelve and ``equiv`` proves the two equal. Its cause is being studied and the items stand in the
+  pending list.
+* ``goals``: the drop of 1.503% passes the specification's 3%, but not the project's goal of 1.5%
+  for the block's share. The SRAMs draw 45 of the 52 mW.
+
+==============================  ===============  =====================================
+Figure                          This run         Limit or goal
+==============================  ===============  =====================================
+setup slack, func SS            +74.9 ps         0
+setup slack, shift SS           +550.4 ps        0
+hold slack, func and shift FF   +0.14 ps         0
+clock skew                      38.5 ps
+port skew                       22.4 ps          5% of the period or 30 ps
+cycles per request              3.405            4.0
+used-ring latency               7 cycles         8
+routed instances                50,010           about 50,000
+synthesized cells               41,698           100,000 (ceiling)
+die                             227.8 x 152.0 um 3:2
+utilization, final              54.9%
+static IR drop                  1.503% (10.5 mV) 3% (the block's goal 1.5%)
+power, workload at TT           52.0 mW
+router violations, DRC          0, 0
+==============================  ===============  =====================================
+
+Hold at FF is only 0.14 ps, on an internal scan path, so a small change to the layout can move
+it below zero.
