@@ -330,8 +330,9 @@ Mutants
 =======
 
 Sign-off draws 30 mutants over the RTL and 20 more in control logic, and the bench catches 28 and
-18 of them, above the bars of 26 and 14. Four survive, and none can be seen at the ports by any
-test, so they are listed here and no design or draw was changed for them:
+18 of them, above the bars of 26 and 14. Four survive. For each we found, by reading the
+logic, no way that a test could see it at the ports, so they are listed here and no design or draw
+was changed for them:
 
 =========  ==============================================  ===============================================
 Mutant     Change                                          Why no port shows it
