@@ -130,7 +130,7 @@ refused = if [ $$status -eq 0 ]; then echo "fault $(1): the check passed"; exit 
 
 # One scan flop has its scan enable tied low, so it breaks its chain.
 fault-scan-enable: $(CHECKS)/lvt_models.v | $(CHECKS)/faults
-	sed '0,/\.SE(scan_enable_[0-9_]*)/s//.SE(1'"'"'b0)/' $(CHECK_NETLIST) > $(CHECKS)/faults/scan_enable.v
+	sed '0,/\.SE(scan_enable_[0-9_]*net)/s//.SE(1'"'"'b0)/' $(CHECK_NETLIST) > $(CHECKS)/faults/scan_enable.v
 	! cmp -s $(CHECK_NETLIST) $(CHECKS)/faults/scan_enable.v
 	$(call netlist_files,$(CHECKS)/faults/scan_enable.v,scripts/scan_shift_tb.sv,$(CHECKS)/faults/scan_enable.f)
 	$(call simulate_netlist,$(CHECKS)/faults/scan_enable.f,scan_shift_tb,$(CHECKS)/faults/$@.log,+chains=$(abspath $(CHECK_CHAINS))); \
