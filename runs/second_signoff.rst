@@ -52,3 +52,27 @@ router violations, DRC          0, 0
 
 Hold at FF is only 0.14 ps, on an internal scan path, so a small change to the layout can move
 it below zero.
+
+The project's own checks ran on the same build (``make own-checks``) and all passed. The Vt census
+of the final netlist and GDS, as handed over:
+
+::
+
+    netlist build/handoff/vblk_xlat.v
+      Vt          logic   physical      share
+      RVT         47391          0      94.8%
+      LVT          2619          0       5.2%
+      SLVT            0          0       0.0%
+      macro           7
+    GDS build/handoff/vblk_xlat.gds
+      SLVT implant shapes on 97/0: 0
+    vt census: PASS
+
+    M7: 11 full-height blockages, 1187 of 3560 vertical tracks reserved (33.3%)
+    M7: 3989 signal shapes, 0 on reserved tracks
+    start: utilization 51.94% (limit 52.0 +- 0.5)
+    start: die 227.826 x 152.010 um, width over height 1.4988
+    SCAN PASS 16 chains, 1587 cycles at 10.0 ns
+    RESET X PASS no control output unknown after reset
+
+The hand-off views were written by ``make handoff`` but not read back by any check of their own.
