@@ -25,9 +25,13 @@ Three items stay open:
 * ``structure`` listed 107 unread inputs: dwords 0 and 1 of a completion entry and bits 63:21 of a
   list read address, which the port contract leaves unused. They are now listed under
   ``[[allow]]``, and a run of that check alone passed (7 of 7 items).
-* ``gatesim`` fails three runs on the routed netlist, while the synthesized netlist passes all
-  twelve and ``equiv`` proves the two equal. Its cause is being studied and the items stand in the
-  pending list.
+* ``gatesim`` failed three runs on the routed netlist, while the synthesized netlist passed all
+  twelve and ``equiv`` proved the two equal. Register and port traces of both netlists from the
+  same start agreed until ``desc_tvalid`` rose in a time step set by a pcie-side event of the
+  bench, not on a falling core edge. The simulator then left the gate behind that port stale in
+  the routed netlist only, and the beat was taken a cycle late. The bench's driver now waits for a
+  falling edge after a pause, and a run of ``gatesim`` alone on the same layout passed all 24
+  items.
 * ``goals``: the drop of 1.503% passes the specification's 3%, but not the project's goal of 1.5%
   for the block's share. The SRAMs draw 45 of the 52 mW.
 
