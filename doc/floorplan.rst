@@ -110,14 +110,21 @@ M2     0.018        0.27 (rows)     cell rails
 M5     0.12         5.4 per pair    vertical straps, also dropping vias onto the SRAM M4 rails
 M6     0.288        5.4 per pair    horizontal straps
 M7     0.544        21.504 per pair only in the free two thirds of each reservation period
-M8     1.6          21.6 per pair   horizontal mesh
+M8     1.6          5.4 per pair    horizontal mesh, each strap beside the M6 strap of its net
 M9     1.6          21.504 per pair vertical mesh, the block's supply pins
 =====  ===========  ==============  ==========================================================
 
 The first M7 strap of a period stands 4 um into the free part and its partner 3 um after it, and
 the M9 straps lie over them. Vias between M6 and M7 use a cut pitch of 0.34 x 0.08 um and those
-between M8 and M9 0.114 um, to keep the deck's via spacing. The kit gives M8 and M9 no resistance,
-so the flow sets 8.4e-3 and 8.9e-3 ohm per square from the extraction rules.
+between M8 and M9 0.114 um, to keep the deck's via spacing. The kit's RC setting gives M8 and M9 no
+resistance, so the flow sets 8.4e-3 and 8.9e-3 ohm per square from the extraction rules for its
+own estimates. Sign-off takes 0.401 ohm per square for both from the technology LEF when it
+computes the drop.
+
+M8 has the pitch of M6, and each M8 strap lies 0.36 um beside the M6 strap of its net. The SRAMs
+draw most of the block's current, and it can rise to M8 only through the M7 straps. With M8 at a
+21.6 um pitch it ran up to 10 um along them, and the static drop at the PRP banks was 10.5 mV (1.50%).
+At 5.4 um it is 7.2 mV (1.02%), with the M9 pins unchanged.
 
 Scan
 ====

@@ -44,7 +44,9 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offs
 set core_west [microns [$core xMin]]
 set m7_offset [expr {$reserved + 4.0 - $core_west}]
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 2.456 -pitch $period -offset $m7_offset
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 2.0 -pitch 21.6 -offset 5.0
+# M8 follows the M6 pitch, each strap 0.36 um beside the M6 strap of its net, so the SRAM current
+# climbs the sparse M7 straps only a few tenths of a micron before it reaches M8.
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 2.055 -starts_with GROUND
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 2.0 -pitch $period -offset $m7_offset
 
 add_pdn_connect -grid core -layers {M1 M2}
