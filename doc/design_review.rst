@@ -88,5 +88,6 @@ Third round
 8   A duplicate completion after its tag is granted again       low       text corrected: duplicates are caught only   ``completion``
     completes the new request                                             until the tag is reused
 9   Reset assertion edges contradict each other                 low       one rule per domain, stated by edge          ``core_reset``, ``pcie_reset``
-10  The IR-drop share of the block has no number                low       goal of 1.5% per rail for the block          ``signoff`` ir figure and goal
+10  The IR-drop share of the block has no number                low       goal of 1.5% per rail for the block;         ``signoff`` ir figure and goal (1.025%)
+                                                                          the M8 mesh was made denser to meet it
 ==  ==========================================================  ========  ===========================================  ==========================================

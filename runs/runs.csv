@@ -21,3 +21,4 @@ r14,queue_count,40705,9_final,61.7,0,-1.0,0,0,0,10444.1,0.552,49301,trial at 19 
 r15,queue_count,41446,9_final,57.9,0,4.2,0,0,0,10484.1,0.549,49357,trial at 20 queues with chains by clock gate
 r16,queue_count,40984,9_final,89.4,0,3.1,0,0,0,10503.5,0.550,49466,trial at 21 queues with chains by clock gate
 r17,queue_count,41705,9_final,65.2,0,1.7,0,0,0,10632.7,0.549,50010,trial at 22 queues with chains by clock gate
+r18,ir_drop,41705,9_final,72.2,0,5.6,0,0,0,10653.8,0.550,50269,M8 mesh at 5.4 um and hold margin 12 ps at global route; sign-off drop and slack in runs/ir_drop.rst
