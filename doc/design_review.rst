@@ -13,55 +13,55 @@ side*.
 First round
 ===========
 
-==  ==========================================================  ========  ===========================================  ==========================================
-#   Failing case                                                Severity  Fix                                          Covered by
-==  ==========================================================  ========  ===========================================  ==========================================
-1   All tags busy, one freed: the registered search offers it   high      search on the next-state vector, for tags    ``exhaust``; pipeline model
-    twice in consecutive cycles, so two requests share a tag                and lists                                    ``pipeline_completions``
-2   A reset of one domain clears a crossing pointer that the    high      flush handshake; pointers off the domain     ``core_reset``, ``pcie_reset``; message
-    far side still reads; AXI bursts and SQE beats are lost               reset; owed bursts ended with SLVERR         model ``messages_resets``
+==  ==========================================================  ========  ============================================  ==========================================
+#   Failing case                                                Severity  Fix                                           Covered by
+==  ==========================================================  ========  ============================================  ==========================================
+1   All tags busy, one freed: the registered search offers it   high      search on the next-state vector, for tags     ``exhaust``; pipeline model
+    twice in consecutive cycles, so two requests share a tag                and lists                                     ``pipeline_completions``
+2   A reset of one domain clears a crossing pointer that the    high      flush handshake; pointers off the domain      ``core_reset``, ``pcie_reset``; message
+    far side still reads; AXI bursts and SQE beats are lost               reset; owed bursts ended with SLVERR          model ``messages_resets``
 3   A core reset restores eight credits while the router        high      router input port reset with ``core_rst_n``;  ``core_reset`` (router model resets);
-    still holds flits                                                     ``noc_credit`` ignored in reset              *vblk_xlat integration notes*
-4   CID equal to the tag: a late completion or list read of a   high      8-bit epoch in CID and list address;         ``core_reset``, ``completion``; message
-    command lost in a core reset hits a reused tag or list                stale and unknown completions dropped         model ``messages_epoch_cleared``
-5   A configuration packet overtakes a chain waiting in the     high      packets pass through the chain buffer and    ``config``
+    still holds flits                                                     ``noc_credit`` ignored in reset               *vblk_xlat integration notes*
+4   CID equal to the tag: a late completion or list read of a   high      8-bit epoch in CID and list address;          ``core_reset``, ``completion``; message
+    command lost in a core reset hits a reused tag or list                stale and unknown completions dropped          model ``messages_epoch_cleared``
+5   A configuration packet overtakes a chain waiting in the     high      packets pass through the chain buffer and     ``config``
     chain buffer                                                          are applied at the translator
-6   Three flits per completion do not fit completions less      medium    issue at most every third cycle with room    pipeline model ``pipeline_rate``;
-    than three cycles apart                                               reserved; no stall after issue               ``credit``
-7   The latency counted only to the element write               medium    index written at cycle 7, figure measured    ``latency`` (``FIGURE
-                                                                          to it                                        used_ring_latency_cycles``)
-8   Status, element and index order relies on in-order          medium    in-order delivery is an integration          *vblk_xlat integration notes*; the
-    delivery                                                              requirement                                  message model assumes it
-9   Timing budget overstated; an uncertainty of 33 ps is        medium    budget restated, SDC at 33.4 ps              ``signoff --early`` sdc check; placed
-    below the limit                                                                                                    timing in runs/
-10  The cell ceiling of 100,000 is not the size target          medium    none: the ceiling bounds synthesis; the      counts in runs/
+6   Three flits per completion do not fit completions less      medium    issue at most every third cycle with room     pipeline model ``pipeline_rate``;
+    than three cycles apart                                               reserved; no stall after issue                ``credit``
+7   The latency counted only to the element write               medium    index written at cycle 7, figure measured     ``latency`` (``FIGURE
+                                                                          to it                                         used_ring_latency_cycles``)
+8   Status, element and index order relies on in-order          medium    in-order delivery is an integration           *vblk_xlat integration notes*; the
+    delivery                                                              requirement                                   message model assumes it
+9   Timing budget overstated; an uncertainty of 33 ps is        medium    budget restated, SDC at 33.4 ps               ``signoff --early`` sdc check; placed
+    below the limit                                                                                                     timing in runs/
+10  The cell ceiling of 100,000 is not the size target          medium    none: the ceiling bounds synthesis; the       counts in runs/
                                                                           size is tracked by the project's count
-11  Growth after synthesis underestimated                       medium    growth measured after the clock tree before  trial count record in runs/
+11  Growth after synthesis underestimated                       medium    growth measured after the clock tree before   trial count record in runs/
                                                                           ``NUM_QUEUES`` is set
-12  A 25 um east strip cannot hold the pcie logic               medium    strip of about 40 um, set at placement       floorplan check; density map in runs/
-==  ==========================================================  ========  ===========================================  ==========================================
+12  A 25 um east strip cannot hold the pcie logic               medium    strip of about 40 um, set at placement        floorplan check; density map in runs/
+==  ==========================================================  ========  ============================================  ==========================================
 
 Second round
 ============
 
-==  ==========================================================  ========  ===========================================  ==========================================
-#   Failing case                                                Severity  Fix                                          Covered by
-==  ==========================================================  ========  ===========================================  ==========================================
-1   Firmware serves a punted chain and writes used slot 10      high      firmware completion packet; the block        ``config``; pipeline model
-    while the block still holds index 10 for its own                      writes element and index, so the index has  ``pipeline_operations``
+==  ==========================================================  ========  =============================================  ==========================================
+#   Failing case                                                Severity  Fix                                            Covered by
+==  ==========================================================  ========  =============================================  ==========================================
+1   Firmware serves a punted chain and writes used slot 10      high      firmware completion packet; the block          ``config``; pipeline model
+    while the block still holds index 10 for its own                      writes element and index, so the index has  `  `pipeline_operations``
     completion                                                            one owner
-2   A 4 KiB write at sector 5 on 4 KiB blocks is translated to  high      block-alignment punt (reason 7) at the       ``punt``
+2   A 4 KiB write at sector 5 on 4 KiB blocks is translated to  high      block-alignment punt (reason 7) at the         ``punt``
     LBA 0; 512 bytes gives NLB of FFFFh                                   translator, with the shift in stream order
-3   A legal 64 KiB chain has 19 descriptors and never           high      slots of 19 descriptors; a longer chain      ``translate`` (17 data descriptors),
-    completes in an 18-descriptor slot                                    keeps 19 and is punted with its count        ``punt`` (more than 19)
-4   A request translated during the abort walk is failed to     high      translation stops at the pcie reset and      ``pcie_reset``; message model
-    the guest and still sent to the drive                                 restarts after the walk                      ``messages_traffic``
-5   A core reset between the two beats of an entry hangs the    high      whole entries in the egress crossing; a      ``core_reset``
+3   A legal 64 KiB chain has 19 descriptors and never           high      slots of 19 descriptors; a longer chain        ``translate`` (17 data descriptors),
+    completes in an 18-descriptor slot                                    keeps 19 and is punted with its count          ``punt`` (more than 19)
+4   A request translated during the abort walk is failed to     high      translation stops at the pcie reset and        ``pcie_reset``; message model
+    the guest and still sent to the drive                                 restarts after the walk                        ``messages_traffic``
+5   A core reset between the two beats of an entry hangs the    high      whole entries in the egress crossing; a        ``core_reset``
     flush or corrupts the next command                                    started entry is finished
-6   Credits reserved at issue allow only 180 M completions a    medium    a completion flit queue reserved at issue;   ``workload`` (credits returned after 6
-    second                                                                credits spent as flits leave; return time    cycles); pipeline model ``pipeline_rate``
+6   Credits reserved at issue allow only 180 M completions a    medium    a completion flit queue reserved at issue;     ``workload`` (credits returned after 6
+    second                                                                credits spent as flits leave; return time      cycles); pipeline model ``pipeline_rate``
                                                                           of at most 6 cycles stated
-==  ==========================================================  ========  ===========================================  ==========================================
+==  ==========================================================  ========  =============================================  ==========================================
 
 Third round
 ===========

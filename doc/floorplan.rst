@@ -36,13 +36,13 @@ and looks east, the east one is upright (``R0``) and looks west. Every macro is 
 name and by the instance path of its unit (``u_request``, ``u_sq_buffer``, ``u_prp_pool``), with
 banks in name order from west to east.
 
-=================  ==================  ===========  ======================  =============================
-Row                Macros              Edge         Orientations            Width
-=================  ==================  ===========  ======================  =============================
-PRP pool           4 x fakeram_256x64  south        MY, R0, MY, R0          4 x 16.72 + 2 x 10 = 86.9 um
-SQ buffer          2 x fakeram7_64x256 north        MY, R0                  2 x 33.25 + 12 = 78.5 um
-Context SRAM       1 x fakeram_256x128 north        R0 (pins west)          16.72 um
-=================  ==================  ===========  ======================  =============================
+=================  ===================  ===========  ======================  =============================
+Row                Macros               Edge         Orientations            Width
+=================  ===================  ===========  ======================  =============================
+PRP pool           4 x fakeram_256x64   south        MY, R0, MY, R0          4 x 16.72 + 2 x 10 = 86.9 um
+SQ buffer          2 x fakeram7_64x256  north        MY, R0                  2 x 33.25 + 12 = 78.5 um
+Context SRAM       1 x fakeram_256x128  north        R0 (pins west)          16.72 um
+=================  ===================  ===========  ======================  =============================
 
 Both rows end 40 um short of the east core edge, where the pcie_clk strip begins. PRP banks 1 and
 2 stand back to back without a gap. The context SRAM is placed at the middle of the core, but never
@@ -74,14 +74,14 @@ Pins
 Pins are placed by the flow, evenly over the whole core span of their edge, and alternate between
 M4 and M6 on the west and east edges. North and south pins are on M5.
 
-=========  =====================================  =====  ============  ======================
-Edge       Ports                                  Pins   Edge length   Pitch per layer
-=========  =====================================  =====  ============  ======================
-West       ``desc_`` (south), ``noc_`` (north)    415    142 um        0.68 um (14 M4 tracks)
-East       ``prp_``, ``cqe_``, ``sqe_``           761    142 um        0.37 um (7.8 M4 tracks)
-North      clocks and resets                      4      214 um
-South      ``scan_in``, ``scan_out``, ``scan_en`` 33     214 um
-=========  =====================================  =====  ============  ======================
+=========  ======================================  =====  ============  ======================
+Edge       Ports                                   Pins   Edge length   Pitch per layer
+=========  ======================================  =====  ============  ======================
+West       ``desc_`` (south), ``noc_`` (north)     415    142 um        0.68 um (14 M4 tracks)
+East       ``prp_``, ``cqe_``, ``sqe_``            761    142 um        0.37 um (7.8 M4 tracks)
+North      clocks and resets                       4      214 um
+South      ``scan_in``, ``scan_out``, ``scan_en``  33     214 um
+=========  ======================================  =====  ============  ======================
 
 On the east edge the PRP ports are placed in the south part by the pool, the completion port in
 the middle where the band runs west, and the submission port in the north part by the SQ buffer.
@@ -102,17 +102,17 @@ its width. No M7 supply strap stands in a blocked stripe.
 Power grid
 ==========
 
-=====  ===========  ==============  ==========================================================
-Layer  Width (um)   Pitch (um)      Use
-=====  ===========  ==============  ==========================================================
-M1     0.018        0.27 (rows)     cell rails
-M2     0.018        0.27 (rows)     cell rails
-M5     0.12         5.4 per pair    vertical straps, also dropping vias onto the SRAM M4 rails
-M6     0.288        5.4 per pair    horizontal straps
-M7     0.544        21.504 per pair only in the free two thirds of each reservation period
-M8     1.6          5.4 per pair    horizontal mesh, each strap beside the M6 strap of its net
-M9     1.6          21.504 per pair vertical mesh, the block's supply pins
-=====  ===========  ==============  ==========================================================
+=====  ===========  ===============  ==========================================================
+Layer  Width (um)   Pitch (um)       Use
+=====  ===========  ===============  ==========================================================
+M1     0.018        0.27 (rows)      cell rails
+M2     0.018        0.27 (rows)      cell rails
+M5     0.12         5.4 per pair     vertical straps, also dropping vias onto the SRAM M4 rails
+M6     0.288        5.4 per pair     horizontal straps
+M7     0.544        21.504 per pair  only in the free two thirds of each reservation period
+M8     1.6          5.4 per pair     horizontal mesh, each strap beside the M6 strap of its net
+M9     1.6          21.504 per pair  vertical mesh, the block's supply pins
+=====  ===========  ===============  ==========================================================
 
 The first M7 strap of a period stands 4 um into the free part and its partner 3 um after it, and
 the M9 straps lie over them. Vias between M6 and M7 use a cut pitch of 0.34 x 0.08 um and those
@@ -283,18 +283,21 @@ Timing constraints
 both. The layout stages read ``constraints/layout.sdc``, described under hold repair. Times are in
 ps and loads in fF.
 
-=======================  ===============  ==============
-Item                     func             shift
-=======================  ===============  ==============
-core_clk period          1,111            10,000
-pcie_clk period          2,000            10,000
-Setup uncertainty        33.4 core, 60    300
+=======================  =================  ==============
+Item                     func               shift
+=======================  =================  ==============
+core_clk period          1,111              10,000
+pcie_clk period          2,000              10,000
+Setup uncertainty        33.4 core, 60      300
                          pcie
-Hold uncertainty         10               10
-``scan_en``              0                1
-Derates                  5% early and late on cells and nets, 10% on the SRAM cells
-Port drive and load      ``BUFx4_ASAP7_75t_R`` on every input, 10 fF on every output
-=======================  ===============  ==============
+Hold uncertainty         10                 10
+``scan_en``              0                  1
+Derates                  5% and 10% SRAM    5% and 10% SRAM
+Port drive and load      BUFx4, 10 fF       BUFx4, 10 fF
+=======================  =================  ==============
+
+Derates are 5% early and late on cells and nets, and 10% on the SRAM cells, which have a typical
+view only. Every input is driven by ``BUFx4_ASAP7_75t_R`` and every output drives 10 fF.
 
 The port budgets are counted from the mean clock arrival at the registers, by the sign-off procedure
 ``at_mean_arrival``. The flow sources the SDC again after the clock tree with ``clock_tree_built``

@@ -8,12 +8,12 @@ behaviour. Every multi-byte field is little endian, with byte 0 in bits 7:0 of i
 Parameters
 ==========
 
-==============  =======  ====================================================================
-Parameter       Default  Meaning
-==============  =======  ====================================================================
-``NUM_QUEUES``  22       virtqueues served (8 to 24); queue numbers 0 to ``NUM_QUEUES`` - 1
-``NOC_CREDITS`` 8        flits the router's input buffer holds for this block
-==============  =======  ====================================================================
+===============  =======  ====================================================================
+Parameter        Default  Meaning
+===============  =======  ====================================================================
+``NUM_QUEUES``   22       virtqueues served (8 to 24); queue numbers 0 to ``NUM_QUEUES`` - 1
+``NOC_CREDITS``  8        flits the router's input buffer holds for this block
+===============  =======  ====================================================================
 
 Tags (256), PRP lists (64 of 16 entries), the SQ buffer (64 entries) and the chain buffer (2 slots of
 19 descriptors) are fixed.
@@ -88,17 +88,17 @@ A chain carries one virtio descriptor a beat, in chain order: the request header
 the data descriptors and the status descriptor. The first beat also carries the 16-byte
 request header that its descriptor points to.
 
-=============  ===========================================================
+==============  ===========================================================
 ``desc_tdata``  Field
-=============  ===========================================================
-63:0           descriptor address
-95:64          descriptor length in bytes
-111:96         descriptor flags (1 NEXT, 2 WRITE, 4 INDIRECT)
-127:112        descriptor next index
-159:128        request type, first beat only (0 IN, 1 OUT, 4 FLUSH)
-191:160        reserved field of the request header, first beat only
-255:192        start sector, first beat only
-=============  ===========================================================
+==============  ===========================================================
+63:0            descriptor address
+95:64           descriptor length in bytes
+111:96          descriptor flags (1 NEXT, 2 WRITE, 4 INDIRECT)
+127:112         descriptor next index
+159:128         request type, first beat only (0 IN, 1 OUT, 4 FLUSH)
+191:160         reserved field of the request header, first beat only
+255:192         start sector, first beat only
+==============  ===========================================================
 
 Bits 255:128 of later beats are ignored. The ``next`` field and the NEXT flag are not checked,
 since the fetch engine has already walked the chain.
@@ -249,15 +249,15 @@ NoC port
 
 The port sends one flit a cycle. ``noc_kind`` tells the router what the flit is.
 
-===========  ===========  ================================================================
-``noc_kind``  Name         ``noc_flit``
-===========  ===========  ================================================================
-1            write 1       63:0 address, 71:64 one data byte
-2            write 2       63:0 address, 79:64 two data bytes
-3            write 8       63:0 address, 127:64 eight data bytes
-4            message head  firmware message header (below)
-5            message body  128 bits of message body
-===========  ===========  ================================================================
+============  ============  ================================================================
+``noc_kind``  Name          ``noc_flit``
+============  ============  ================================================================
+1             write 1        63:0 address, 71:64 one data byte
+2             write 2        63:0 address, 79:64 two data bytes
+3             write 8        63:0 address, 127:64 eight data bytes
+4             message head   firmware message header (below)
+5             message body   128 bits of message body
+============  ============  ================================================================
 
 Completion writes
 -----------------

@@ -63,28 +63,28 @@ stage. A six-bit shift register of valid bits tells which cycle each record is i
 Registers
 ---------
 
-=====================================  ====  =============  ============================================
-Register                               Bits  Loads at       Holds
-=====================================  ====  =============  ============================================
-``stage_valid``                        6     every edge     an operation in cycle 1 to 6 (reset)
-``front_*``                            158   issue          kind, tag, SCT and SC, and the operation
-                                                            fields (queue, head, length, base, log2,
-                                                            index)
-``front_status``                       2     edge 2         mapped virtio status, IOERR for a walk step
-``ctx_rd_en``, ``ctx_rd_tag``          9     every edge     context read request (enable reset)
-``back_*``                             157   edge 4         kind, tag, queue, head, length, status or
-                                                            ring base address, log2, index, status,
-                                                            read flag, list valid and number
+=======================================  ====  =============  ============================================
+Register                                 Bits  Loads at       Holds
+=======================================  ====  =============  ============================================
+``stage_valid``                          6     every edge     an operation in cycle 1 to 6 (reset)
+``front_*``                              158   issue          kind, tag, SCT and SC, and the operation
+                                                              fields (queue, head, length, base, log2,
+                                                              index)
+``front_status``                         2     edge 2         mapped virtio status, IOERR for a walk step
+``ctx_rd_en``, ``ctx_rd_tag``            9     every edge     context read request (enable reset)
+``back_*``                               157   edge 4         kind, tag, queue, head, length, status or
+                                                              ring base address, log2, index, status,
+                                                              read flag, list valid and number
 ``element_address``, ``index_address``,
-``index_next``, ``element_length``     176   edge 5         used-ring writes of this operation
+``index_next``, ``element_length``       176   edge 5         used-ring writes of this operation
 ``ring_wr_en``, ``index_wr_en``,
-``tag_free_valid``, ``list_free_valid`` 4    every edge     cycle 5 strobes (reset)
+``tag_free_valid``, ``list_free_valid``   4    every edge     cycle 5 strobes (reset)
 ``status_turn``, ``element_turn``,
-``index_turn``                         3     every edge     which flit is presented (reset)
-``cqe_checked``, ``cqe_verdict``       2     every edge     held result of the entry's check (reset)
-``op_wins``                            1     issue          the translator has the next turn (reset)
-``walk_active``, ``walk_tag``          9     every edge     abort walk position (reset)
-=====================================  ====  =============  ============================================
+``index_turn``                           3     every edge     which flit is presented (reset)
+``cqe_checked``, ``cqe_verdict``         2     every edge     held result of the entry's check (reset)
+``op_wins``                              1     issue          the translator has the next turn (reset)
+``walk_active``, ``walk_tag``            9     every edge     abort walk position (reset)
+=======================================  ====  =============  ============================================
 
 Issue
 -----

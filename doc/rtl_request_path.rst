@@ -1,6 +1,6 @@
-=============================
+==============================
 Request path microarchitecture
-=============================
+==============================
 
 The request path takes descriptor beats from the west pins and turns them into submission
 entries, PRP lists, contexts, punts, events and completion operations. It runs on core_clk and

@@ -1,6 +1,6 @@
-=====================================
+=======================================
 Clock tree and hold repair (r01 to r04)
-=====================================
+=======================================
 
 The first tree stage built both trees and then repaired setup and hold at the slow and the fast
 corner. Hold repair stopped at its cap of 10,107 buffers, a fifth of the design, with ends still

@@ -1,6 +1,6 @@
-=================================
+=========================================
 Global route layer adjustments (r05, r06)
-=================================
+=========================================
 
 The first global route used an adjustment of 0.5 on M2, which gives up half its room to pin access
 under the rails, and 0.25 on M3 to M7. It ended with 28 gcell edges over capacity:

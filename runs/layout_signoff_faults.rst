@@ -61,16 +61,16 @@ Sign-off
 
 r10 ran ``--only slack,electrical,parasitics,clocks``, and all four passed. Slack in ps:
 
-=======  =====  =========  ========
-Mode     Corner Setup WNS  Hold WNS
-=======  =====  =========  ========
-func     SS     91.2       29.8
-func     TT     366.2      14.9
-func     FF     429.5      2.0
-shift    SS     540.2      29.8
-shift    TT     719.2      14.9
-shift    FF     817.2      2.0
-=======  =====  =========  ========
+=======  ======  =========  ========
+Mode     Corner  Setup WNS  Hold WNS
+=======  ======  =========  ========
+func     SS      91.2       29.8
+func     TT      366.2      14.9
+func     FF      429.5      2.0
+shift    SS      540.2      29.8
+shift    TT      719.2      14.9
+shift    FF      817.2      2.0
+=======  ======  =========  ========
 
 ===============================  ==============  ==============
 Check                            First sign-off  r10

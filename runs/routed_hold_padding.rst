@@ -1,6 +1,6 @@
-======================================
+====================================================
 Hold padding and margin at global route (r07 to r09)
-======================================
+====================================================
 
 With the RTL at 40,615 synthesized cells, the routed run r07 met setup by 67.8 ps and hold by
 1.8 ps, but its instance count rose from 50,104 after the tree to 51,968 after routing. Nearly all

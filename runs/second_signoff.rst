@@ -35,24 +35,24 @@ Three items stay open:
 * ``goals``: the drop of 1.503% passes the specification's 3%, but not the project's goal of 1.5%
   for the block's share. The SRAMs draw 45 of the 52 mW.
 
-==============================  ===============  =====================================
-Figure                          This run         Limit or goal
-==============================  ===============  =====================================
-setup slack, func SS            +74.9 ps         0
-setup slack, shift SS           +550.4 ps        0
-hold slack, func and shift FF   +0.14 ps         0
+==============================  ================  =====================================
+Figure                          This run          Limit or goal
+==============================  ================  =====================================
+setup slack, func SS            +74.9 ps          0
+setup slack, shift SS           +550.4 ps         0
+hold slack, func and shift FF   +0.14 ps          0
 clock skew                      38.5 ps
-port skew                       22.4 ps          5% of the period or 30 ps
-cycles per request              3.405            4.0
-used-ring latency               7 cycles         8
-routed instances                50,010           about 50,000
-synthesized cells               41,698           100,000 (ceiling)
-die                             227.8 x 152.0 um 3:2
+port skew                       22.4 ps           5% of the period or 30 ps
+cycles per request              3.405             4.0
+used-ring latency               7 cycles          8
+routed instances                50,010            about 50,000
+synthesized cells               41,698            100,000 (ceiling)
+die                             227.8 x 152.0 um  3:2
 utilization, final              54.9%
-static IR drop                  1.503% (10.5 mV) 3% (the block's goal 1.5%)
+static IR drop                  1.503% (10.5 mV)  3% (the block's goal 1.5%)
 power, workload at TT           52.0 mW
 router violations, DRC          0, 0
-==============================  ===============  =====================================
+==============================  ================  =====================================
 
 Hold at FF is only 0.14 ps, on an internal scan path, so a small change to the layout can move
 it below zero.
