@@ -73,7 +73,8 @@ $(eval $(call stage_rule,6_scan_stitch,flow/scan_stitch.tcl,$(FLOW)/5_global_pla
 $(eval $(call stage_rule,7_cts,flow/cts.tcl,$(FLOW)/6_scan_stitch.odb $(SDC)))
 $(eval $(call stage_rule,8_1_global_route,flow/global_route.tcl,$(FLOW)/7_cts.odb $(SDC)))
 $(eval $(call stage_rule,8_2_detailed_route,flow/detailed_route.tcl,$(FLOW)/8_1_global_route.odb $(SDC)))
-$(eval $(call stage_rule,9_final,flow/finish.tcl,$(FLOW)/8_2_detailed_route.odb $(SDC)))
+$(eval $(call stage_rule,8_3_route_repair,flow/route_repair.tcl,$(FLOW)/8_2_detailed_route.odb $(SDC)))
+$(eval $(call stage_rule,9_final,flow/finish.tcl,$(FLOW)/8_3_route_repair.odb $(SDC)))
 
 # ECO
 # A change to the final layout is a script of its own: make eco ECO_SCRIPT=eco/NAME.tcl

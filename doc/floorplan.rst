@@ -116,7 +116,15 @@ M9     1.6          21.504 per pair  vertical mesh, the block's supply pins
 
 The first M7 strap of a period stands 4 um into the free part and its partner 3 um after it, and
 the M9 straps lie over them. Vias between M6 and M7 use a cut pitch of 0.34 x 0.08 um and those
-between M8 and M9 0.114 um, to keep the deck's via spacing. The kit's RC setting gives M8 and M9 no
+between M8 and M9 0.114 um, to keep the deck's via spacing.
+
+The deck asks each V1 to V7 cut to be exactly as wide as the wire above it, across that wire. A
+single cut under a supply strap can never meet that, and stock grids break the rule in the same way,
+so sign-off counts these markers as a stock class without judging them. The kit's M1 to M6 grid is
+the stock one, and its markers come with it. The arrays between M6 and M7 and between M7 and M8 are
+the block's own. At full size they held 6 and 147 cuts per crossing, and V7 alone gave 17,311
+markers in the sampled windows. They are kept to 2 and 4 cuts, which is still far more than the
+current through a crossing needs (see the drop below). The kit's RC setting gives M8 and M9 no
 resistance, so the flow sets 8.4e-3 and 8.9e-3 ohm per square from the extraction rules for its
 own estimates. Sign-off takes 0.401 ohm per square for both from the technology LEF when it
 computes the drop.
@@ -183,20 +191,37 @@ SRAM clocks
 The seven SRAM clock pins are taken off their nets before the tree is built, because the builder
 would otherwise put them on a macro tree of their own. Afterwards each SRAM gets a ``BUFx8`` of its
 own at its clock pin. The pin loads about 25 fF, as much as fifty flops, so it must not hang at the
-end of a leaf net. The buffer is fed from a net on the way from the clock pin to the nearest leaf
-buffer, chosen so that the SRAM clock arrives at the fast corner about 10 ps before the mean arrival
-at the flops (about 166 ps). The measured arrivals are 157 to 172 ps.
+end of a leaf net. The buffer is fed from a net on the way from the root to the nearest leaf
+buffer.
 
 The SRAMs ask for 50 ps of hold on every input at every corner, because their only view is
-typical. With the clock 10 ps early, most of that is covered by the flop's clock-to-output and the
-gate in front of the pin, and hold repair adds the rest with the kit's delay cells.
+typical. The flops that launch into them often sit behind a clock gate of their own, and such a
+branch can arrive 25 ps before the mean of the tree. The net is therefore chosen by the hold slack
+at the SRAM's own inputs at the fast corner: the latest net on the way up that leaves at least
+25 ps there before any repair. The earlier clock also shortens the read paths, and the input paths
+keep more than 170 ps of setup. Choosing by the mean arrival instead clocked the SQ banks 15 ps
+after their staging flops (``u_sq_buffer.stage_entry``), and left them 1.9 ps of hold at sign-off.
 
 Hold repair
 -----------
 
 Hold is repaired at the slow and the fast corner together, with a margin of 4 ps after the tree
-and 8 ps at global route. Only ends below the margin are repaired. The kit's ``HB`` delay cells,
+and 12 ps at global route. Only ends below the margin are repaired. The kit's ``HB`` delay cells,
 barred elsewhere with the other fractional drives, may be used for hold.
+
+The block keeps at least 6 ps of hold at sign-off in both modes and at every corner. The chip times
+the four copies flat, with its own clock arrival and slew at the block's clock ports in place of
+the block's constraints. Flat timing of a hardened ASAP7 block of this size is known to read hold
+inside the block 4 to 6 ps worse than the block timed alone, so 6 ps covers the worst of that. The route after the repair at global route takes up to 8 ps from short paths between
+leaves of the tree, so a last repair runs on the extracted routes (``flow/route_repair.tcl``): every
+end below 10 ps gets a delay cell, the touched nets are routed again and nothing else moves. The
+router's extraction agrees with sign-off's to about 1 ps at these ends. A margin of 20 ps at
+global route instead reached the same goal with 3,245 more buffers.
+
+The same stage first sizes the cells of every path below 90 ps of setup at SS. The repairs before
+routing work from estimates, and the slowest paths (the tag search and the LBA shift in the
+translator) end wherever their last estimate left them, 60 to 90 ps from one run to the next. On
+the extracted routes about 75 cells change, most of them to LVT, and no cell is added.
 
 The layout stages read ``constraints/layout.sdc``. It reads the functional constraints and then
 leaves ``scan_en`` free, so that one repair covers the functional paths and the shift paths

@@ -51,10 +51,12 @@ estimate_parasitics -placement
 
 # SRAMS ON THE REGISTER TREE
 # Each SRAM gets a buffer of its own at its clock pin, since the pin has the load of about fifty
-# flops. The buffer is fed from a net on the way from the root to the nearest leaf buffer, and the
-# net is chosen by the arrival at the fast corner, where the SRAM hold checks bind: the one that
-# brings the SRAM clock nearest to 10 ps before the mean arrival at the flops. A leaf net at the end
-# of a long wire clocked the SQ buffer 50 ps after the flops that feed it.
+# flops. The buffer is fed from a net on the way from the root to the nearest leaf buffer. The SRAM
+# inputs ask 50 ps of hold, and the flops that launch into them sit on gated branches that can be
+# 25 ps earlier than the mean arrival, so the net is chosen by the hold slack at the SRAM's own
+# inputs at the fast corner: the latest net that leaves at least 25 ps there before any repair.
+# Choosing by the mean arrival instead clocked the SQ banks 15 ps after their staging flops, and
+# left them 2 ps of hold at sign-off.
 proc tree_leaf_buffers {net} {
     set leaves {}
     set pending [list $net]
@@ -94,8 +96,17 @@ proc fast_arrival {pin} {
     if {![regexp {\(core_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} { error "no clock arrival at $pin" }
     expr {($early + $late) / 2}
 }
+proc worst_slack {pins delay scene} {
+    set worst ""
+    foreach path [find_timing_paths -to $pins -path_delay $delay -scenes $scene -group_path_count 1] {
+        set slack [get_property $path slack]
+        if {$worst eq "" || $slack < $worst} { set worst $slack }
+    }
+    if {$worst eq ""} { error "no timed path into [llength $pins] SRAM inputs" }
+    return $worst
+}
 
-set target [expr {[mean_clock_arrival core_clk fast] - 10.0}]
+set hold_goal 25.0
 set units [$block getDbUnitsPerMicron]
 set index 0
 dict for {inst root} $sram_clocks {
@@ -119,22 +130,27 @@ dict for {inst root} $sram_clocks {
         -buffer_name sram_clock_$index -net_name sram_clock_$index]
     set input [$buffer findITerm A]
     set sram_pin [get_pins [$inst getName]/clk]
+    set sram_inputs {}
+    foreach data_pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == input"] {
+        if {[get_property $data_pin lib_pin_name] ne "clk"} { lappend sram_inputs $data_pin }
+    }
     set chosen ""
     foreach tap $taps {
         $input disconnect
         $input connect $tap
         estimate_parasitics -placement
-        set arrival [fast_arrival $sram_pin]
-        if {$chosen eq "" || abs($arrival - $target) < abs($chosen_arrival - $target)} {
+        set hold [worst_slack $sram_inputs min fast]
+        if {$chosen eq "" || $hold > $chosen_hold} {
             set chosen $tap
-            set chosen_arrival $arrival
+            set chosen_hold $hold
         }
-        if {$arrival < $target} break
+        if {$hold >= $hold_goal} break
     }
     $input disconnect
     $input connect $chosen
-    puts [format "sram clock: %s fed from %s, %.1f ps at the fast corner against %.1f" [$inst getName] \
-        [$chosen getName] $chosen_arrival $target]
+    estimate_parasitics -placement
+    puts [format "sram clock: %s fed from %s, %.1f ps at the fast corner, input hold %.1f ps, input setup %.1f ps" \
+        [$inst getName] [$chosen getName] [fast_arrival $sram_pin] $chosen_hold [worst_slack $sram_inputs max slow]]
     incr index
 }
 detailed_placement

@@ -1,6 +1,6 @@
 source [file dirname [info script]]/common.tcl
 set ::clock_tree_built 1
-load_stage 8_2_detailed_route both
+load_stage 8_3_route_repair both
 
 # FILL
 # Plain fillers only, in both flavours: decaps placed after routing can break spacing to the wires

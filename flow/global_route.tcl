@@ -29,9 +29,9 @@ global_route -congestion_iterations 100 -congestion_report_file $flow_dir/8_1_co
 estimate_parasitics -global_routing
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 5
-# Extraction moved a scan path between two leaves of the tree by 4 ps against these estimates, and
-# sign-off's extraction and derates took 5 ps more from the SQ SRAM data inputs, so the hold margin
-# here is three times that of the tree stage.
+# Extraction moved a scan path between two leaves of the tree by 4 ps against these estimates, so
+# the hold margin here is three times that of the tree stage. The last few ps come from a repair on
+# the extracted routes, which costs far fewer buffers than a wider margin here (20 ps took 3,200).
 repair_timing -hold -hold_margin 12 -setup_margin 0 {*}$::hold_repair_options
 
 # The repaired cells are legalized and the whole design is routed again. The incremental route

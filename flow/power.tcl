@@ -52,9 +52,13 @@ add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 2.0 -pitch $period -offs
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-# Cut pitches keep the stacked vias of the upper layers at the deck's spacing.
+# Cut pitches keep the stacked vias of the upper layers at the deck's spacing. A cut under a strap
+# wider than itself breaks the deck's same-width rule (a class that stock grids break too). Between
+# M7 and M8 a full array put 147 cuts in each crossing and 17,000 such markers in the sampled windows;
+# eight cuts carry the current with a tenth of a millivolt more drop. The M6 to M7 array stays
+# whole, since two cuts there raised the drop from 1.03% to 1.6%.
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
-add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M7 M8} -max_rows 4 -max_columns 2
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # SRAM GRID
