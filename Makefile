@@ -23,6 +23,7 @@ all: place
 
 include tools/tools.mk
 include scripts/checks.mk
+include scripts/closing.mk
 
 $(SYNTH) $(FLOW):
 	mkdir -p $@
