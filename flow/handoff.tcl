@@ -6,11 +6,68 @@ read_db $flow_dir/9_final.odb
 read_constraints $::env(SDC)
 set_wire_values
 
-# ABSTRACT AND PIN ORDER
+# ABSTRACT
 write_abstract_lef -bloat_occupied_layers $handoff_dir/$design.lef
 
 set block [ord::get_db_block]
 set die [$block getDieArea]
+set units [$block getDbUnitsPerMicron]
+proc microns {value} { regsub {\.?0+$} [format %.3f [expr {$value / double($::units)}]] {} }
+
+# The bloated abstract blocks all of M7, the chip's reserved stripes too. Its M7 obstruction is
+# replaced by the die less the full-height M7 blockages that the power grid stage put in.
+# Each piece stops one M7 spacing short of a stripe, because the outer tracks of a stripe carry
+# wires whose edges lie on the stripe's edge. The block's own M7 keeps that spacing from its blockages.
+set m7_spacing [[[ord::get_db_tech] findLayer M7] getSpacing]
+set stripes {}
+foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[[$box getTechLayer] getName] eq "M7" && [$box yMin] <= [$die yMin] && [$box yMax] >= [$die yMax]} {
+        lappend stripes [list [expr {[$box xMin] - $m7_spacing}] [expr {[$box xMax] + $m7_spacing}]]
+    }
+}
+if {![llength $stripes]} { error "no full-height M7 blockage in the final database" }
+set west [$die xMin]
+set m7_rects {}
+foreach stripe [lsort -integer -index 0 $stripes] {
+    lassign $stripe stripe_west stripe_east
+    if {$stripe_west > $west} { lappend m7_rects [list $west $stripe_west] }
+    set west [expr {max($west, $stripe_east)}]
+}
+if {$west < [$die xMax]} { lappend m7_rects [list $west [$die xMax]] }
+
+# The writer's own first line names it and its build, so it is replaced by ours, which make views keeps.
+set channel [open $handoff_dir/$design.lef r]
+set lines [split [string trimright [read $channel] \n] \n]
+close $channel
+set kept [list "# $design abstract, written by make handoff (flow/handoff.tcl) and copied by make views"]
+set in_obstruction 0
+set in_m7 0
+set replaced 0
+foreach line $lines {
+    if {[llength $kept] == 1 && [string match "#*" $line]} continue
+    if {[regexp {^\s*OBS\s*$} $line]} { set in_obstruction 1 }
+    if {[regexp {^\s*END\s*$} $line]} { set in_obstruction 0 }
+    if {$in_obstruction && [regexp {^\s*LAYER\s+(\S+)\s*;} $line -> layer]} {
+        lappend kept $line
+        set in_m7 [expr {$layer eq "M7"}]
+        if {$in_m7} {
+            foreach span $m7_rects {
+                lappend kept "     RECT  [microns [lindex $span 0]] [microns [$die yMin]] [microns [lindex $span 1]] [microns [$die yMax]] ;"
+            }
+            incr replaced
+        }
+        continue
+    }
+    if {$in_obstruction && $in_m7 && [regexp {^\s*RECT\s} $line]} continue
+    lappend kept $line
+}
+if {$replaced != 1} { error "the abstract has $replaced M7 obstruction layers, expected one" }
+set channel [open $handoff_dir/$design.lef w]
+puts $channel [join $kept \n]
+close $channel
+
+# PIN ORDER
 set pins {}
 foreach bterm [$block getBTerms] {
     foreach bpin [$bterm getBPins] {
@@ -32,8 +89,8 @@ foreach bterm [$block getBTerms] {
     }
 }
 # One line a pin, edge by edge, in order along the edge from its south or west end.
-set units [$block getDbUnitsPerMicron]
 set order [open $handoff_dir/${design}_pins.txt w]
+puts $order "# $design pin order, written by make handoff (flow/handoff.tcl) and copied by make views"
 puts $order "# edge layer x_um y_um pin"
 foreach edge {north east south west inside} {
     foreach pin [lsort -integer -index 1 [lsearch -all -inline -index 0 $pins $edge]] {

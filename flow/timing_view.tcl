@@ -11,4 +11,14 @@ set ::clock_tree_built 1
 read_constraints $handoff_dir/views.sdc
 read_spef $handoff_dir/$design.spef
 
-write_timing_model -library_name ${design}_[string tolower $corner] $handoff_dir/${design}_[string tolower $corner].lib
+set view $handoff_dir/${design}_[string tolower $corner].lib
+write_timing_model -library_name ${design}_[string tolower $corner] $view
+
+# The writer's own first line names it and its build, so it is replaced by ours, which make views keeps.
+set channel [open $view r]
+set text [read $channel]
+close $channel
+regsub {^/\*[^\n]*\*/\n} $text {} text
+set channel [open $view w]
+puts -nonewline $channel "/* $design $corner timing model, written by make handoff (flow/timing_view.tcl) and copied by make views */\n$text"
+close $channel
