@@ -112,19 +112,29 @@ layout: gds $(FLOW)/9_final.png
 # corner alone, from the constraints without the driving cell, which would count into every arc.
 HANDOFF := $(BUILD)/handoff
 VIEW_CORNERS := SS TT FF
+view_suffix = $(shell echo $(1) | tr A-Z a-z)
+HANDOFF_LIBS := $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/$(DESIGN)_$(call view_suffix,$(corner)).lib)
+HANDOFF_FILES := $(addprefix $(HANDOFF)/$(DESIGN),.odb .def .gds .v .spef .sdc .lef _pins.txt _vt_census.txt) $(HANDOFF_LIBS)
 export HANDOFF_DIR := $(HANDOFF)
 
-handoff: $(HANDOFF)/$(DESIGN).gds $(HANDOFF)/$(DESIGN).def $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/$(DESIGN)_$(shell echo $(corner) | tr A-Z a-z).lib)
+handoff: $(HANDOFF_FILES)
+	$(write_manifest)
 
 $(HANDOFF)/$(DESIGN).gds: $(FLOW)/$(DESIGN).gds
+	mkdir -p $(HANDOFF)
+	cp $< $@
+
+$(HANDOFF)/$(DESIGN).odb: $(FLOW)/9_final.odb
 	mkdir -p $(HANDOFF)
 	cp $< $@
 
 $(HANDOFF)/$(DESIGN).def: $(FLOW)/9_final.odb
 	mkdir -p $(HANDOFF)
 	cp $(FLOW)/9_final.def $@
-	cp $(FLOW)/9_final.odb $(HANDOFF)/$(DESIGN).odb
 
+# One run writes the abstract, the pin order, the netlist, the parasitics and the constraints.
+$(addprefix $(HANDOFF)/$(DESIGN),.v .sdc .lef _pins.txt): $(HANDOFF)/$(DESIGN).spef
+	test -s $@ && touch $@
 $(HANDOFF)/$(DESIGN).spef: $(FLOW)/9_final.odb flow/handoff.tcl $(SDC)
 	mkdir -p $(HANDOFF)
 	$(call layout_stage,flow/handoff.tcl,$(HANDOFF)/handoff.log)
@@ -136,6 +146,14 @@ $(HANDOFF)/views.sdc: $(SDC)
 $(HANDOFF)/$(DESIGN)_%.lib: $(HANDOFF)/$(DESIGN).spef $(HANDOFF)/views.sdc flow/timing_view.tcl
 	VIEW_CORNER=$(shell echo $* | tr a-z A-Z) $(call layout_stage,flow/timing_view.tcl,$(HANDOFF)/view_$*.log)
 	test -s $@
+
+# The census fails on any SLVT cell, so no hand-off carries one.
+$(HANDOFF)/$(DESIGN)_vt_census.txt: $(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN).gds scripts/vt_census.py
+	$(CHECK_PYTHON) scripts/vt_census.py --netlist $(HANDOFF)/$(DESIGN).v --gds $(HANDOFF)/$(DESIGN).gds \
+	    --top $(DESIGN) > $@.tmp 2>&1 || (cat $@.tmp; exit 1)
+	mv $@.tmp $@
+
+include scripts/handoff.mk
 
 # PICTURES
 # The router draws no pictures, so OpenROAD draws the DEF of the stage.
@@ -187,4 +205,6 @@ ci: bench ci-flow
 # Outside CI: the layout to GDS, the hand-off views, the whole sign-off run and the own checks.
 signoff: layout handoff
 	signoff run signoff/$(DESIGN).toml
+	$(write_manifest)
 	$(MAKE) own-checks
+	$(MAKE) handoff-check
