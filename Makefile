@@ -154,6 +154,7 @@ $(HANDOFF)/$(DESIGN)_vt_census.txt: $(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN).
 	mv $@.tmp $@
 
 include scripts/handoff.mk
+include scripts/integration.mk
 
 # PICTURES
 # The router draws no pictures, so OpenROAD draws the DEF of the stage.
