@@ -368,6 +368,49 @@ both                        Power-on. Every queue is disabled and the window bas
 
 A transfer offered in the first cycle after a reset ends is taken once the port opens, not lost.
 
+Flush handshake
+---------------
+
+A reset of one domain reaches the other as a flush request. The other domain closes its ports,
+drains, clears its side of the crossings and answers. The requesting domain withdraws its request
+once it has seen the answer, the answer is withdrawn in turn, and the ports reopen. Request and
+answer each pass a two-flop synchronizer and are taken only when two samples in a row agree, so a
+change made at one edge is taken at the fourth edge of the other clock after it. Between clearing
+its pointers and its next handshake edge each side waits exactly two cycles of its own clock (the
+settle time), so that the cleared pointers have passed their synchronizers first.
+
+For a pcie reset that finds both domains open (``cqe_tready`` has been high since the last reset
+of either domain ended), and that meets no core reset before the ports reopen, the handshake fixes
+the edges below. As above, a port's value at an edge is the value that the edge samples. "The
+n-th core edge after" an edge of pcie_clk counts core_clk edges strictly later than it, and the
+other way round.
+
+====  =========================================  ========================================================
+Step  Event                                      Edge
+====  =========================================  ========================================================
+1     the pcie side raises its request           pcie edge 4 of the reset, called ``R``
+2     ``desc_tready`` and ``noc_valid`` are low  from the 7th core edge after ``R`` until step 6
+3     the core side answers                      the 11th core edge after ``R``, called ``A``
+4     the pcie side withdraws its request        the 2nd pcie edge after the later of the 5th pcie edge
+                                                 after ``A`` and the 4th pcie edge after ``pcie_rst_n``
+                                                 rises, called ``W``
+5     the core side withdraws its answer         the 5th core edge after ``W``, called ``U``
+6     ``desc_tready`` is high                    from the 2nd core edge after ``U``
+7     ``cqe_tready`` and ``prp_arready`` are     from the 7th pcie edge after ``U``
+      high
+====  =========================================  ========================================================
+
+The core side takes the request at its 4th edge after ``R`` and stops the descriptor port, the NoC
+port and translation at the 5th. It then drains for four cycles and settles for two, so it answers
+at the 11th. The drain lasts longer while a request that translation has granted is still on its
+way to the SQ buffer, and step 4 waits for the pcie side to leave its own reset when
+``pcie_rst_n`` is held longer than the handshake, so each edge from step 3 on is the earliest.
+The ports never reopen before the edges of steps 6 and 7. When no granted request is on its way
+and the descriptor ingress is empty, they reopen exactly at them.
+
+A core reset goes through the same handshake with the sides exchanged. Its edges depend on how
+long the pcie side takes to drain its reads and entries, and are not given here.
+
 Performance
 ===========
 

@@ -155,8 +155,15 @@ Port rules:
   in the pcie domain. The power-on reset is judged the same way, counted from the first edge.
 * For a core reset, ``cqe_tready`` and ``prp_arready`` must be low from the tenth pcie edge after
   ``core_rst_n`` falls until the core domain is out of reset as above.
+* For a pcie reset that finds both domains open and meets no core reset, the bench follows the
+  flush handshake of the port note (Resets, Flush handshake) from the pin and the ports, counting
+  each step in edges of its own clock. ``desc_tready`` and ``noc_valid`` must be low from step 2
+  to step 6, and ``cqe_tready`` and ``prp_arready`` low until step 7. In the ten short resets of
+  ``pcie_reset`` the block is idle, so the ports must also be high exactly at the edges of steps 6
+  and 7.
 * The bench prints how many edges each of these rules judged, and the reset runs fail if a rule
-  judged none.
+  judged none. It also prints how many pcie resets it followed through the handshake, and
+  ``pcie_reset`` fails unless its ten short resets were judged to the edge.
 * After both resets, no control output is unknown (in the four-state simulator).
 
 A watchdog ends a run that passes 400,000 core cycles, or that sees no transfer on any port for
@@ -241,9 +248,9 @@ Plusargs              Drives and checks                                         
                       walk. A completion and a read of another epoch are offered    case completion
                       in the first cycle after. A second reset with empty           held in the read
                       crossings follows, and a firmware completion after it must    register at a
-                      use the ring configured before it. Then three completions     pcie reset
+                      use the ring configured before it. Then three completions     pcie reset, flush
                       wait behind a stalled 21-flit punt, two in the flit queue
-                      and one in the read register, when a third reset falls. The
+                      and one in the read register, when a third reset falls. The   handshake edges
                       held completions of both full resets are judged by the three
                       outcomes above, and the run fails unless one of them is
                       reported by an event after a walk. Then six rounds of: both
@@ -251,7 +258,10 @@ Plusargs              Drives and checks                                         
                       together and a core reset 2 to 17 cycles later, a chain, a
                       core reset 3 to 18 cycles after it and a pcie reset one
                       cycle after its entry leaves (or 40 cycles later), and a
-                      chain that must be translated once.
+                      chain that must be translated once. Last, ten pcie resets
+                      of four cycles on an idle block, one in each tenth of a
+                      core_clk cycle of phase between the clocks, with the flush
+                      handshake judged to the edge, and a chain after them.
 ``+test=exhaust``     256 requests outstanding with two more waiting, then all      finding 1, SQ
                       completed back to back in random order. Then 64 lists held    buffer
                       with two more waiting, and released the same way. Then 240
@@ -304,8 +314,8 @@ lists) and, for the two measured runs, the ``FIGURE`` line.
 What the bench does not check
 =============================
 
-* The length of the crossing flush after a reset, which is not visible at the ports beyond the
-  ready and valid rules above.
+* The length of the crossing flush after a core reset, which is not visible at the ports beyond
+  the ready and valid rules above.
 * Bits that the port note leaves undefined: flit bits above the data of a write, head bits 23:21,
   bits 63:48 of an event head and the queue field of a completion event, and the data of WRAP and
   reserved-burst beats.
@@ -316,8 +326,8 @@ What the bench does not check
   ``latency``. The throughput figure is taken only with the workload's settings.
 * Resets in the random mix, and injected completions while other requests are outstanding (apart
   from the duplicate cases, which run with one request in flight).
-* How long the ports stay closed after the reset has ended inside, and the exact epoch values,
-  which depend on how the flushes of the two domains overlap.
+* How long the ports stay closed after a core reset, or after a pcie reset that meets a core
+  reset, and the exact epoch values, which depend on how the flushes of the two domains overlap.
 * Which free list or tag the search picks. Only duplicates are seen, so a fault that picks another
   free list is invisible. The free-list pairs cover lists only, not the 256 tags.
 * Entries past the end of a list, which the port note leaves undefined.
@@ -329,22 +339,62 @@ What the bench does not check
 Mutants
 =======
 
-Sign-off draws 30 mutants over the RTL and 20 more in control logic, and the bench catches 28 and
-18 of them, above the bars of 26 and 14. Four survive. For each we found, by reading the
-logic, no way that a test could see it at the ports, so they are listed here and no design or draw
-was changed for them:
+Sign-off draws 30 mutants over the RTL and 20 more in control logic, against bars of 26 and 14 to
+catch. The draw is the same in every run. The bench catches 28 and 19 of them. Four survived the
+first runs. One of them is now caught, one is proved equal to the RTL, and two still survive. No
+design or draw was changed for them.
 
-=========  ==============================================  ===============================================
-Mutant     Change                                          Why no port shows it
-=========  ==============================================  ===============================================
-6          ``core_pair_seen[1]`` stuck at 0 in the epoch   the extra copies fall in a state where the
-           copy of ``reset_control``                       synchronized epoch is already equal and unused
-29         a constant bit of the page-entry range in       for this index the changed comparison gives
-           ``chain_parser``                                the same result
-90         the settle count of the core responder one      the flush ends one cycle sooner; the ports see
-           cycle shorter                                   only the reopening, which the port note leaves
-                                                           free, and the settle time guards
-                                                           metastability, which no simulation shows
-93         a page entry written past the list's length     entries past the end of a list are undefined
-                                                           in the port note
-=========  ==============================================  ===============================================
+======  ============================================  ======================================================
+Mutant  Change                                        Status
+======  ============================================  ======================================================
+6       ``core_pair_seen[1]`` stuck at 0 in the       survives, no test or proof (below)
+        epoch copy of ``reset_control``
+29      bit 0 of ``page_count`` stuck at 1 in the     proved equal to the RTL by ``make mutant-proofs``
+        lower bound of page entry 9 in
+        ``chain_parser``
+90      the settle count of the core responder one    caught by ``+test=pcie_reset``
+        cycle shorter
+93      the upper bound of page entry 2 in            survives, no port shows it (below)
+        ``chain_parser`` stuck true
+======  ============================================  ======================================================
+
+Mutant 90 makes the core side answer the pcie side's flush request at its 10th edge after the
+request, not the 11th (port note, Resets, Flush handshake). The bench follows every pcie reset
+that finds both domains open through the handshake, and fails when a port opens before its edge. We applied the change to a copy
+of the RTL and ran ``pcie_reset`` on it: it failed with 26 port errors at six of its pcie resets in
+Verilator, two of them among the ten short ones, and it failed in the four-state simulator too. The
+unchanged RTL passes both. The other runs do not see the change.
+
+Mutant 29 compares 9 with ``page_count`` whose bit 0 is forced to 1. Since 9 is odd, the result
+is the same for every value. ``make mutant-proofs`` applies the change
+(``tests/cases/mutants/29.patch``) to a copy of ``rtl/``, synthesizes ``chain_parser`` from it and
+proves it equal to the unchanged module, register by register. The proof ends with exit 0 in under
+a minute from an empty build folder, and the target fails on any other exit.
+``make mutant-proofs-fault`` makes the same change on page entry 8, where it is a real fault, and
+passes only when that proof fails with a difference (exit 1) or with no answer (exit 2). We saw
+both on a loaded machine.
+
+Mutant 6 copies the synchronized epoch in every cycle in which the core side waits for the pcie
+side to withdraw its flush request, not only in the last. The copy can differ from the original
+there, because the pcie epoch restarts at 0 with a pcie reset. In that state the descriptor port,
+the NoC port, translation and list reads are stopped, a completion in the read register was judged
+before the ports closed, and both designs copy the epoch again as the wait ends. We found no
+sequence of port events that tells the two apart. The proofs that we tried did not pass:
+
+* ``reset_control`` alone, register by register: exit 1. Its ``epoch`` output does differ in
+  that state.
+* ``reset_control`` alone, both designs from reset: exit 1, with a trace at ``epoch[2]``.
+* The whole block against the RTL, with the settings of the netlist proof (registers free, any
+  power-up state): exit 1 after 14 minutes. The checker named a difference at ``noc_flit[8]``
+  (in a message head, bit 0 of the reason) after 6,272 frames, but could not give a trace, and
+  that mode also lets the changed block start in states that no reset reaches.
+* The whole block from a reset of both pins: exit 2 (no answer) after 12 minutes, when its search
+  budget of 900 seconds was spent.
+
+Mutant 93 writes page entry 2 on every data beat while the chain so far spans at most two pages.
+A chain of three or more pages writes entry 2 again, with its right value, on the beat that
+reaches it, and a chain of one or two pages gets no list. So the wrong value is never read, and no
+port shows it. The bench has nothing to check, since the entry holds the right value whenever it
+is read. A proof of the whole block from a reset of both pins ended with exit 2 (no answer) after
+12 minutes. The checker found the changed clock-gate enables of page entry 2 in both slots, but no
+run in which a port showed them.

@@ -681,6 +681,11 @@ def pcie_reset():
         case.configure(0)
         case.transfer(0, TYPE_IN, 4096)
         case.quiet()
+
+    # Short pcie resets on an idle block, then a chain that must be translated after them
+    case.sync(30)
+    case.transfer(0, TYPE_IN, 4096)
+    case.quiet()
     return case
 
 
