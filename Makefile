@@ -18,10 +18,11 @@ PLACE_THREADS := 8
 export KIT_DIR LIB_DIR SDC NETLIST
 export FLOW_DIR := $(FLOW)
 
-.PHONY: all synth floorplan place cts global-route route finish gds layout handoff eco picture check-floorplan check-floorplan-fault equivalence early ci-flow ci bench model signoff FORCE
+.PHONY: all synth floorplan place cts global-route route finish gds layout handoff eco picture check-floorplan check-floorplan-fault equivalence early ci-flow ci bench model signoff mutant-proofs mutant-proofs-fault FORCE
 all: place
 
 include tools/tools.mk
+include tools/mutant_proofs.mk
 include scripts/checks.mk
 include scripts/closing.mk
 
@@ -105,7 +106,7 @@ $(FLOW)/$(DESIGN).gds: $(FLOW)/9_final.odb flow/gds_merge.py
 	    --lef $(CELL_LEFS) --cells $(CELL_GDS) --abstract '^fakeram' --top $(DESIGN) -o $(FLOW)/$(DESIGN).tmp.gds
 	mv $(FLOW)/$(DESIGN).tmp.gds $@
 
-layout: gds $(FLOW)/9_final.png
+layout: gds $(FLOW)/9_final.png $(FLOW)/9_final_units.png
 
 # HAND-OFF VIEWS
 # Everything comes from the final database. Each timing view is written in a run of its own with its
@@ -196,16 +197,19 @@ model:
 	sh model/murphi/run.sh $(BUILD)/model
 
 # CONTINUOUS INTEGRATION
-# The bench, its coverage and its mutants on the RTL, then the flow through placement with its checks, proof and early sign-off.
+# The bench, its coverage and its mutants on the RTL, then the flow through placement with its checks, proof
+# and early sign-off, and the proofs of the mutants that change no output.
 bench:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants
 
-ci: bench ci-flow
+ci: bench ci-flow mutant-proofs
 
 # SIGN-OFF
 # Outside CI: the layout to GDS, the hand-off views, the whole sign-off run and the own checks.
+# SIGNOFF_FLAGS passes --release or --record to the run.
+SIGNOFF_FLAGS ?=
 signoff: layout handoff
-	signoff run signoff/$(DESIGN).toml
+	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS)
 	$(write_manifest)
 	$(MAKE) own-checks
 	$(MAKE) handoff-check
