@@ -93,3 +93,25 @@ names = ["cqe_tdata[0]", "cqe_tdata[1]", "cqe_tdata[2]", "cqe_tdata[3]", "cqe_td
          "prp_araddr[57]", "prp_araddr[58]", "prp_araddr[59]", "prp_araddr[60]", "prp_araddr[61]",
          "prp_araddr[62]", "prp_araddr[63]"]
 reason = "dwords 0 and 1 of a completion entry and address bits 63:21 of a list read are not used: the port contract names only the CID and status of a completion, and bits 63:21 of a list address are decoded by the interconnect"
+
+# HAND-OFF VIEWS
+# make views copies these from the hand-off, and each names make handoff as its generator.
+[[rebuilt]]
+committed = "views/vblk_xlat.lef"
+built = "build/handoff/vblk_xlat.lef"
+
+[[rebuilt]]
+committed = "views/vblk_xlat_pins.txt"
+built = "build/handoff/vblk_xlat_pins.txt"
+
+[[rebuilt]]
+committed = "views/vblk_xlat_ss.lib"
+built = "build/handoff/vblk_xlat_ss.lib"
+
+[[rebuilt]]
+committed = "views/vblk_xlat_tt.lib"
+built = "build/handoff/vblk_xlat_tt.lib"
+
+[[rebuilt]]
+committed = "views/vblk_xlat_ff.lib"
+built = "build/handoff/vblk_xlat_ff.lib"
