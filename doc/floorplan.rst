@@ -291,7 +291,10 @@ metal at the edge.
 netlist without fill and taps, the SPEF extracted with the platform's rules, the constraints as
 read after the tree, and a Liberty model for each of SS, TT and FF. Each model is written in a
 run of its own with its corner alone, from the constraints without ``set_driving_cell``, which would
-count the driver into every arc.
+count the driver into every arc. The abstract blocks every layer that holds a shape, except M7,
+where the obstruction leaves out each reserved stripe and one M7 spacing on either side of it, so
+that the chip keeps the stripes' outer tracks. ``make views`` keeps the abstract, the pin order and
+the three models in ``views/``, and ``make handoff-check`` reads every view back.
 
 Changes to the final layout
 ---------------------------

@@ -32,6 +32,8 @@ Used-ring write within 8 core cycles                   sign-off (goal on the ben
 One request every four core cycles                     sign-off (goal on the bench figure)
 Clock skew and insertion delay                         clock tree check (own); sign-off judges only the
                                                        spread at port registers and the clock slew
+Hold of 6 ps left for the chip's flat timing           sign-off (goal on the worst hold slack)
+Hand-off views right for their use                     hand-off checks (own)
 =====================================================  ==================================================
 
 Sign-off reports the die size and the final utilization, but the requirement is on the
@@ -165,8 +167,23 @@ register must be reached by one of the clocks.
   figures are recorded for the hand-off.
 * Fault: one core_clk flop taken off its leaf and hung on the root net (skew 376 ps at SS).
 
+Hand-off checks
+===============
+
+``make handoff-check`` reads every hand-off view back with open tools, and ``make signoff`` runs
+it after the own checks. Each check and its tolerance is described in *vblk_xlat integration notes*,
+section Hand-off views, and ``make handoff-check-faults`` shows each one refusing a planted bad view:
+
+* the abstract against the routed DEF, the pin order and the reserved M7 stripes;
+* each timing view against the block's own timing of every port on the routed netlist and SPEF;
+* the netlist and SPEF read together, every loaded net annotated, and no SLVT cell;
+* the chip's SDC read against the hand-off netlist without a message.
+
 Results
 =======
+
+The tables below are from the first runs of the checks. The figures of the final run stand in
+its record under ``runs/``.
 
 The first runs read the placed and clock-tree outputs. The GDS used there for the census and the
 M7 check was written from the placed DEF with cell abstracts, not from the real stream. The

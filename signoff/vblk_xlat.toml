@@ -37,6 +37,11 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 figure = "ir_drop_pct"
 max = 1.5
 
+# The chip's flat timing reads hold inside a hardened block 4 to 6 ps worse than the block alone.
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.006
+
 # CLOCK CROSSINGS
 [[crossing]]
 scheme = "reset"
