@@ -156,16 +156,20 @@ Clock skew and insertion delay
 The timer reads the DEF after the clock tree, the functional constraints and the library copies
 of one corner, with propagated clocks, in one run for SS and one for FF. It takes the
 extracted parasitics when ``CHECK_SPEF`` exists and the placement estimate otherwise. For each
-clock it reads the latest rising arrival at every register and macro clock pin (clock gates
-left out), and prints the insertion delay (least, mean and most) and the skew, the spread of
-those arrivals across the whole clock, which is more than the skew between related pairs. Every
-register must be reached by one of the clocks.
+clock it reads the latest rising arrival at every register clock pin (clock gates left out), and
+prints the insertion delay (least, mean and most) and the skew, the spread of those arrivals
+across the whole clock, which is more than the skew between related pairs. Every register must be
+reached by one of the clocks. The SRAM clocks are tapped early on purpose, for hold at their
+inputs (*vblk_xlat floorplan, grid and timing*, section SRAM clocks), so the check prints how far
+each one leads the registers' mean instead of counting it into the skew.
 
-* Limits: skew at most 10% of the clock's period, insertion delay at most 600 ps, and no leaf net
-  with more than 64 sinks, which would mean that no tree was built. The specification sets no
-  bound on either figure. These bounds are the check's own, chosen to flag a broken tree, and the
-  figures are recorded for the hand-off.
-* Fault: one core_clk flop taken off its leaf and hung on the root net (skew 376 ps at SS).
+* Limits: skew at most 10% of the clock's period, insertion delay at most 600 ps, no leaf net with
+  more than 64 sinks, which would mean that no tree was built, and each SRAM clock no later than
+  the registers' mean and at most 20% of the period before it. The specification sets no bound on
+  these figures. The bounds are the check's own, chosen to flag a broken tree, and the figures
+  are recorded for the hand-off.
+* Faults: one core_clk flop taken off its leaf and hung on the root net (skew 376 ps at SS), and
+  one SRAM clock pin hung on the root net (315 ps ahead of the mean at SS).
 
 Hand-off checks
 ===============

@@ -24,6 +24,7 @@ GDS_M7_LAYER ?= 70/0
 
 # The check's own bounds on the tree; the specification sets none.
 CLOCK_SKEW_PERCENT ?= 10
+CLOCK_SRAM_LEAD_PERCENT ?= 20
 CLOCK_INSERTION_PS ?= 600
 CLOCK_FANOUT ?= 64
 CLOCK_CORNERS ?= SS FF
@@ -36,7 +37,7 @@ SRAM_MODELS := $(addprefix sim/macros/,fakeram_256x64.sv fakeram_256x128.sv fake
 
 OWN_CHECKS := scan-shift-check reset-x-check vt-census outline-check m7-check clock-tree-check
 OWN_FAULTS := fault-scan-enable fault-scan-length fault-reset fault-vt-netlist fault-vt-gds \
-    fault-outline fault-start-utilization fault-m7 fault-clock-tree
+    fault-outline fault-start-utilization fault-m7 fault-clock-tree fault-sram-clock
 
 .PHONY: own-checks own-checks-faults $(OWN_CHECKS) $(OWN_FAULTS) reset-x-rtl reset-x-netlist
 
@@ -113,6 +114,7 @@ m7-check: | $(CHECKS)
 clock_tree = failed=0; for corner in $(CLOCK_CORNERS); do \
     CHECK_DEF=$(1) CHECK_SPEF=$(if $(wildcard $(CHECK_SPEF)),$(CHECK_SPEF)) CHECK_CORNER=$$corner \
     KIT_DIR=$(KIT_DIR) LIB_DIR=$(LIB_DIR) SDC=$(SDC) CLOCK_SKEW_PERCENT=$(CLOCK_SKEW_PERCENT) \
+    CLOCK_SRAM_LEAD_PERCENT=$(CLOCK_SRAM_LEAD_PERCENT) \
     CLOCK_INSERTION_PS=$(CLOCK_INSERTION_PS) CLOCK_FANOUT=$(CLOCK_FANOUT) \
     timeout 900 $(CHECK_OPENROAD) scripts/clock_tree.tcl > $(2)_$$corner.log 2>&1 || failed=1; \
     grep -E '^(corner|core_clk|pcie_clk|FAIL|clock tree)' $(2)_$$corner.log; done; test $$failed -eq 0
@@ -200,3 +202,9 @@ fault-clock-tree: | $(CHECKS)/faults
 	python3 scripts/detach_clock_sink.py $(CHECK_DEF) $(CHECKS)/faults/clock.def core_clk
 	{ $(call clock_tree,$(CHECKS)/faults/clock.def,$(CHECKS)/faults/clock_tree); } > $(CHECKS)/faults/$@.log 2>&1; \
 	    status=$$?; $(call refused,$@,core_clk: skew .* is over)
+
+# One SRAM clock pin is hung on the root net, so it leads the registers by far more than the bound.
+fault-sram-clock: | $(CHECKS)/faults
+	python3 scripts/detach_clock_sink.py $(CHECK_DEF) $(CHECKS)/faults/sram_clock.def core_clk sram
+	{ $(call clock_tree,$(CHECKS)/faults/sram_clock.def,$(CHECKS)/faults/sram_clock_tree); } > $(CHECKS)/faults/$@.log 2>&1; \
+	    status=$$?; $(call refused,$@,core_clk: SRAM clock .* leads the register mean)

@@ -4,6 +4,7 @@ set def_file $::env(CHECK_DEF)
 set spef_file $::env(CHECK_SPEF)
 set corner $::env(CHECK_CORNER)
 set skew_percent $::env(CLOCK_SKEW_PERCENT)
+set sram_lead_percent $::env(CLOCK_SRAM_LEAD_PERCENT)
 set insertion_limit_ps $::env(CLOCK_INSERTION_PS)
 set fanout_limit $::env(CLOCK_FANOUT)
 
@@ -45,15 +46,22 @@ if {$spef_file ne ""} {
 puts "corner $corner, $source"
 
 # SINKS
-# Register and macro clock pins, without the clock gates, which sit inside the tree.
+# Register clock pins, without the clock gates, which sit inside the tree. The SRAM clocks are
+# taken early on purpose, for hold at their inputs, so they are judged apart from the skew.
 set failures 0
 set clocked 0
 foreach clock {core_clk pcie_clk} {
     set period [get_property [get_clocks $clock] period]
     set sinks {}
+    set srams {}
     foreach pin [get_pins -of_objects [all_registers -clock $clock] -filter "is_clock"] {
-        if {[string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} continue
-        lappend sinks $pin
+        set master [get_property [get_cells -of_objects $pin] ref_name]
+        if {[string match ICG* $master]} continue
+        if {$master in $sram_masters} {
+            lappend srams $pin
+        } else {
+            lappend sinks $pin
+        }
     }
     incr clocked [llength [all_registers -clock $clock]]
     if {![llength $sinks]} {
@@ -108,6 +116,19 @@ foreach clock {core_clk pcie_clk} {
     if {[lindex $latest 0] > $insertion_limit_ps} {
         puts [format "FAIL %s: insertion delay %.1f ps is over %s ps" $clock [lindex $latest 0] $insertion_limit_ps]
         incr failures
+    }
+
+    # SRAM CLOCKS
+    # Each must come no later than the registers' mean, and lead it by no more than the bound.
+    set lead_limit [expr {$period * $sram_lead_percent / 100.0}]
+    foreach pin $srams {
+        set lead [expr {$mean - [get_property $pin arrival_max_rise]}]
+        puts [format "%s: SRAM clock %s, %.1f ps before the register mean" $clock [get_full_name $pin] $lead]
+        if {$lead < 0.0 || $lead > $lead_limit} {
+            puts [format "FAIL %s: SRAM clock %s leads the register mean by %.1f ps, outside 0 to %.1f ps (%s%% of the period)" \
+                $clock [get_full_name $pin] $lead $lead_limit $sram_lead_percent]
+            incr failures
+        }
     }
 }
 

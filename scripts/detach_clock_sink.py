@@ -2,17 +2,25 @@ import re
 import sys
 
 source, target, root = sys.argv[1:4]
+kind = sys.argv[4] if len(sys.argv) > 4 else "flop"
 with open(source) as layout:
     lines = layout.readlines()
 
-# Take the first flop of the first leaf net off the tree and hang it on the root net.
+# Take the first flop of the first leaf net, or the first SRAM clock pin, off the tree and hang it
+# on the root net.
 sink = None
 for number, line in enumerate(lines):
-    if sink is None and line.startswith("    - clknet_leaf") and line.split()[1].endswith("_" + root):
+    if sink is not None:
+        break
+    if kind == "flop" and line.startswith("    - clknet_leaf") and line.split()[1].endswith("_" + root):
         found = re.search(r" (\( \S+\$_DFF\S* CLK \))", line)
-        if found:
-            sink = found.group(1)
-            lines[number] = line.replace(" " + sink, "", 1)
+    elif kind == "sram" and line.startswith("    - sram_clock_"):
+        found = re.search(r" (\( \S+u_macro clk \))", line)
+    else:
+        continue
+    if found:
+        sink = found.group(1)
+        lines[number] = line.replace(" " + sink, "", 1)
 for number, line in enumerate(lines):
     if sink and line.startswith("    - %s ( PIN %s )" % (root, root)):
         lines[number] = line.replace("( PIN %s )" % root, "( PIN %s ) %s" % (root, sink), 1)
