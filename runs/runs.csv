@@ -22,3 +22,8 @@ r15,queue_count,41446,9_final,57.9,0,4.2,0,0,0,10484.1,0.549,49357,trial at 20 q
 r16,queue_count,40984,9_final,89.4,0,3.1,0,0,0,10503.5,0.550,49466,trial at 21 queues with chains by clock gate
 r17,queue_count,41705,9_final,65.2,0,1.7,0,0,0,10632.7,0.549,50010,trial at 22 queues with chains by clock gate
 r18,ir_drop,41705,9_final,72.2,0,5.6,0,0,0,10653.8,0.550,50269,M8 mesh at 5.4 um and hold margin 12 ps at global route; sign-off drop and slack in runs/ir_drop.rst
+r19,closing,41705,9_final,60.6,0,7.3,0,0,0,10601.6,0.548,49476,SRAM clock taps by input hold; V6 and V7 arrays cut to 2 and 4; hold margin 12 at global route
+r20,closing,41705,9_final,60.9,0,15.8,0,0,0,10791.6,0.554,52721,hold margin 20 at global route: 3245 more buffers; sign-off hold 14.8 ps and setup 71.5 ps; not kept
+r21,closing,41705,9_final,60.6,0,10.5,0,0,0,10601.8,0.548,49481,hold repair to 10 ps on the extracted routes (5 buffers); sign-off hold 9.2 ps and setup 73.2 ps; drop 1.63% with two V6 cuts
+r22,closing,41705,9_final,90.2,0,10.3,0,0,0,10592.6,0.548,49484,V6 arrays whole and V7 at 8 cuts; setup sized to 90 ps and hold padded to 10 ps on the extracted routes
+r23,closing,41705,9_final,90.5,0,10.4,0,0,0,10592.9,0.548,49486,V7 arrays of 8 rows by 7 columns (56 cuts); final layout of the closing round
