@@ -55,7 +55,7 @@ add_pdn_connect -grid core -layers {M5 M6}
 # Cut pitches keep the stacked vias of the upper layers at the deck's spacing. A cut under a strap
 # wider than itself breaks the deck's same-width rule (a class that stock grids break too). Between
 # M7 and M8 a full array put 147 cuts in each crossing and 17,000 such markers in the sampled
-# windows. Eight rows of the seven columns keep the drop within 0.2 mV of the full array, where
+# windows. Eight rows of the seven columns keep the drop within 0.3 mV of the full array, where
 # eight cuts added 1.4 mV. The M6 to M7 array stays whole, since two cuts there added 2.8 mV.
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid core -layers {M7 M8} -max_rows 8
