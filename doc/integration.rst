@@ -46,14 +46,324 @@ Requirements on firmware
 * A punt of a chain of more than 19 descriptors carries the first 19. Firmware reads the rest
   from the descriptor table with the head index and the next fields.
 
-Physical hand-off
-=================
+Physical integration
+====================
 
-The hand-off views are the routed database, GDS, netlist, extracted parasitics, Liberty for the
-SS, TT and FF corners, LEF with the pin order, and the SDC, all built by ``make handoff``. Signals
-use M1 to M7. A third of the M7 tracks over the block is left free, as vertical stripes, for the
-chip's own routes. M8 and M9 carry power, and the M9 straps are the block's supply pins. Static IR
-drop inside the block is held to 1.5% of the supply per rail, half of the 3% limit, and the other
-half is left to the chip's grid, since the two drops add. The block's own drop measures 1.025%
-(7.2 mV at the typical corner), with the M9 pins taken as ideal sources. The M8 mesh of the block
-has a 5.4 um pitch and covers about 59% of its area.
+The block is one hard macro of fixed outline. The chip places four copies, one in each tile, and
+routes its own wires over them on the reserved M7 stripes. Everything below holds for every copy.
+The figures come from the final run and are generated into *vblk_xlat integration figures* by
+``make integration-figures``. The tables there are named here by their titles.
+
+Views
+-----
+
+The views are written by ``make handoff`` from the final database and read back by
+``make handoff-check``, as the section *Hand-off views* describes. ``make views`` keeps the LEF, the
+pin order and the Liberty models in ``views/`` with the sources.
+
+The pin order (``views/vblk_xlat_pins.txt``) has one line a pin with its edge, layer, the x and y of
+the pin centre in um from the block's south-west corner, and the port name. The edges follow each
+other as north, east, south and west, and along an edge the pins run from its south or west end. The
+two supply pins are listed last as ``inside``, since they are straps over the block.
+
+Outline and placement
+---------------------
+
+The die and core sizes are given in the table *Outline of the block*. The block contains no pad,
+power switch or level shifter, and all of it is on one supply pair. The pin order, the stripes and
+the tracks below are given for the block placed without rotation or mirroring (R0). A copy mirrored
+about its vertical axis has the part stripe at its west end and the west and east pins swapped, and
+the chip's track plan and routing must then follow the mirrored positions.
+
+Each copy must be placed so that the block's vertical M7 tracks fall on the chip's own. The first of
+them and the pitch are given in the table *Reserved M7 stripes*.
+
+Pins
+----
+
+Signal pins lie on the die edge, in groups by interface:
+
+* west edge, on M4 and M6 in turn: ``desc_`` in the south part and ``noc_`` in the north part, both
+  on core_clk;
+* east edge, on M4 and M6 in turn: ``prp_`` in the south part, ``cqe_`` in the middle and ``sqe_``
+  in the north part, all on pcie_clk;
+* north edge, on M5: each clock beside its reset, above the registers that it drives;
+* south edge, on M5: ``scan_in``, ``scan_out`` and ``scan_en``.
+
+The tables *Pins by edge* and *Pins by interface* give where each group lies and the pin pitch on
+each layer. The chip's wires must meet each pin on its own layer, from outside the die.
+
+Reserved M7 stripes
+-------------------
+
+A third of the vertical M7 tracks over the block is left to the chip. The stripes run the full die
+height, start at the west die edge and repeat at a fixed pitch, and the part period at the east end
+keeps a third of its width too. The block has no signal wire, via or supply shape on M7 inside a
+stripe, which ``make m7-check`` holds on the final DEF and GDS. The LEF's M7 obstruction leaves out
+each stripe and one M7 spacing on either side of it, so that the chip's router can use them. The
+chip's routes over the block run north to south, the direction of M7. The origin, width and pitch
+are given in the table *Reserved M7 stripes*.
+
+M1 to M6 and the rest of M7 belong to the block, and so do M8 and M9, which carry its supply.
+
+Supply
+------
+
+VDD and VSS each come in on ten vertical M9 straps, which are the block's supply pins. They run over
+the whole core height, one VDD and one VSS strap in the free part of each full M7 period. Below them
+the block has its own mesh of horizontal M8 straps at the pitch of its M6 straps, which ends at the
+outermost M9 strap of its net. The strap counts, widths, pitches and extents and the coverage of the
+M8 mesh are given in the table *Supply pins on M9 and the M8 and M9 mesh*.
+
+The chip's grid must connect to every M9 strap of both nets. The drop figures take each of those pin
+shapes as an ideal source, and a strap left unconnected would raise the drop above them. The block
+needs no other supply connection.
+
+Power and IR drop
+-----------------
+
+Power is measured at TT on the bench's sustained workload, which gives the activity of every net.
+The table *Power by group* splits it by group, and most of it is in the SRAMs. The SRAM figure rests
+on their typical views and on the fixed power per macro that the targets set. It is an estimate, and
+so are the drop figures that follow from it. Glitch power is not counted, because the activity comes
+from a simulation without cell delays.
+
+The static drop limit of 3% per rail is shared between the block and the chip, since the two drops
+add. The block keeps its own drop within half of it. The other half belongs to the chip's grid, from
+its supply to the M9 pins of each copy. The table *Static IR drop per rail* gives the block's drop
+on each rail, the worst place, and the mean current that the chip's grid must carry to each copy.
+
+Clocks
+------
+
+Each clock enters at its pin on the north edge and drives one tree of its own. The two clocks are
+asynchronous. For balancing, the table *Clock insertion delay* gives the earliest, mean and latest
+arrival at the register clock pins at SS and FF, measured from the clock pin without the derates.
+
+The port budgets in *vblk_xlat floorplan, grid and timing*, section Timing constraints, count from
+the mean arrival at the block's registers, as sign-off measures it. A chip that brings the clock of
+the logic outside each port to that mean arrival gets the whole budget. The registers behind the
+ports lie close to the mean, as the table
+*Skew of the port registers from the mean arrival, by sign-off* shows.
+
+The table *Largest skew between a launching and a capturing clock pin* comes from the layout's own
+timer. A pair that ends at a clock gate, which sits near the root of the tree, is internal to the
+block and does not bear on the chip's balancing.
+
+Port timing
+-----------
+
+The table *Setup and hold slack at the ports* gives what is left of each port budget after the
+block's own paths, at SS and FF. The functional ports are timed in functional mode and the scan
+ports in shift mode, as sign-off times them. Every slack is positive, and the hold slack of the
+inputs at FF is the smallest. A chip path that uses less than its budget adds its own margin to
+these figures.
+
+Unread ports belong to fields that the block ignores. They connect to nothing inside and need no
+timing, but they keep their pins.
+
+The two reset pins are asynchronous. Their paths inside are bounded to one core period and have no
+hold check, because each reset is released through a two-flop synchronizer in its own domain.
+
+Resets and links
+----------------
+
+The reset and link requirements stand in the sections *Requirements on the tile* and
+*Requirements on firmware* above, and the reset behaviour at the ports in
+*vblk_xlat ports and packet formats*, section Resets. For the chip they come down to these points:
+
+* each reset must be held low for at least four cycles of its own clock, with the clock running, and
+  the two resets may be asserted and released in any order;
+* the NoC router's input port for this block must be reset with ``core_rst_n``, and its buffer depth
+  must equal ``NOC_CREDITS``;
+* the NoC must deliver this port's writes to one address in the order in which they were sent.
+
+Scan
+----
+
+Every flop is a scan flop, and the flops are stitched into 16 chains that start and end on the south
+edge. Chains 0 to 13 hold the core_clk flops and chains 14 and 15 the pcie_clk flops, so no chain
+mixes clocks. The table *Scan chains* gives each chain's clock, length, pins and its inverting
+stages. Every flop counts as an inverting stage, because the scan flop has only an inverting output,
+and so does an inverter between two flops. A chain with an odd count of inverting stages delivers
+the complement of what was shifted in.
+
+``scan_en`` is held constant in both signed-off modes, low in functional mode and high in shift
+mode, as the table *Modes* shows. Both clocks shift at the rate given there. No signed-off mode
+times a change of ``scan_en``. The chip must switch it only with both clocks stopped, or allow it
+one core period to settle inside the block, the bound to which the layout held its buffer tree. A
+capture mode is not signed off.
+
+Threshold voltages
+------------------
+
+The block uses RVT and LVT cells only. The table *Vt census* counts the placed cells of each
+threshold voltage, and ``make vt-census`` checks the netlist and the GDS, the SLVT implant layer
+included.
+
+DRC
+---
+
+The chip's DRC will find in each copy the markers of the kit's deck that stock blocks show too.
+Sign-off ran the deck on a sample of windows and judged no class beyond these. The table
+*DRC markers by rule in the sampled windows* counts the markers of each rule in that sample only.
+The deck did not run on the rest of the block, which will show more markers of the same rules.
+
+* ``V7.M8.AUX.2`` lies on the supply grid alone, since no signal uses M8.
+* The rules on M1 and the layers below it (``M1``, ``LIG``, ``LISD``, ``V0``) fire inside and
+  between the kit's cell layouts.
+* The other rules fall on vias and wire ends between M2 and M7.
+
+The SRAMs have no layout in the kit. The block's GDS holds their abstracts, and DRC and LVS took
+them as black boxes.
+
+What remains open
+-----------------
+
+* The SRAMs have a typical timing view only and no layout. Timing through them, their power and the
+  drop are estimates, and the chip must merge their layouts before its own DRC and LVS.
+* Hold at the SRAM inputs rests on their typical view. The block keeps at least 6 ps of hold
+  everywhere for the chip's flat timing.
+* DRC ran on a sample of windows. The chip's DRC is the first to see the whole block.
+* The kit has no LVS deck. Sign-off traced the metal and vias of the GDS to the cell pins, and no
+  device was extracted.
+* The drop figures take the M9 pins as ideal sources. The chip's own drop must be added.
+* No capture mode is signed off. The scan shift simulation checks the chains alone.
+
+Hand-off views
+==============
+
+``make handoff`` writes every view from the final database into ``build/handoff``, together with a
+manifest (``MANIFEST.txt``). The manifest gives each file's size and SHA-256 sum, the commit and
+whether the working tree differed from it, and the sign-off run that judged this layout. A run
+counts only if the DEF and GDS sums in its ``report.json`` equal the delivered ones, otherwise the
+manifest says that there is none yet. ``make signoff`` writes the manifest again right after its
+run, so the final manifest names that run.
+
+``make handoff-check`` reads every view back with open tools (OpenSTA, KLayout, Python), and
+``make signoff`` runs it after the own checks. ``make handoff-check-faults`` builds a bad copy of
+each view and passes only if its check refuses the copy and prints the reason. The abstract, the
+pin order and the three timing views are small, so ``make views`` copies them into ``views/`` for
+the repository. Each carries a first line that names ``make handoff`` and its script, written by
+the flow itself, so the committed copy equals the built file and sign-off's rebuilt check can
+compare them (Liberty figures within 1% or 0.5 ps, the other files exactly).
+
+===================  =============================  ====================  ==========================  ==========================================
+View                 File                           Built by              Read back by                Tolerance
+===================  =============================  ====================  ==========================  ==========================================
+Routed database      ``vblk_xlat.odb``              ``make handoff``      none (sum in the manifest)  copied unchanged from the final stage
+Routed DEF           ``vblk_xlat.def``              ``make handoff``      ``handoff-lef-check``       reference for the abstract and pin order
+GDS                  ``vblk_xlat.gds``              ``make handoff``      ``handoff-netlist-check``   no SLVT cell or implant (Vt census)
+Netlist              ``vblk_xlat.v``                ``make handoff``      ``handoff-netlist-check``   no SLVT cell, every cell in a library
+Parasitics (SPEF)    ``vblk_xlat.spef``             ``make handoff``      ``handoff-netlist-check``   every loaded net annotated and driven
+Constraints          ``vblk_xlat.sdc``              ``make handoff``      ``handoff-sdc-check``       no message from the reader
+Abstract             ``vblk_xlat.lef``              ``make handoff``      ``handoff-lef-check``       exact to 1 nm, see below
+Pin order            ``vblk_xlat_pins.txt``         ``make handoff``      ``handoff-lef-check``       exact to 1 nm
+Timing views         ``vblk_xlat_{ss,tt,ff}.lib``   ``make handoff``      ``handoff-liberty-check``   1 ps optimistic, 10 ps pessimistic
+Vt census            ``vblk_xlat_vt_census.txt``    ``make handoff``      ``handoff-netlist-check``   no SLVT instance
+===================  =============================  ====================  ==========================  ==========================================
+
+The netlist, SPEF, constraints, abstract and pin order come from one run of ``flow/handoff.tcl``,
+and each timing view from a run of ``flow/timing_view.tcl`` with its corner alone.
+
+Abstract
+--------
+
+The abstract blocks every layer that holds a shape over the whole block, except M7. There the
+obstruction is the die less the reserved stripes of *vblk_xlat floorplan, grid and timing*
+(section Routing layers), and each piece stops one M7 spacing (0.032 um) short of a stripe. A
+chip wire on the outer track of a stripe has its edge on the stripe's edge, so an obstruction that
+reached the edge would cost the chip two tracks of every stripe. The block's own M7 stays at least
+0.096 um from the stripes, so the shorter pieces still cover all of it.
+
+The check fails when:
+
+* An M7 shape of the abstract lies over a stripe or within 0.032 um of one. The stripes are
+  computed from the rule (112 tracks of 0.064 um in every 336 from x = 0, and a third of the part
+  period at the east end, rounded up to whole tracks).
+* An M7 shape of the routed DEF (wire, strap, via, pin or fill) is not under the M7 obstruction.
+* A pin differs from the routed DEF in layer, shape, place, direction or use, or is missing on
+  either side.
+* A line of the pin order differs from the routed DEF in edge, layer or centre, or an edge is
+  not listed in order.
+* SIZE differs from the die, or VDD or VSS has no shape on M9.
+* A LEF reader refuses the file.
+
+Timing views
+------------
+
+The check times the block twice at each corner, in two OpenSTA runs with the corner's libraries
+and the constraints that the views were written from (without ``set_driving_cell``). The first run
+reads the hand-off netlist and SPEF. The second reads the view and a wrapper that instantiates the
+model cell once and ties every pin to a top port of the same name. For every port it compares,
+in ps from the clock's edge at its source:
+
+* For an input, the latest arrival that meets setup and the earliest that meets hold (the
+  arrival at the port plus the setup slack, or less the hold slack).
+* For an output, the latest and the earliest arrival.
+
+The block's input budgets are taken from the mean clock arrival, and the model has no clock
+latency outside it, so only these absolute figures compare. A figure may be at most 1 ps
+optimistic (more room than the block has) and at most 10 ps pessimistic. The tables are read at
+zero slew and the constraints' 10 fF load, between their index points, which puts the model up to
+0.6 ps off in either direction. The views are written by the router's timer, which computes some
+cell delays a few ps apart from OpenSTA: at ``cqe_tvalid`` its hold requirement at SS is 6.9 ps
+later than OpenSTA's. A pessimistic figure costs the chip margin but hides no violation, so it
+gets the wider bound.
+
+Ports that are not compared:
+
+* ``core_clk`` and ``pcie_clk``, whose latency the model holds inside each arc.
+* ``scan_en``, held at 0 by case analysis.
+* 107 inputs that drive nothing (``cqe_tdata[63:0]``, ``prp_araddr[63:21]``), which have no arc in
+  the model either.
+* ``core_rst_n``, ``pcie_rst_n`` and ``scan_in[15:0]``, which the constraints bound only by
+  ``set_max_delay -ignore_clock_latency``. The model times them as ordinary inputs of their
+  clock, with the clock latency inside the setup arc, so the same constraint on the model gives
+  them 101 to 269 ps more room than the block has. At the chip these pins must be timed against
+  the model as clocked inputs, or with the block's own figure.
+
+Netlist, parasitics and constraints
+-----------------------------------
+
+OpenSTA reads the netlist with the SPEF and lists every driver without parasitics. A driver
+passes only if its net has no load, so that no wire was ever drawn. There are 30 such drivers:
+13 unused ``CON`` outputs of full adders and the unused read bits ``rd_out[127:111]`` of the
+context SRAM. A net with a load and no driver fails, and so does a cell that no library holds. The
+Vt census of the netlist and the GDS is printed with it.
+
+The constraints are the functional mode's as the flow writes them after the clock tree, with
+input and output budgets taken from a named register's clock pin. OpenSTA reads them against the
+hand-off netlist, and any warning or error fails the check. It also requires core_clk at 1111 ps,
+pcie_clk at 2000 ps and ``scan_en`` held at 0.
+
+Results on the final layout
+---------------------------
+
+``make handoff-check`` on the hand-off of r23, the layout of release 1.0:
+
+=====================  ===========================================================================
+Check                  Result
+=====================  ===========================================================================
+Abstract               11 M7 pieces, none within 0.032 um of a stripe, 12,185 routed M7 shapes
+                       covered, 1,215 pins equal to the DEF and the pin order
+Timing views, SS       2,170 figures, largest 0.33 ps optimistic, 6.93 ps pessimistic
+Timing views, TT       2,170 figures, largest 0.14 ps optimistic, 4.62 ps pessimistic
+Timing views, FF       2,170 figures, largest 0.09 ps optimistic, 3.09 ps pessimistic
+Netlist and SPEF       50,973 nets, 30 drivers without load and without parasitics, none other
+Vt census (netlist)    46,457 RVT, 3,029 LVT, 0 SLVT, 7 macros
+Constraints            read without a message, two clocks, ``scan_en`` at 0
+=====================  ===========================================================================
+
+``make handoff-check-faults`` refused all seven bad views on the snapshot of the first signed-off
+layout, and was not run again on r23.
+
+What is not checked here:
+
+* The routed database is not read back, since OpenROAD cannot read the router's database. Its
+  sum is in the manifest, and sign-off judges the DEF and GDS written with it.
+* The GDS is read only for the Vt census. DRC and LVS are sign-off's.
+* One SPEF serves all three timing views, extracted with the platform's rules. The views are
+  compared with the block's timing on that SPEF, not on sign-off's slow and fast extractions.
+* The constraints are checked for clean reading, the two clocks and the mode, not value by value
+  against ``constraints/func.sdc``.
