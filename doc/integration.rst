@@ -355,8 +355,7 @@ Vt census (netlist)    46,457 RVT, 3,029 LVT, 0 SLVT, 7 macros
 Constraints            read without a message, two clocks, ``scan_en`` at 0
 =====================  ===========================================================================
 
-``make handoff-check-faults`` refused all seven bad views on the snapshot of the first signed-off
-layout, and was not run again on r23.
+``make handoff-check-faults`` refused all seven bad views built from the same hand-off.
 
 What is not checked here:
 

@@ -300,6 +300,23 @@ The named risks are handled in the architecture:
 * The 512-bit entry, the 256-bit list write and the completion fields are registered at both
   ends, and no wide bus carries logic across the block.
 
+The four risks as measured on the final layout (r23, the layout of release 1.0), from its sign-off
+run and ``make closing-figures``:
+
+=============================  ==============================================================  ===========
+Risk                           Measured                                                        Limit
+=============================  ==============================================================  ===========
+Routing of the west-to-east    global-route overflow 0; track use in the channel between       none
+buses with M7 partly reserved  the SRAM rows M2 14.6%, M4 29.3%, M6 23.4%; M7 outside the
+                               stripes 10.4%, inside 0
+Context SRAM read on the       +887 ps from the read pins to their register, +737 ps           0 ps
+completion path                from that register on, +475 ps into the address pins
+                               (func, SS)
+256-tag free-list search       +108.6 ps, 16 levels, ``back_tag`` to ``grant_tag``             0 ps
+                               (func, SS)
+Completion to used-ring write  7 core cycles on the bench, every completion the same           8 cycles
+=============================  ==============================================================  ===========
+
 Unit notes
 ==========
 
