@@ -118,6 +118,8 @@ def def_m7_shapes(path, lefs):
     """Every M7 shape of the routed DEF: wires, straps, vias, pins and fill, flattened."""
     options = db.LoadLayoutOptions()
     config = options.lefdef_config
+    # Only the named LEF files: the reader would also take any LEF that lies beside the DEF.
+    config.read_lef_with_def = False
     config.lef_files = lefs
     config.produce_routing = True
     config.produce_special_routing = True

@@ -9,6 +9,8 @@ import klayout.db as db
 def load_def(path, lefs, signal):
     options = db.LoadLayoutOptions()
     config = options.lefdef_config
+    # Only the named LEF files: the reader would also take any LEF that lies beside the DEF.
+    config.read_lef_with_def = False
     config.lef_files = lefs
     config.produce_routing = signal
     config.produce_special_routing = not signal
