@@ -199,7 +199,8 @@ typical. The flops that launch into them often sit behind a clock gate of their 
 branch can arrive 25 ps before the mean of the tree. The net is therefore chosen by the hold slack
 at the SRAM's own inputs at the fast corner: the latest net on the way up that leaves at least
 25 ps there before any repair. The earlier clock also shortens the read paths, and the input paths
-keep more than 170 ps of setup. Choosing by the mean arrival instead clocked the SQ banks 15 ps
+pay for it in setup: the worst of them keeps 243 ps at SS in the final layout (the context SRAM's
+write data). Choosing by the mean arrival instead clocked the SQ banks 15 ps
 after their staging flops (``u_sq_buffer.stage_entry``), and left them 1.9 ps of hold at sign-off.
 
 Hold repair

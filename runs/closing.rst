@@ -325,9 +325,10 @@ Failed, changed or not checked
   registers' mean and 20% of the period before it (44.9 to 145.7 ps ahead). A new fault hangs an
   SRAM clock on the root net and is refused. *Checks beside sign-off* gives the bounds.
 * The SRAM clocks now lead the register mean by up to 146 ps at SS, which costs the paths into the
-  SRAM inputs the same amount of setup. The context SRAM address keeps 475 ps at sign-off, and the
-  SQ inputs had 173 to 183 ps at the tree stage's estimate. None of these paths is among the worst
-  of sign-off's report, but their own figures at sign-off were not extracted.
+  SRAM inputs the same amount of setup. The own timer run of ``make closing-figures`` on r23
+  (``build/closing/timing/func_SS/sram_inputs.txt``) gives the worst input of each SRAM at SS:
+  243.1 ps at the context SRAM's write data, 256.8 and 257.0 ps at the SQ banks' chip enables, and
+  481.9 to 527.7 ps at the PRP banks' addresses.
 * The hold figures at the SRAM pins rest on their typical-only view and remain estimates.
 * The DRC deck ran on 74 of the die's 368 windows. The marker counts above are for those windows.
 * The r20 trial (hold margin of 20 ps at global route) and the r21 and r22 trials of the via

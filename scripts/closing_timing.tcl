@@ -96,6 +96,24 @@ puts $figures "search_busy_startpoints $busy"
 report_checks -path_delay max -to $search_ends -group_path_count 5 -format full_clock_expanded -digits 4 \
     > $out_dir/free_search.rpt
 
+# SRAM INPUTS
+# The SRAM clocks are tapped ahead of the registers for hold, which the paths into the SRAM inputs
+# pay in setup. One line an SRAM, with its worst input.
+set sram_inputs [open $out_dir/sram_inputs.txt w]
+set srams [get_cells -quiet -filter "ref_name =~ fakeram*" *]
+if {[llength $srams] != 7} { give_up "found [llength $srams] SRAMs, not 7" }
+foreach sram $srams {
+    set pins {}
+    foreach pin [get_pins -of_objects $sram -filter "direction == input"] {
+        if {[get_property $pin lib_pin_name] ne "clk"} { lappend pins $pin }
+    }
+    set worst [lindex [find_timing_paths -to $pins -path_delay max -sort_by_slack] 0]
+    if {$worst eq ""} { give_up "no timed path into [get_full_name $sram]" }
+    puts $sram_inputs [format "%s %.1f ps at %s" [get_full_name $sram] [expr {[get_property $worst slack] * 1000.0}] \
+        [get_full_name [get_property $worst endpoint]]]
+}
+close $sram_inputs
+
 close $figures
 file rename -force $out_dir/figures.tmp $out_dir/figures.txt
 puts "closing timing: [file tail $out_dir] done"
