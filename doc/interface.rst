@@ -238,8 +238,14 @@ NVMe status                                virtio status
 =========================================  =================
 SCT 0, SC 0x00                             0 (OK)
 SCT 0, SC 0x01 (invalid opcode)            2 (UNSUPP)
+SCT 0, SC 0x02 (invalid field in command)  2 (UNSUPP)
 anything else                              1 (IOERR)
 =========================================  =================
+
+A controller answers Invalid Field in Command when a command uses a field or feature that its
+namespace does not support. The guest driver should then see an unsupported request rather than
+a device error, so SC 0x02 maps to UNSUPP like an invalid opcode. Under any other status code type,
+SC 0x02 is an I/O error.
 
 A completion whose CID epoch is not the current epoch, or whose tag is not outstanding (a
 duplicate or an unknown CID), is dropped and reported by an event message with reason 1 or 2.
