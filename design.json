@@ -79,6 +79,7 @@
       "+test=punt",
       "+test=config",
       "+test=completion",
+      "+test=status",
       "+test=credit",
       "+test=axi",
       "+test=core_reset",

@@ -513,6 +513,32 @@ def completions():
     return case
 
 
+def status_map():
+    case = Case("status")
+    standard_queues(case, 2)
+    case.quiet()
+    statuses = [0x002, 0x102, 0x202, 0x702, 0x001, 0x003, 0x000, 0x4002]
+    for request_type in (TYPE_IN, TYPE_OUT):
+        for number, status in enumerate(statuses):
+            case.transfer(number % 2, request_type, 4096 * (1 + number % 3), nvme_status=status)
+        case.quiet()
+    case.flush(0, 0x002)
+    case.flush(1, 0x702)
+    case.quiet()
+
+    # Same statuses completed out of order
+    case.knob(KNOB_HOLD, 1)
+    for number, status in enumerate(statuses):
+        case.transfer(number % 2, (TYPE_OUT, TYPE_IN)[number % 2], 8192, nvme_status=status)
+    case.wait_submitted()
+    case.knob(KNOB_RANDOM_ORDER, 1)
+    case.knob(KNOB_DELAY_MIN, 0)
+    case.knob(KNOB_DELAY_MAX, 4)
+    case.knob(KNOB_HOLD, 0)
+    case.quiet()
+    return case
+
+
 def credits():
     case = Case("credit")
     standard_queues(case, 4)
@@ -824,6 +850,7 @@ RUNS = {
     "punt": punts,
     "config": configuration,
     "completion": completions,
+    "status": status_map,
     "credit": credits,
     "axi": axi_reads,
     "core_reset": core_reset,

@@ -120,7 +120,11 @@ class ModelTest(unittest.TestCase):
         self.assertEqual(vm.virtio_status(0x6000), vm.VIRTIO_OK)
         self.assertEqual(vm.virtio_status(0x001), vm.VIRTIO_UNSUPP)
         self.assertEqual(vm.virtio_status(0x101), vm.VIRTIO_IOERR)
-        self.assertEqual(vm.virtio_status(0x002), vm.VIRTIO_IOERR)
+        self.assertEqual(vm.virtio_status(0x003), vm.VIRTIO_IOERR)
+        self.assertEqual(vm.virtio_status(0x002), vm.VIRTIO_UNSUPP)
+        self.assertEqual(vm.virtio_status(0x4002), vm.VIRTIO_UNSUPP)
+        for code_type in (1, 2, 7):
+            self.assertEqual(vm.virtio_status(code_type << 8 | 0x02), vm.VIRTIO_IOERR)
 
 
 if __name__ == "__main__":
