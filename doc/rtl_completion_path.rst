@@ -130,6 +130,7 @@ NVMe status (SCT, SC)                      virtio status
 =========================================  =================
 0, 0x00                                    0 (OK)
 0, 0x01                                    2 (UNSUPP)
+0, 0x02                                    2 (UNSUPP)
 anything else                              1 (IOERR)
 a walk step                                1 (IOERR)
 =========================================  =================
