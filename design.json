@@ -79,7 +79,6 @@
       "+test=punt",
       "+test=config",
       "+test=completion",
-      "+test=status",
       "+test=credit",
       "+test=axi",
       "+test=core_reset",

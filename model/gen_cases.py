@@ -510,6 +510,9 @@ def completions():
     case.knob(KNOB_DUPLICATE, 0)
     case.transfer(0, TYPE_IN, 4096)
     case.quiet()
+
+    # Status map rows, also a short run of their own
+    status_rows(case)
     return case
 
 
@@ -517,6 +520,11 @@ def status_map():
     case = Case("status")
     standard_queues(case, 2)
     case.quiet()
+    status_rows(case)
+    return case
+
+
+def status_rows(case):
     statuses = [0x002, 0x102, 0x202, 0x702, 0x001, 0x003, 0x000, 0x4002]
     for request_type in (TYPE_IN, TYPE_OUT):
         for number, status in enumerate(statuses):
@@ -536,7 +544,6 @@ def status_map():
     case.knob(KNOB_DELAY_MAX, 4)
     case.knob(KNOB_HOLD, 0)
     case.quiet()
-    return case
 
 
 def credits():
