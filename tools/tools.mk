@@ -5,10 +5,13 @@ SIMULATOR := poppy
 EQUIVALENCE := eqcheck
 
 # SYNTHESIS
-$(NETLIST): $(SYNTH)/synth.sum
-	$(SYNTHESIS) tools/synth.tcl $(SYNTH)/files.txt $(SDC) $(LIB_DIR) $(SYNTH) $(SYNTH_THREADS) $(NUM_QUEUES) \
-	    > $(SYNTH)/synth.log 2>&1 || (tail -30 $(SYNTH)/synth.log; exit 1)
-	grep -h 'FLOW-040' $(SYNTH)/synth.log
+# $(call synthesis_rule,FOLDER) synthesizes the sources that FOLDER/files.txt lists.
+define synthesis_rule
+$(1)/$(DESIGN).v: $(1)/synth.sum
+	$(SYNTHESIS) tools/synth.tcl $(1)/files.txt $(SDC) $(LIB_DIR) $(1) $(SYNTH_THREADS) $(NUM_QUEUES) \
+	    > $(1)/synth.log 2>&1 || (tail -30 $(1)/synth.log; exit 1)
+	grep -h 'FLOW-040' $(1)/synth.log
+endef
 
 # LAYOUT STAGES
 # $(call layout_stage,SCRIPT,LOG) runs one flow script.
@@ -17,13 +20,14 @@ layout_stage = $(LAYOUT) $(1) > $(2) 2>&1 || (grep -h -B2 -A8 'Error' $(2) | tai
 # EQUIVALENCE
 # The proof runs in the real folder, not through the build link, with its inputs one folder down.
 # The scan outputs are taken off both sides and scan_en is held low, so the chains are out of it.
+# The placed netlist is the 1.0 start, so its reference is the RTL that it was synthesized from.
 EQ_DIR = $(realpath $(FLOW))/equivalence
 EQ_WALL := 1800
 
-$(FLOW)/equivalence/pass: $(FLOW)/6_scan_stitch.odb $(SYNTH)/files.txt tools/strip_port.tcl
+$(FLOW)/equivalence/pass: $(FLOW)/6_scan_stitch.odb $(BASE_SYNTH)/files.txt tools/strip_port.tcl
 	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/inputs
 	$(SYNTHESIS) ref --top $(DESIGN) $(addprefix --lib ,$(EQ_LIBS)) $(EQ_BOXES) --remove-port scan_out \
-	    --findings $(EQ_DIR)/inputs/findings.txt -o $(EQ_DIR)/inputs/reference.v $$(cat $(SYNTH)/files.txt) \
+	    --findings $(EQ_DIR)/inputs/findings.txt -o $(EQ_DIR)/inputs/reference.v $$(cat $(BASE_SYNTH)/files.txt) \
 	    > $(EQ_DIR)/reference.log 2>&1 || (tail -20 $(EQ_DIR)/reference.log; exit 1)
 	tclsh tools/strip_port.tcl $(FLOW)/6_scan_stitch.v scan_out $(EQ_DIR)/inputs/layout.v
 	printf '%s\n' \
@@ -39,7 +43,7 @@ $(FLOW)/equivalence/pass: $(FLOW)/6_scan_stitch.odb $(SYNTH)/files.txt tools/str
 	    "clock: [core_clk, pcie_clk]" \
 	    "control_rule: off" \
 	    "constants: {scan_en: 0}" \
-	    "hints: ['$(realpath $(SYNTH))/stages']" \
+	    "hints: ['$(realpath $(BASE_SYNTH))/stages']" \
 	    "threads: $(SYNTH_THREADS)" \
 	    "budget_wall_s: $(EQ_WALL)" \
 	    "report_json: report.json" \
@@ -51,4 +55,4 @@ $(FLOW)/equivalence/pass: $(FLOW)/6_scan_stitch.odb $(SYNTH)/files.txt tools/str
 comma := ,
 space := $(empty) $(empty)
 EQ_LIBS = $(sort $(wildcard $(LIB_DIR)/SS/*.lib)) $(addprefix $(LIB_DIR)/,$(addsuffix .lib,$(SRAM_MASTERS)))
-EQ_BOXES = $(foreach master,$(SRAM_MASTERS),$(if $(shell grep -lw "module $(master)" $$(cat $(SYNTH)/files.txt 2>/dev/null) /dev/null),--blackbox $(master)))
+EQ_BOXES = $(foreach master,$(SRAM_MASTERS),$(if $(shell grep -lw "module $(master)" $$(cat $(BASE_SYNTH)/files.txt 2>/dev/null) /dev/null),--blackbox $(master)))
