@@ -11,14 +11,25 @@ LIB_DIR := $(BUILD)/flow/lib
 SDC := constraints/func.sdc
 LAYOUT_SDC := constraints/layout.sdc
 NETLIST := $(SYNTH)/$(DESIGN).v
+FINAL_STAGE := 10_eco
 SRAM_MASTERS := fakeram_256x64 fakeram_256x128 fakeram7_64x256
 SYNTH_THREADS := 4
 PLACE_THREADS := 8
 
-export KIT_DIR LIB_DIR SDC NETLIST
+# RELEASE 1.0 START
+# Every ECO starts from the routed database of release 1.0. Its RTL is rtl/ with the ECO patches
+# taken back out, in a copy, and its synthesis gives the 1.0 netlist exactly.
+ECO_PATCHES := eco/status_map.patch
+ECO_SCRIPTS := eco/status_map.tcl
+BASE_RTL_DIR := $(BUILD)/base_rtl
+BASE_SYNTH := $(BUILD)/synth_base$(QUEUE_SUFFIX)
+LAYOUT_NETLIST := $(BASE_SYNTH)/$(DESIGN).v
+
+export KIT_DIR LIB_DIR SDC LAYOUT_NETLIST ECO_SCRIPTS FINAL_STAGE
+export ECO_NETLIST := $(NETLIST)
 export FLOW_DIR := $(FLOW)
 
-.PHONY: all synth floorplan place cts global-route route finish gds layout handoff eco picture check-floorplan check-floorplan-fault equivalence early ci-flow ci bench model signoff mutant-proofs mutant-proofs-fault FORCE
+.PHONY: all synth base-synth status-run floorplan place cts global-route route finish gds layout handoff eco picture check-floorplan check-floorplan-fault equivalence early ci-flow ci bench model signoff mutant-proofs mutant-proofs-fault FORCE
 all: place
 
 include tools/tools.mk
@@ -26,7 +37,7 @@ include tools/mutant_proofs.mk
 include scripts/checks.mk
 include scripts/closing.mk
 
-$(SYNTH) $(FLOW):
+$(SYNTH) $(BASE_SYNTH) $(FLOW):
 	mkdir -p $@
 
 # INPUT SUMS
@@ -50,12 +61,28 @@ RTL := $(sort $(wildcard rtl/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard 
 $(SYNTH)/files.txt: FORCE | $(SYNTH)
 	@printf '%s\n' $(abspath $(RTL)) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-$(SYNTH)/parameters.txt: FORCE | $(SYNTH)
+$(SYNTH)/parameters.txt $(BASE_SYNTH)/parameters.txt: FORCE | $(SYNTH) $(BASE_SYNTH)
 	@echo "NUM_QUEUES=$(NUM_QUEUES)" > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 $(eval $(call sum_rule,$(SYNTH)/synth.sum,$(SYNTH)/files.txt $(SYNTH)/parameters.txt $(RTL) tools/synth.tcl $(SDC) $(LIB_DIR)/libraries.sum))
+$(eval $(call synthesis_rule,$(SYNTH)))
 
 synth: $(NETLIST)
+
+# The patches come out last first.
+BASE_RTL := $(addprefix $(BASE_RTL_DIR)/,$(RTL))
+$(eval $(call sum_rule,$(BASE_RTL_DIR).sum,$(RTL) $(ECO_PATCHES)))
+$(BASE_SYNTH)/files.txt: $(BASE_RTL_DIR).sum | $(BASE_SYNTH)
+	rm -rf $(BASE_RTL_DIR) && mkdir -p $(BASE_RTL_DIR)
+	cp -r rtl $(BASE_RTL_DIR)/rtl
+	for patch in $(shell printf '%s\n' $(ECO_PATCHES) | tac); do \
+	    patch -R -d $(BASE_RTL_DIR) -p1 --fuzz=0 --no-backup-if-mismatch < $$patch || exit 1; done
+	printf '%s\n' $(abspath $(BASE_RTL)) > $@
+$(BASE_RTL): $(BASE_SYNTH)/files.txt ;
+$(eval $(call sum_rule,$(BASE_SYNTH)/synth.sum,$(BASE_SYNTH)/files.txt $(BASE_SYNTH)/parameters.txt $(BASE_RTL) tools/synth.tcl $(SDC) $(LIB_DIR)/libraries.sum))
+$(eval $(call synthesis_rule,$(BASE_SYNTH)))
+
+base-synth: $(LAYOUT_NETLIST)
 
 # LAYOUT
 # The layout stages read their own constraints, the functional ones with scan_en free.
@@ -65,7 +92,7 @@ $(eval $(call sum_rule,$(FLOW)/$(1).sum,flow/common.tcl $(2) $(3) $(LAYOUT_SDC))
 $(FLOW)/$(1).odb: $(FLOW)/$(1).sum
 	SDC=$(LAYOUT_SDC) $$(call layout_stage,$(2),$(FLOW)/$(1).log)
 endef
-$(eval $(call stage_rule,1_floorplan,flow/floorplan.tcl,$(NETLIST) $(SDC) $(LIB_DIR)/libraries.sum))
+$(eval $(call stage_rule,1_floorplan,flow/floorplan.tcl,$(LAYOUT_NETLIST) $(SDC) $(LIB_DIR)/libraries.sum))
 $(eval $(call stage_rule,2_scan_swap,flow/scan_swap.tcl,$(FLOW)/1_floorplan.odb $(SDC)))
 $(eval $(call stage_rule,3_pins,flow/pins.tcl,$(FLOW)/2_scan_swap.odb $(SDC)))
 $(eval $(call stage_rule,4_power,flow/power.tcl,$(FLOW)/3_pins.odb $(SDC)))
@@ -79,11 +106,10 @@ $(eval $(call stage_rule,8_3_route_repair,flow/route_repair.tcl,$(FLOW)/8_2_deta
 $(eval $(call stage_rule,9_final,flow/finish.tcl,$(FLOW)/8_3_route_repair.odb $(SDC)))
 
 # ECO
-# A change to the final layout is a script of its own: make eco ECO_SCRIPT=eco/NAME.tcl
-ECO_SCRIPT ?=
-eco: $(FLOW)/9_final.odb
-	test -n "$(ECO_SCRIPT)" && test -f "$(ECO_SCRIPT)"
-	ECO_SCRIPT=$(abspath $(ECO_SCRIPT)) SDC=$(LAYOUT_SDC) $(call layout_stage,flow/eco.tcl,$(FLOW)/10_eco.log)
+# The scripts under eco/ change the routed 1.0 database into the current one. Their logic comes from
+# the synthesis of rtl/.
+$(eval $(call stage_rule,10_eco,flow/eco.tcl,$(FLOW)/9_final.odb $(ECO_SCRIPTS) $(NETLIST)))
+eco: $(FLOW)/10_eco.odb
 
 floorplan: $(FLOW)/4_power.odb
 place: $(FLOW)/6_scan_stitch.odb
@@ -101,12 +127,12 @@ CELL_LEFS := $(addprefix $(KIT_DIR)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28
 CELL_GDS := $(addprefix $(KIT_DIR)/gds/,asap7sc7p5t_28_R_220121a.gds asap7sc7p5t_28_L_220121a.gds)
 
 gds: $(FLOW)/$(DESIGN).gds
-$(FLOW)/$(DESIGN).gds: $(FLOW)/9_final.odb flow/gds_merge.py
-	$(PYTHON) flow/gds_merge.py --tech $(KIT_DIR)/KLayout/asap7.lyt --def $(FLOW)/9_final.def \
+$(FLOW)/$(DESIGN).gds: $(FLOW)/$(FINAL_STAGE).odb flow/gds_merge.py
+	$(PYTHON) flow/gds_merge.py --tech $(KIT_DIR)/KLayout/asap7.lyt --def $(FLOW)/$(FINAL_STAGE).def \
 	    --lef $(CELL_LEFS) --cells $(CELL_GDS) --abstract '^fakeram' --top $(DESIGN) -o $(FLOW)/$(DESIGN).tmp.gds
 	mv $(FLOW)/$(DESIGN).tmp.gds $@
 
-layout: gds $(FLOW)/9_final.png $(FLOW)/9_final_units.png
+layout: gds $(FLOW)/$(FINAL_STAGE).png $(FLOW)/$(FINAL_STAGE)_units.png
 
 # HAND-OFF VIEWS
 # Everything comes from the final database. Each timing view is written in a run of its own with its
@@ -125,18 +151,18 @@ $(HANDOFF)/$(DESIGN).gds: $(FLOW)/$(DESIGN).gds
 	mkdir -p $(HANDOFF)
 	cp $< $@
 
-$(HANDOFF)/$(DESIGN).odb: $(FLOW)/9_final.odb
+$(HANDOFF)/$(DESIGN).odb: $(FLOW)/$(FINAL_STAGE).odb
 	mkdir -p $(HANDOFF)
 	cp $< $@
 
-$(HANDOFF)/$(DESIGN).def: $(FLOW)/9_final.odb
+$(HANDOFF)/$(DESIGN).def: $(FLOW)/$(FINAL_STAGE).odb
 	mkdir -p $(HANDOFF)
-	cp $(FLOW)/9_final.def $@
+	cp $(FLOW)/$(FINAL_STAGE).def $@
 
 # One run writes the abstract, the pin order, the netlist, the parasitics and the constraints.
 $(addprefix $(HANDOFF)/$(DESIGN),.v .sdc .lef _pins.txt): $(HANDOFF)/$(DESIGN).spef
 	test -s $@ && touch $@
-$(HANDOFF)/$(DESIGN).spef: $(FLOW)/9_final.odb flow/handoff.tcl $(SDC)
+$(HANDOFF)/$(DESIGN).spef: $(FLOW)/$(FINAL_STAGE).odb flow/handoff.tcl $(SDC)
 	mkdir -p $(HANDOFF)
 	$(call layout_stage,flow/handoff.tcl,$(HANDOFF)/handoff.log)
 
@@ -202,13 +228,30 @@ model:
 bench:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants
 
-ci: bench ci-flow mutant-proofs
+# The short run of the status map rows, on rtl/ and on the 1.0 RTL, which must fail it.
+BENCH_FILES := $(addprefix tb/,stream_hold_checker.sv axi_read_checker.sv noc_router_model.sv reset_port_checker.sv \
+    vblk_xlat_tb.sv)
+BENCH_MODELS := sim/macros/ICGx1_ASAP7_75t_R.sv $(addprefix sim/macros/,$(addsuffix .sv,$(SRAM_MASTERS)))
+STATUS_RUN := $(BUILD)/status_run
+status-run: $(BASE_SYNTH)/files.txt
+	mkdir -p $(STATUS_RUN)
+	printf '%s\n' $(abspath $(RTL) $(BENCH_MODELS) $(BENCH_FILES)) > $(STATUS_RUN)/rtl.f
+	printf '%s\n' $(abspath $(BASE_RTL) $(BENCH_MODELS) $(BENCH_FILES)) > $(STATUS_RUN)/base.f
+	$(call simulate,$(STATUS_RUN)/rtl.f,vblk_xlat_tb,$(STATUS_RUN)/rtl.log,+test=status) || true
+	$(call simulate,$(STATUS_RUN)/base.f,vblk_xlat_tb,$(STATUS_RUN)/base.log,+test=status) || true
+	grep -q '^BENCH PASS' $(STATUS_RUN)/rtl.log || { tail -5 $(STATUS_RUN)/rtl.log; exit 1; }
+	echo "status run on rtl/: BENCH PASS"
+	! grep -q '^BENCH PASS' $(STATUS_RUN)/base.log
+	grep -q 'status byte 1, expected 2' $(STATUS_RUN)/base.log
+	echo "status run on the 1.0 RTL:" && grep -h '^BENCH FAIL' $(STATUS_RUN)/base.log
+
+ci: bench status-run ci-flow mutant-proofs
 
 # SIGN-OFF
 # Outside CI: the layout to GDS, the hand-off views, the whole sign-off run and the own checks.
 # SIGNOFF_FLAGS passes --release or --record to the run.
 SIGNOFF_FLAGS ?=
-signoff: layout handoff
+signoff: layout handoff $(NETLIST)
 	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS)
 	$(write_manifest)
 	$(MAKE) own-checks

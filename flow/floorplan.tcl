@@ -1,7 +1,7 @@
 source [file dirname [info script]]/common.tcl
 
 read_views
-read_verilog $::env(NETLIST)
+read_verilog $::env(LAYOUT_NETLIST)
 link_design $design
 read_constraints $::env(SDC)
 set_wire_values

@@ -2,7 +2,7 @@ source [file dirname [info script]]/common.tcl
 set handoff_dir $::env(HANDOFF_DIR)
 set ::clock_tree_built 1
 read_views
-read_db $flow_dir/9_final.odb
+read_db $flow_dir/$::env(FINAL_STAGE).odb
 read_constraints $::env(SDC)
 set_wire_values
 

@@ -6,7 +6,7 @@ set corner $::env(VIEW_CORNER)
 read_layouts
 foreach file [lsort [glob $lib_dir/$corner/*.lib]] { read_liberty $file }
 foreach master $sram_masters { read_liberty $lib_dir/$master.lib }
-read_db $flow_dir/9_final.odb
+read_db $flow_dir/$::env(FINAL_STAGE).odb
 set ::clock_tree_built 1
 read_constraints $handoff_dir/views.sdc
 read_spef $handoff_dir/$design.spef

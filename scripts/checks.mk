@@ -22,6 +22,11 @@ CHECK_CHAINS ?= $(FLOW)/6_chains.txt
 CHECK_START_DEF ?= $(FLOW)/2_scan_swap.def
 GDS_M7_LAYER ?= 70/0
 
+# The ECO starts from release 1.0's routed layout, rebuilt from committed files. Its DEF must be the
+# one that release 1.0 delivered.
+START_RELEASE_DEF ?= $(FLOW)/9_final.def
+START_RELEASE_SHA256 := 56c28f681d140010da8148e6f99c91b807f3f4144721085f483c3eb65dc0f7ec
+
 # The check's own bounds on the tree; the specification sets none.
 CLOCK_SKEW_PERCENT ?= 10
 CLOCK_SRAM_LEAD_PERCENT ?= 20
@@ -35,9 +40,9 @@ KIT_LEFS = $(KIT_DIR)/lef/asap7_tech_1x_201209.lef $(KIT_DIR)/lef/asap7sc7p5t_28
 RVT_MODELS = $(sort $(wildcard $(KIT_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_*.v))
 SRAM_MODELS := $(addprefix sim/macros/,fakeram_256x64.sv fakeram_256x128.sv fakeram7_64x256.sv)
 
-OWN_CHECKS := scan-shift-check reset-x-check vt-census outline-check m7-check clock-tree-check
+OWN_CHECKS := scan-shift-check reset-x-check vt-census outline-check m7-check clock-tree-check start-check
 OWN_FAULTS := fault-scan-enable fault-scan-length fault-reset fault-vt-netlist fault-vt-gds \
-    fault-outline fault-start-utilization fault-m7 fault-clock-tree fault-sram-clock
+    fault-outline fault-start-utilization fault-m7 fault-clock-tree fault-sram-clock fault-start-release
 
 .PHONY: own-checks own-checks-faults $(OWN_CHECKS) $(OWN_FAULTS) reset-x-rtl reset-x-netlist
 
@@ -183,6 +188,23 @@ fault-start-utilization: | $(CHECKS)/faults
 	! cmp -s $(CHECK_START_DEF) $(CHECKS)/faults/start.def
 	python3 scripts/outline_check.py --start-def $(CHECKS)/faults/start.def --final-def $(CHECK_DEF) \
 	    --lef $(KIT_LEFS) > $(CHECKS)/faults/$@.log 2>&1; status=$$?; $(call refused,$@,starting utilization)
+
+# RELEASE 1.0 START
+start-check:
+	@test -s $(START_RELEASE_DEF) || { echo "start-check: $(START_RELEASE_DEF) is missing"; exit 1; }
+	@sum=$$(sha256sum < $(START_RELEASE_DEF) | cut -d' ' -f1); \
+	if [ "$$sum" != "$(START_RELEASE_SHA256)" ]; then \
+	    echo "start-check: $(START_RELEASE_DEF) is not release 1.0's layout (SHA-256 $$sum)"; exit 1; fi; \
+	echo "start-check: $(START_RELEASE_DEF) is release 1.0's layout (SHA-256 $$sum)"
+
+# The first fill cell of the start layout moves one site east.
+fault-start-release: | $(CHECKS)/faults
+	awk '!done && /^    - FILLER_/ { $$(NF-4) = $$(NF-4) + 54; done = 1 } { print }' $(START_RELEASE_DEF) \
+	    > $(CHECKS)/faults/start_release.def
+	! cmp -s $(START_RELEASE_DEF) $(CHECKS)/faults/start_release.def
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) start-check \
+	    START_RELEASE_DEF=$(CHECKS)/faults/start_release.def > $(CHECKS)/faults/$@.log 2>&1; status=$$?; \
+	    $(call refused,$@,is not release 1.0)
 
 # One signal net gets an M7 wire in the first reserved stripe, ahead of its own routing if it has any.
 fault-m7: | $(CHECKS)/faults

@@ -1,6 +1,7 @@
 HANDOFF_CHECKS = $(CHECKS)/handoff
 VIEWS_DIR ?= views
 SIGNOFF_CONFIG ?= signoff/$(DESIGN).toml
+RELEASE ?= 1.1
 SIGNOFF_REPORT ?= $(BUILD)/signoff/$(DESIGN)/report.json
 COMMITTED_VIEWS := $(DESIGN).lef $(DESIGN)_pins.txt $(foreach corner,$(VIEW_CORNERS),$(DESIGN)_$(call view_suffix,$(corner)).lib)
 HANDOFF_CLOCKS := core_clk 1111 pcie_clk 2000
@@ -16,7 +17,7 @@ HANDOFF_FAULTS := fault-handoff-m7 fault-handoff-pin fault-handoff-pin-order fau
 # Sizes and sums of the delivered files, the commit, and the sign-off run that judged this layout, if
 # there is one. make signoff writes it again once its run is done.
 write_manifest = python3 scripts/handoff_manifest.py --folder $(HANDOFF) --files $(notdir $(HANDOFF_FILES)) \
-    --config $(SIGNOFF_CONFIG) --report $(SIGNOFF_REPORT) --signed $(DESIGN).def=def $(DESIGN).gds=gds --design $(DESIGN)
+    --release $(RELEASE) --config $(SIGNOFF_CONFIG) --report $(SIGNOFF_REPORT) --signed $(DESIGN).def=def $(DESIGN).gds=gds --design $(DESIGN)
 
 # COMMITTED VIEWS
 # The views carry their own first line naming make handoff, so the copies equal the built files.

@@ -29,6 +29,7 @@ def main():
     parser.add_argument("--signed", nargs="*", default=[],
                         help="FILE=KEY: a delivered file and the [files] key whose input the report sums")
     parser.add_argument("--design", default="vblk_xlat")
+    parser.add_argument("--release", required=True)
     options = parser.parse_args()
 
     missing = [name for name in options.files if not os.path.isfile(os.path.join(options.folder, name))]
@@ -70,6 +71,7 @@ def main():
             run = "none yet (the report at %s judged another layout)" % options.report
 
     lines = ["# %s hand-off, written by make handoff and make signoff (scripts/handoff_manifest.py)" % options.design,
+             "release %s" % options.release,
              "commit %s, %s" % (commit, state),
              "sign-off run: %s" % run,
              "",
@@ -78,7 +80,7 @@ def main():
         lines.append("%s  %12d  %s" % (sums[name], os.path.getsize(os.path.join(options.folder, name)), name))
     with open(os.path.join(options.folder, "MANIFEST.txt"), "w") as manifest:
         manifest.write("\n".join(lines) + "\n")
-    print("\n".join(lines[:3]))
+    print("\n".join(lines[:4]))
 
 
 if __name__ == "__main__":

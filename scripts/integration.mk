@@ -11,8 +11,9 @@ INTEGRATION_RST_CHECK := import docutils.core, sys; \
 
 # PICTURE BY UNIT
 # The final layout with its cells coloured by unit, its SRAMs named and the reserved M7 stripes shaded.
-UNITS_DEF ?= $(FLOW)/9_final.def
-UNITS_PICTURE ?= $(FLOW)/9_final_units.png
+FINAL_STAGE ?= 10_eco
+UNITS_DEF ?= $(FLOW)/$(FINAL_STAGE).def
+UNITS_PICTURE ?= $(FLOW)/$(FINAL_STAGE)_units.png
 UNITS_LEFS = $(addprefix $(KIT_DIR)/lef/,asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_L_1x_220121a.lef \
     fakeram_256x64.lef fakeram_256x128.lef fakeram7_64x256.lef)
 
@@ -28,8 +29,8 @@ $(UNITS_PICTURE): $(UNITS_DEF) flow/picture_units.py
 FIGURES_SIGNOFF ?= $(BUILD)/signoff/$(DESIGN)
 FIGURES_REPORT ?= $(FIGURES_SIGNOFF)/report.json
 FIGURES_DRC ?= $(FIGURES_SIGNOFF)/drc/violations.txt
-FIGURES_DEF ?= $(FLOW)/9_final.def
-FIGURES_SKEW ?= $(FLOW)/9_skew.rpt
+FIGURES_DEF ?= $(FLOW)/$(FINAL_STAGE).def
+FIGURES_SKEW ?= $(FLOW)/$(FINAL_STAGE)_skew.rpt
 FIGURES_CHAINS ?= $(FLOW)/6_chains.txt
 FIGURES_HANDOFF ?= $(BUILD)/handoff
 FIGURES_NETLIST ?= $(FIGURES_HANDOFF)/$(DESIGN).v
