@@ -5,7 +5,7 @@
 
 set unit u_completion.u_completion_unit
 set status_pattern "$unit.front_status\\\[*"
-set prefix eco_status
+set prefix $unit.eco_status
 set block [ord::get_db_block]
 set db [ord::get_db]
 

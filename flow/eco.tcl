@@ -70,6 +70,8 @@ foreach inst $new_cells {
         odb::dbInst_destroy [lindex $item 2]
     }
     dict set fillers $y [lreplace $row $first [expr {$last - 1}]]
+    puts "eco: placed [$inst getName] at [format {%.3f %.3f} [expr {[lindex $row $first 0] / double($units)}] \
+        [expr {$y / double($units)}]] $orient"
 }
 puts "eco: [llength $fillers_removed] fill cells taken out: [join $fillers_removed {, }]"
 
