@@ -4,7 +4,7 @@ Checks beside sign-off
 
 The sign-off command judges timing, the layout, the decks and the bench, but it does not trace
 scan chains, run the design in four states or measure every target of the block. We cover the
-rest with six short checks of our own. ``make own-checks`` runs them all and fails if any of them
+rest with seven short checks of our own. ``make own-checks`` runs them all and fails if any of them
 fails, and ``make own-checks-faults`` plants a fault in a copy of each check's input and passes
 only if every check refuses its fault for the stated reason. A check whose input is missing
 fails.
@@ -34,6 +34,8 @@ Clock skew and insertion delay                         clock tree check (own); s
                                                        spread at port registers and the clock slew
 Hold of 6 ps left for the chip's flat timing           sign-off (goal on the worst hold slack)
 Hand-off views right for their use                     hand-off checks (own)
+An ECO starts from the released routed layout          start check (own); sign-off's frozen check then
+                                                       compares the ECO layout with that start
 =====================================================  ==================================================
 
 Sign-off reports the die size and the final utilization, but the requirement is on the
@@ -170,6 +172,16 @@ each one leads the registers' mean instead of counting it into the skew.
   are recorded for the hand-off.
 * Faults: one core_clk flop taken off its leaf and hung on the root net (skew 376 ps at SS), and
   one SRAM clock pin hung on the root net (315 ps ahead of the mean at SS).
+
+Start of the ECO
+================
+
+The ECO stage changes release 1.0's routed database, rebuilt from committed files (section
+Release 1.1 of *vblk_xlat integration notes*). ``make start-check`` holds the rebuilt final DEF to
+the SHA-256 sum of release 1.0's (``56c28f68...``, in the release record), so an ECO never starts
+from a layout that has drifted. Sign-off's frozen check takes the same DEF as its start.
+
+* Fault: the first fill cell of a copy of the DEF moved one site east.
 
 Hand-off checks
 ===============

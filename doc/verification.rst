@@ -213,7 +213,7 @@ Plusargs              Drives and checks                                         
                       order with twelve NVMe status values, then a duplicate, an    duplicate inside
                       unknown tag and two stale epochs (events). Then single        the pipeline
                       requests whose completion is sent twice, 1 to 6 pcie cycles   window
-                      apart.
+                      apart. Last, the status map rows below.                       status map
 ``+test=credit``      Credits held for 800 cycles while completions and punts wait  findings 3, 6,
                       and the stream stalls behind them, 32 back-to-back            case duplicate
                       completions of one queue with credits cut off mid-way, a      held behind the
@@ -310,6 +310,20 @@ with the RTL, the macro models in ``sim/macros`` and the bench listed in ``FILES
 Each run ends with ``BENCH PASS`` or ``BENCH FAIL`` and a count of the failures. The lines before
 it give the tallies of the run (requests, completions, punts, events, read beats, peak tags and
 lists) and, for the two measured runs, the ``FIGURE`` line.
+
+Status map rows
+===============
+
+The rows of the status map are checked in a short case of their own, ``tests/cases/status.hex``,
+which the completion run also carries at its end (sign-off allows twelve runs). Reads, writes and
+flushes complete with SC 0x02 under SCT 0, 1, 2 and 7, with SC 0x01, 0x03 and 0x00 under SCT 0, and
+with SC 0x02 under SCT 0 and the Do Not Retry bit set. They run in order and then held and
+completed out of order. The random runs draw SC 0x02 under SCT 0 among their statuses.
+
+``make status-run`` runs the short case with the simulator on ``rtl/`` and on the 1.0 RTL (the
+copy with the ECO patches taken back out). It passes only if the first ends in ``BENCH PASS`` and
+the second fails with a status byte of 1 where 2 is expected, so the case is seen to fail on the
+table that it replaced.
 
 What the bench does not check
 =============================
