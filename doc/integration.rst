@@ -46,6 +46,29 @@ Requirements on firmware
 * A punt of a chain of more than 19 descriptors carries the first 19. Firmware reads the rest
   from the descriptor table with the head index and the next fields.
 
+Changes in release 1.1
+======================
+
+Release 1.1 changes one row of the status map. A completion with SCT 0 and SC 0x02 (Invalid Field
+in Command) now gives virtio status 2 (UNSUPP), where release 1.0 gave 1 (IOERR), as section NVMe
+completion entries of *vblk_xlat ports and packet formats* states. Firmware and the guest driver
+see no other change, and no port, packet format, budget or reset behaviour changes.
+
+The change was made as an ECO on the routed 1.0 database, so the chip team can keep its 1.0
+floorplan and routing:
+
+* The outline, the pins, the pin order and the abstract are byte-identical to release 1.0's.
+* Every placed cell of 1.0 and both clock trees stay as they were. The ECO removed six gates in
+  front of the two status registers of the completion unit, added eight in fill sites near them and
+  routed again only the 28 nets that those gates touch. One of them has two short M7 pieces, both
+  clear of the reserved stripes.
+* The timing models are renewed. The cell area grows by 0.146 um2, and no table value moves by
+  more than 0.78 ps at SS, 0.55 ps at TT or 0.41 ps at FF. A chip timed on the 1.0 models should
+  read the 1.1 models, though no port budget changes.
+* The GDS, netlist, SPEF and routed database are new files. ``MANIFEST.txt`` names release 1.1
+  and gives their sums.
+* The drop, the power and the Vt mix are those of release 1.0 within the figures' last digit.
+
 Physical integration
 ====================
 

@@ -28,3 +28,4 @@ r21,closing,41705,9_final,60.6,0,10.5,0,0,0,10601.8,0.548,49481,hold repair to 1
 r22,closing,41705,9_final,90.2,0,10.3,0,0,0,10592.6,0.548,49484,V6 arrays whole and V7 at 8 cuts; setup sized to 90 ps and hold padded to 10 ps on the extracted routes
 r23,closing,41705,9_final,90.5,0,10.4,0,0,0,10592.9,0.548,49486,V7 arrays of 8 rows by 7 columns (56 cuts); final layout of the closing round
 r24,release,41705,9_final,90.5,0,10.4,0,0,0,10592.9,0.548,49486,release 1.0: make signoff --release from a clean checkout of 1c402f9; final DEF equal to r23; SIGNOFF PASS
+r25,eco_1_1,41680,10_eco,90.5,0,10.4,0,,0,10593.0,0.548,49488,status map ECO on the rebuilt routed 1.0 database (DEF equal to r24): 8 cells added and 6 removed in fill sites; 28 nets routed again; SIGNOFF PASS with frozen equiv and rtl
