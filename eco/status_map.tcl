@@ -1,8 +1,3 @@
-# The status map gains SCT 0, SC 0x02 as UNSUPP. Synthesis of the changed RTL gives the new
-# logic in front of the two status registers, and this script copies that logic into the routed
-# database in place of the old. Register names are the same in both netlists, gate and net names
-# are not, so the copy is joined to the database only at registers.
-
 set unit u_completion.u_completion_unit
 set status_pattern "$unit.front_status\\\[*"
 set prefix $unit.eco_status
@@ -24,6 +19,8 @@ proc output_pin {master pin} {
 }
 
 # NETLIST OF THE CHANGED RTL
+# Register names are the same in this netlist and in the database, gate and net names are not, so
+# the copied logic is joined to the database only at registers.
 set channel [open $::env(ECO_NETLIST) r]
 set text [read $channel]
 close $channel
