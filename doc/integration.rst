@@ -363,18 +363,19 @@ pcie_clk at 2000 ps and ``scan_en`` held at 0.
 Results on the final layout
 ---------------------------
 
-``make handoff-check`` on the hand-off of r23, the layout of release 1.0:
+``make handoff-check`` on the hand-off of r25, the layout of release 1.1 (release 1.0 differed
+only in 12,185 routed M7 shapes, 50,973 nets and 46,457 RVT cells):
 
 =====================  ===========================================================================
 Check                  Result
 =====================  ===========================================================================
-Abstract               11 M7 pieces, none within 0.032 um of a stripe, 12,185 routed M7 shapes
+Abstract               11 M7 pieces, none within 0.032 um of a stripe, 12,188 routed M7 shapes
                        covered, 1,215 pins equal to the DEF and the pin order
 Timing views, SS       2,170 figures, largest 0.33 ps optimistic, 6.93 ps pessimistic
 Timing views, TT       2,170 figures, largest 0.14 ps optimistic, 4.62 ps pessimistic
 Timing views, FF       2,170 figures, largest 0.09 ps optimistic, 3.09 ps pessimistic
-Netlist and SPEF       50,973 nets, 30 drivers without load and without parasitics, none other
-Vt census (netlist)    46,457 RVT, 3,029 LVT, 0 SLVT, 7 macros
+Netlist and SPEF       50,975 nets, 30 drivers without load and without parasitics, none other
+Vt census (netlist)    46,459 RVT, 3,029 LVT, 0 SLVT, 7 macros
 Constraints            read without a message, two clocks, ``scan_en`` at 0
 =====================  ===========================================================================
 
