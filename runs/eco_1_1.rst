@@ -119,6 +119,9 @@ PASS, 30 checks passed, with ``frozen``, ``equiv`` and ``rtl`` run and passed:
     figures: ... cells_added=8 cells_removed=6 cells_resized=0 cells_moved=0 nets_rerouted=34
     SIGNOFF PASS vblk_xlat: 30 passed; not applicable: antenna, levels, faults, record
 
+A later commit (4be3c53) only moved a comment of the script, and the stage run again gave a DEF
+with the same SHA-256.
+
 ``frozen.except`` names the six removed gates, with the reason. The 34 nets that ``frozen`` counts
 as rerouted are the 28 that the stage routed again (20 of 1.0 and 8 new) and the 6 nets of the
 removed gates, which are gone. A comparison of the two DEFs net by net found no other net whose
@@ -158,8 +161,29 @@ mutants caught                 28 of 30, 19 of 20      28 of 30, 19 of 20      8
 The new logic sits off the critical paths: the worst setup path through a new gate keeps 587 ps at
 SS (``front_work[1]`` to ``front_status[1]``), and the worst setup and hold of the block are those
 of release 1.0. The mutant draw is the same as in release 1.0, with the same survivors (6, 29 and
-93, of which 29 is proved equal to the RTL). The own checks and the hand-off checks passed. The LEF
+93, of which 29 is proved equal to the RTL). The own checks and the hand-off checks passed, and on the same layout ``make own-checks-faults``
+and ``make handoff-check-faults`` saw all 11 own checks and all 7 hand-off checks refuse their planted
+faults, the new start check among them. The LEF
 and the pin order are byte-identical to 1.0's, and the three timing views were renewed.
+
+Views
+=====
+
+``make handoff`` rebuilt every view from the ECO database. The abstract and the pin order are
+byte-identical to the ones committed at release 1.0, and ``views/`` has no commit that touches them
+since 1c402f9:
+
+::
+
+    d0efe46bd210b2bd31f9d8529f109af458f3784d0c7ae09ad9338568e92655d0  views/vblk_xlat.lef (1c402f9)
+    d0efe46bd210b2bd31f9d8529f109af458f3784d0c7ae09ad9338568e92655d0  build/handoff/vblk_xlat.lef (r25)
+    19b1f0e7eef58b5337e585adb80454e8a941875908d1c4fef48ba831828f94aa  views/vblk_xlat_pins.txt (1c402f9)
+    19b1f0e7eef58b5337e585adb80454e8a941875908d1c4fef48ba831828f94aa  build/handoff/vblk_xlat_pins.txt (r25)
+
+The three timing views moved and were renewed in ``views/``: the area grows by 0.146 um2, and no
+table value moves by more than 0.78 ps at SS, 0.55 ps at TT or 0.41 ps at FF. Sign-off's rebuilt
+check holds all five committed views equal to the built ones, and the hand-off checks passed on
+every view. ``MANIFEST.txt`` names release 1.1.
 
 What was not checked
 ====================
