@@ -162,8 +162,8 @@ The new logic sits off the critical paths: the worst setup path through a new ga
 SS (``front_work[1]`` to ``front_status[1]``), and the worst setup and hold of the block are those
 of release 1.0. The mutant draw is the same as in release 1.0, with the same survivors (6, 29 and
 93, of which 29 is proved equal to the RTL). The own checks and the hand-off checks passed, and on the same layout ``make own-checks-faults``
-and ``make handoff-check-faults`` saw all 11 own checks and all 7 hand-off checks refuse their planted
-faults, the new start check among them. The LEF
+and ``make handoff-check-faults`` saw the own checks refuse all 11 of their planted faults, the new
+start check's among them, and the hand-off checks all 7 of theirs. The LEF
 and the pin order are byte-identical to 1.0's, and the three timing views were renewed.
 
 Views
