@@ -29,3 +29,4 @@ r22,closing,41705,9_final,90.2,0,10.3,0,0,0,10592.6,0.548,49484,V6 arrays whole 
 r23,closing,41705,9_final,90.5,0,10.4,0,0,0,10592.9,0.548,49486,V7 arrays of 8 rows by 7 columns (56 cuts); final layout of the closing round
 r24,release,41705,9_final,90.5,0,10.4,0,0,0,10592.9,0.548,49486,release 1.0: make signoff --release from a clean checkout of 1c402f9; final DEF equal to r23; SIGNOFF PASS
 r25,eco_1_1,41680,10_eco,90.5,0,10.4,0,,0,10593.0,0.548,49488,status map ECO on the rebuilt routed 1.0 database (DEF equal to r24): 8 cells added and 6 removed in fill sites; 28 nets routed again; SIGNOFF PASS with frozen equiv and rtl
+r26,release,41680,10_eco,90.5,0,10.4,0,,0,10593.0,0.548,49488,release 1.1: make signoff --release from a clean checkout of d469a3b; 9_final DEF equal to r24 and 10_eco DEF equal to r25; SIGNOFF PASS with frozen equiv and rtl
