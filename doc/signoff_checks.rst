@@ -177,7 +177,7 @@ Start of the ECO
 ================
 
 The ECO stage changes release 1.0's routed database, rebuilt from committed files (section
-Release 1.1 of *vblk_xlat integration notes*). ``make start-check`` holds the rebuilt final DEF to
+Changes in release 1.1 of *vblk_xlat integration notes*). ``make start-check`` holds the rebuilt final DEF to
 the SHA-256 sum of release 1.0's (``56c28f68...``, in the release record), so an ECO never starts
 from a layout that has drifted. Sign-off's frozen check takes the same DEF as its start.
 

@@ -300,8 +300,9 @@ The named risks are handled in the architecture:
 * The 512-bit entry, the 256-bit list write and the completion fields are registered at both
   ends, and no wide bus carries logic across the block.
 
-The four risks as measured on the final layout (r23, the layout of release 1.0), from its sign-off
-run and ``make closing-figures``:
+The four risks as measured on the final layout of release 1.0 (r23), from its sign-off run and
+``make closing-figures``. The status map ECO of release 1.1 moved no cell of that layout, and its
+sign-off gave the same worst setup and hold:
 
 =============================  ==============================================================  ===========
 Risk                           Measured                                                        Limit
