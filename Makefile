@@ -11,25 +11,25 @@ LIB_DIR := $(BUILD)/flow/lib
 SDC := constraints/func.sdc
 LAYOUT_SDC := constraints/layout.sdc
 NETLIST := $(SYNTH)/$(DESIGN).v
-FINAL_STAGE := 10_eco
+FINAL_STAGE := 9_final
 SRAM_MASTERS := fakeram_256x64 fakeram_256x128 fakeram7_64x256
 SYNTH_THREADS := 4
 PLACE_THREADS := 8
+LAYOUT_NETLIST := $(NETLIST)
 
-# RELEASE 1.0 START
-# Every ECO starts from the routed database of release 1.0. Its RTL is rtl/ with the ECO patches
-# taken back out, in a copy, and its synthesis gives the 1.0 netlist exactly.
+# ECO
+# A metal fix on the routed base is a script under eco/, named in ECO_SCRIPTS, which the ECO stage
+# runs. The status map change of release 1.1 is part of the RTL now. Its patch stays for the status
+# run, which must fail on the RTL without it.
+ECO_SCRIPTS ?=
 ECO_PATCHES := eco/status_map.patch
-ECO_SCRIPTS := eco/status_map.tcl
 BASE_RTL_DIR := $(BUILD)/base_rtl
-BASE_SYNTH := $(BUILD)/synth_base$(QUEUE_SUFFIX)
-LAYOUT_NETLIST := $(BASE_SYNTH)/$(DESIGN).v
 
 export KIT_DIR LIB_DIR SDC LAYOUT_NETLIST ECO_SCRIPTS FINAL_STAGE
 export ECO_NETLIST := $(NETLIST)
 export FLOW_DIR := $(FLOW)
 
-.PHONY: all synth base-synth status-run floorplan place cts global-route route finish gds layout handoff eco picture check-floorplan check-floorplan-fault equivalence early ci-flow ci bench model signoff mutant-proofs mutant-proofs-fault FORCE
+.PHONY: all synth status-run floorplan place cts global-route route finish gds layout handoff eco picture check-floorplan check-floorplan-fault equivalence early ci-flow ci bench model signoff mutant-proofs mutant-proofs-fault FORCE
 all: place
 
 include tools/tools.mk
@@ -37,7 +37,7 @@ include tools/mutant_proofs.mk
 include scripts/checks.mk
 include scripts/closing.mk
 
-$(SYNTH) $(BASE_SYNTH) $(FLOW):
+$(SYNTH) $(FLOW):
 	mkdir -p $@
 
 # INPUT SUMS
@@ -61,7 +61,7 @@ RTL := $(sort $(wildcard rtl/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard 
 $(SYNTH)/files.txt: FORCE | $(SYNTH)
 	@printf '%s\n' $(abspath $(RTL)) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-$(SYNTH)/parameters.txt $(BASE_SYNTH)/parameters.txt: FORCE | $(SYNTH) $(BASE_SYNTH)
+$(SYNTH)/parameters.txt: FORCE | $(SYNTH)
 	@echo "NUM_QUEUES=$(NUM_QUEUES)" > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 $(eval $(call sum_rule,$(SYNTH)/synth.sum,$(SYNTH)/files.txt $(SYNTH)/parameters.txt $(RTL) tools/synth.tcl $(SDC) $(LIB_DIR)/libraries.sum))
@@ -69,20 +69,17 @@ $(eval $(call synthesis_rule,$(SYNTH)))
 
 synth: $(NETLIST)
 
+# RTL WITHOUT THE ECO PATCHES
 # The patches come out last first.
 BASE_RTL := $(addprefix $(BASE_RTL_DIR)/,$(RTL))
 $(eval $(call sum_rule,$(BASE_RTL_DIR).sum,$(RTL) $(ECO_PATCHES)))
-$(BASE_SYNTH)/files.txt: $(BASE_RTL_DIR).sum | $(BASE_SYNTH)
+$(BASE_RTL_DIR)/files.txt: $(BASE_RTL_DIR).sum
 	rm -rf $(BASE_RTL_DIR) && mkdir -p $(BASE_RTL_DIR)
 	cp -r rtl $(BASE_RTL_DIR)/rtl
 	for patch in $(shell printf '%s\n' $(ECO_PATCHES) | tac); do \
 	    patch -R -d $(BASE_RTL_DIR) -p1 --fuzz=0 --no-backup-if-mismatch < $$patch || exit 1; done
 	printf '%s\n' $(abspath $(BASE_RTL)) > $@
-$(BASE_RTL): $(BASE_SYNTH)/files.txt ;
-$(eval $(call sum_rule,$(BASE_SYNTH)/synth.sum,$(BASE_SYNTH)/files.txt $(BASE_SYNTH)/parameters.txt $(BASE_RTL) tools/synth.tcl $(SDC) $(LIB_DIR)/libraries.sum))
-$(eval $(call synthesis_rule,$(BASE_SYNTH)))
-
-base-synth: $(LAYOUT_NETLIST)
+$(BASE_RTL): $(BASE_RTL_DIR)/files.txt ;
 
 # LAYOUT
 # The layout stages read their own constraints, the functional ones with scan_en free.
@@ -97,7 +94,8 @@ $(eval $(call stage_rule,2_scan_swap,flow/scan_swap.tcl,$(FLOW)/1_floorplan.odb 
 $(eval $(call stage_rule,3_pins,flow/pins.tcl,$(FLOW)/2_scan_swap.odb $(SDC)))
 $(eval $(call stage_rule,4_power,flow/power.tcl,$(FLOW)/3_pins.odb $(SDC)))
 $(eval $(call stage_rule,5_global_place,flow/place.tcl,$(FLOW)/4_power.odb $(SDC)))
-$(eval $(call stage_rule,6_scan_stitch,flow/scan_stitch.tcl,$(FLOW)/5_global_place.odb $(SDC)))
+$(eval $(call stage_rule,5_spares,flow/spares.tcl,$(FLOW)/5_global_place.odb flow/spare_mix.txt flow/netlist_queries.tcl $(SDC)))
+$(eval $(call stage_rule,6_scan_stitch,flow/scan_stitch.tcl,$(FLOW)/5_spares.odb flow/netlist_queries.tcl $(SDC)))
 
 $(eval $(call stage_rule,7_cts,flow/cts.tcl,$(FLOW)/6_scan_stitch.odb $(SDC)))
 $(eval $(call stage_rule,8_1_global_route,flow/global_route.tcl,$(FLOW)/7_cts.odb $(SDC)))
@@ -105,9 +103,8 @@ $(eval $(call stage_rule,8_2_detailed_route,flow/detailed_route.tcl,$(FLOW)/8_1_
 $(eval $(call stage_rule,8_3_route_repair,flow/route_repair.tcl,$(FLOW)/8_2_detailed_route.odb $(SDC)))
 $(eval $(call stage_rule,9_final,flow/finish.tcl,$(FLOW)/8_3_route_repair.odb $(SDC)))
 
-# ECO
-# The scripts under eco/ change the routed 1.0 database into the current one. Their logic comes from
-# the synthesis of rtl/.
+# ECO STAGE
+# Outside the base layout: make eco ECO_SCRIPTS=... gives 10_eco from the routed base.
 $(eval $(call stage_rule,10_eco,flow/eco.tcl,$(FLOW)/9_final.odb $(ECO_SCRIPTS) $(NETLIST)))
 eco: $(FLOW)/10_eco.odb
 
@@ -233,7 +230,7 @@ BENCH_FILES := $(addprefix tb/,stream_hold_checker.sv axi_read_checker.sv noc_ro
     vblk_xlat_tb.sv)
 BENCH_MODELS := sim/macros/ICGx1_ASAP7_75t_R.sv $(addprefix sim/macros/,$(addsuffix .sv,$(SRAM_MASTERS)))
 STATUS_RUN := $(BUILD)/status_run
-status-run: $(BASE_SYNTH)/files.txt
+status-run: $(BASE_RTL_DIR)/files.txt
 	mkdir -p $(STATUS_RUN)
 	printf '%s\n' $(abspath $(RTL) $(BENCH_MODELS) $(BENCH_FILES)) > $(STATUS_RUN)/rtl.f
 	printf '%s\n' $(abspath $(BASE_RTL) $(BENCH_MODELS) $(BENCH_FILES)) > $(STATUS_RUN)/base.f

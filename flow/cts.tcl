@@ -43,6 +43,9 @@ set_wire_rc -clock -layer M5
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
     -max_skew 25 -apply_ndr root_only
 
+# Once they are sinks of the tree, the spare flops are kept from repair like the other spares.
+set_dont_touch [get_cells spare_*_flop_*]
+
 # PORT BUDGETS FROM THE TREE
 # The budgets now count from the mean arrival at the registers.
 set ::clock_tree_built 1

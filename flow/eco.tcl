@@ -126,7 +126,21 @@ foreach clock {core_clk pcie_clk} {
     report_checks -path_group $clock -group_path_count 3 -fields {fanout} -digits 1 > $flow_dir/10_timing_$clock.rpt
     report_checks -path_group $clock -path_delay min -group_path_count 3 -digits 1 >> $flow_dir/10_timing_$clock.rpt
 }
-set new_outputs [get_pins -of_objects [get_cells [lmap inst $new_cells {$inst getName}]] -filter "direction == output"]
-report_checks -through $new_outputs -group_path_count 5 -digits 1 > $flow_dir/10_eco_paths.rpt
-report_checks -through $new_outputs -path_delay min -group_path_count 5 -digits 1 >> $flow_dir/10_eco_paths.rpt
+
+# PATHS THROUGH THE CHANGE
+# A metal-only change adds no cell, so the paths are taken through the drivers of the touched nets.
+set drivers {}
+dict for {name net} $nets {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { lappend drivers [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] }
+    }
+}
+if {[llength $drivers]} {
+    report_checks -through $drivers -group_path_count 5 -digits 1 > $flow_dir/10_eco_paths.rpt
+    report_checks -through $drivers -path_delay min -group_path_count 5 -digits 1 >> $flow_dir/10_eco_paths.rpt
+} else {
+    set report [open $flow_dir/10_eco_paths.rpt w]
+    puts $report "no net changed"
+    close $report
+}
 write_summary 10_eco

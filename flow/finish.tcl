@@ -37,8 +37,8 @@ extract_parasitics -ext_model_file $kit/rcx_patterns.rules
 write_spef $flow_dir/9_final.spef
 foreach corner [dict keys $corner_folders] { read_spef -corner $corner $flow_dir/9_final.spef }
 check_endpoints
-report_clock_skew -setup > $flow_dir/9_skew.rpt
-report_clock_skew -hold >> $flow_dir/9_skew.rpt
+report_clock_skew -setup > $flow_dir/9_final_skew.rpt
+report_clock_skew -hold >> $flow_dir/9_final_skew.rpt
 foreach clock {core_clk pcie_clk} {
     report_checks -path_group $clock -group_path_count 3 -fields {fanout} -digits 1 > $flow_dir/9_timing_$clock.rpt
     report_checks -path_group $clock -path_delay min -group_path_count 3 -digits 1 >> $flow_dir/9_timing_$clock.rpt

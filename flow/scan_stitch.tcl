@@ -1,5 +1,5 @@
 source [file dirname [info script]]/common.tcl
-load_stage 5_global_place
+load_stage 5_spares
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -10,8 +10,9 @@ source [file dirname [info script]]/netlist_queries.tcl
 
 set flops {}
 array set domain {}
+# Spare flops hold no state that the function reads, so they stay out of the chains.
 foreach inst [$block getInsts] {
-    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    if {![string match SDFH* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue
     set clock [clock_of [[$inst findITerm CLK] getNet]]
     if {$clock ni {core_clk pcie_clk}} { error "flop [$inst getName] is clocked by '$clock'" }
     set domain($inst) $clock
@@ -172,16 +173,21 @@ proc spatial_order {terms} {
     lmap item [lsort -integer -index 0 [lsort -integer -index 1 $placed]] { lindex $item 2 }
 }
 # Buffers that placement put on scan_en are taken out first, so the tree is built once, by location.
-proc enable_loads {net} {
+# Placement may also drive it through pairs of inverters, which go the same way. Every load must
+# then be an even number of inverters from the pin.
+proc enable_loads {net {inverted 0}} {
     set loads {}
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
         set inst [$iterm getInst]
-        if {[string match BUF* [[$inst getMaster] getName]]} {
+        set master [[$inst getMaster] getName]
+        if {[regexp {^(BUF|INV|CKINV)} $master]} {
             set output [[$inst findITerm Y] getNet]
-            lappend loads {*}[enable_loads $output]
+            lappend loads {*}[enable_loads $output [expr {$inverted ^ [string match *INV* $master]}]]
             odb::dbInst_destroy $inst
             odb::dbNet_destroy $output
+        } elseif {$inverted} {
+            error "scan_en reaches [$inst getName]/[[$iterm getMTerm] getName] inverted"
         } else {
             lappend loads $iterm
         }

@@ -205,16 +205,17 @@ foreach net [$block getNets] {
 if {$on_reserved} { fail "$on_reserved M7 supply shapes on reserved tracks" } else { pass "no M7 supply strap on reserved tracks" }
 
 # SCAN CHAINS
-# Each chain runs from scan_in through buffers, SI to QN from flop to flop, to scan_out.
+# Each chain runs from scan_in through buffers, SI to QN from flop to flop, to scan_out. Spare flops
+# belong to no chain.
 set flops {}
 array set domain {}
 foreach inst [$block getInsts] {
-    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    if {![string match SDFH* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue
     lappend flops $inst
     set domain($inst) [clock_of [[$inst findITerm CLK] getNet]]
 }
 # The next scan input, or scan output, behind a net, through any buffers or inverter pairs that
-# repair put in.
+# repair put in. Repair also uses clock inverters (CKINVDC) on data nets.
 proc next_in_chain {net} {
     set found {}
     set pending [list $net]
@@ -226,7 +227,7 @@ proc next_in_chain {net} {
             set inst [$iterm getInst]
             if {[[$iterm getMTerm] getName] eq "SI"} {
                 lappend found [list flop $inst]
-            } elseif {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+            } elseif {[regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} {
                 lappend pending [[$inst findITerm Y] getNet]
             }
         }
@@ -290,7 +291,7 @@ while {[llength $pending]} {
         if {![$iterm isInputSignal]} continue
         incr loads
         set inst [$iterm getInst]
-        if {[string match BUF* [[$inst getMaster] getName]]} {
+        if {[regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} {
             incr buffers
             lappend pending [[$inst findITerm Y] getNet]
         }

@@ -11,7 +11,7 @@ INTEGRATION_RST_CHECK := import docutils.core, sys; \
 
 # PICTURE BY UNIT
 # The final layout with its cells coloured by unit, its SRAMs named and the reserved M7 stripes shaded.
-FINAL_STAGE ?= 10_eco
+FINAL_STAGE ?= 9_final
 UNITS_DEF ?= $(FLOW)/$(FINAL_STAGE).def
 UNITS_PICTURE ?= $(FLOW)/$(FINAL_STAGE)_units.png
 UNITS_LEFS = $(addprefix $(KIT_DIR)/lef/,asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_L_1x_220121a.lef \

@@ -3,16 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/synth/vblk_xlat.v"
-def = "build/flow/10_eco.def"
+def = "build/flow/9_final.def"
 gds = "build/flow/vblk_xlat.gds"
-
-# RELEASE 1.1 ECO
-# The layout is the routed 1.0 database with the status map changed by eco/status_map.tcl.
-[frozen]
-start = "build/flow/9_final.def"
-keep = ["placement", "pins", "pin_order", "outline", "clock_tree"]
-except = ["_51952_", "_51953_", "_51954_", "_51956_", "_51957_", "_51958_"]
-reason = "the six gates of the old status map, which the ECO removed once the new status logic drove both status registers"
 
 [[mode]]
 name = "func"
