@@ -21,11 +21,8 @@ CHECK_SPEF ?= $(HANDOFF)/$(DESIGN).spef
 CHECK_CHAINS ?= $(FLOW)/6_chains.txt
 CHECK_START_DEF ?= $(FLOW)/2_scan_swap.def
 GDS_M7_LAYER ?= 70/0
-
-# The ECO starts from release 1.0's routed layout, rebuilt from committed files. Its DEF must be the
-# one that release 1.0 delivered.
-START_RELEASE_DEF ?= $(FLOW)/9_final.def
-START_RELEASE_SHA256 := 56c28f681d140010da8148e6f99c91b807f3f4144721085f483c3eb65dc0f7ec
+SPARE_STAGE_DEF ?= $(FLOW)/5_spares.def
+SPARE_MIX ?= flow/spare_mix.txt
 
 # The check's own bounds on the tree; the specification sets none.
 CLOCK_SKEW_PERCENT ?= 10
@@ -40,9 +37,10 @@ KIT_LEFS = $(KIT_DIR)/lef/asap7_tech_1x_201209.lef $(KIT_DIR)/lef/asap7sc7p5t_28
 RVT_MODELS = $(sort $(wildcard $(KIT_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_*.v))
 SRAM_MODELS := $(addprefix sim/macros/,fakeram_256x64.sv fakeram_256x128.sv fakeram7_64x256.sv)
 
-OWN_CHECKS := scan-shift-check reset-x-check vt-census outline-check m7-check clock-tree-check start-check
+OWN_CHECKS := scan-shift-check reset-x-check vt-census outline-check m7-check clock-tree-check spare-check
 OWN_FAULTS := fault-scan-enable fault-scan-length fault-reset fault-vt-netlist fault-vt-gds \
-    fault-outline fault-start-utilization fault-m7 fault-clock-tree fault-sram-clock fault-start-release
+    fault-outline fault-start-utilization fault-m7 fault-clock-tree fault-sram-clock \
+    fault-spare-count fault-spare-distance fault-spare-untied fault-spare-loaded fault-spare-chain fault-spare-resized
 
 .PHONY: own-checks own-checks-faults $(OWN_CHECKS) $(OWN_FAULTS) reset-x-rtl reset-x-netlist
 
@@ -112,6 +110,16 @@ outline-check: | $(CHECKS)
 m7-check: | $(CHECKS)
 	$(CHECK_PYTHON) scripts/m7_reservation.py --def $(CHECK_DEF) --gds $(CHECK_GDS) --gds-layer $(GDS_M7_LAYER) \
 	    --lef $(KIT_LEFS) > $(CHECKS)/m7.log 2>&1; status=$$?; grep -v '^Warning' $(CHECKS)/m7.log; test $$status -eq 0
+
+# SPARE CELLS
+# $(call spare_check,DEF)
+spare_check = $(CHECK_PYTHON) scripts/spare_check.py --final-def $(1) --stage-def $(SPARE_STAGE_DEF) \
+    --mix $(SPARE_MIX) --chains $(CHECK_CHAINS) --lef $(KIT_LEFS)
+# $(call plant_spare,KIND,DEF)
+plant_spare = $(CHECK_PYTHON) scripts/plant_spare_fault.py $(1) $(CHECK_DEF) $(2) --lef $(KIT_LEFS)
+
+spare-check: | $(CHECKS)
+	$(call spare_check,$(CHECK_DEF)) > $(CHECKS)/spare.log 2>&1; status=$$?; cat $(CHECKS)/spare.log; test $$status -eq 0
 
 # CLOCK SKEW AND INSERTION DELAY
 # One timer run a corner, so that no figure mixes two corners.
@@ -189,23 +197,6 @@ fault-start-utilization: | $(CHECKS)/faults
 	python3 scripts/outline_check.py --start-def $(CHECKS)/faults/start.def --final-def $(CHECK_DEF) \
 	    --lef $(KIT_LEFS) > $(CHECKS)/faults/$@.log 2>&1; status=$$?; $(call refused,$@,starting utilization)
 
-# RELEASE 1.0 START
-start-check:
-	@test -s $(START_RELEASE_DEF) || { echo "start-check: $(START_RELEASE_DEF) is missing"; exit 1; }
-	@sum=$$(sha256sum < $(START_RELEASE_DEF) | cut -d' ' -f1); \
-	if [ "$$sum" != "$(START_RELEASE_SHA256)" ]; then \
-	    echo "start-check: $(START_RELEASE_DEF) is not release 1.0's layout (SHA-256 $$sum)"; exit 1; fi; \
-	echo "start-check: $(START_RELEASE_DEF) is release 1.0's layout (SHA-256 $$sum)"
-
-# The first fill cell of the start layout moves one site east.
-fault-start-release: | $(CHECKS)/faults
-	awk '!done && /^    - FILLER_/ { $$(NF-4) = $$(NF-4) + 54; done = 1 } { print }' $(START_RELEASE_DEF) \
-	    > $(CHECKS)/faults/start_release.def
-	! cmp -s $(START_RELEASE_DEF) $(CHECKS)/faults/start_release.def
-	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) start-check \
-	    START_RELEASE_DEF=$(CHECKS)/faults/start_release.def > $(CHECKS)/faults/$@.log 2>&1; status=$$?; \
-	    $(call refused,$@,is not release 1.0)
-
 # One signal net gets an M7 wire in the first reserved stripe, ahead of its own routing if it has any.
 fault-m7: | $(CHECKS)/faults
 	awk '/^NETS/ { nets = 1 } \
@@ -230,3 +221,45 @@ fault-sram-clock: | $(CHECKS)/faults
 	python3 scripts/detach_clock_sink.py $(CHECK_DEF) $(CHECKS)/faults/sram_clock.def core_clk sram
 	{ $(call clock_tree,$(CHECKS)/faults/sram_clock.def,$(CHECKS)/faults/sram_clock_tree); } > $(CHECKS)/faults/$@.log 2>&1; \
 	    status=$$?; $(call refused,$@,core_clk: SRAM clock .* leads the register mean)
+
+# One spare gate of the cluster nearest the core centre is deleted with its net pins.
+fault-spare-count: | $(CHECKS)/faults
+	$(call plant_spare,count,$(CHECKS)/faults/spare_count.def)
+	! cmp -s $(CHECK_DEF) $(CHECKS)/faults/spare_count.def
+	$(call spare_check,$(CHECKS)/faults/spare_count.def) > $(CHECKS)/faults/$@.log 2>&1; status=$$?; \
+	    $(call refused,$@,spare count: cluster [0-9]* lacks)
+
+# Every cluster within 45 um of the core's south-west corner is deleted, so the corner has no spares in reach.
+fault-spare-distance: | $(CHECKS)/faults
+	$(call plant_spare,distance,$(CHECKS)/faults/spare_distance.def)
+	! cmp -s $(CHECK_DEF) $(CHECKS)/faults/spare_distance.def
+	$(call spare_check,$(CHECKS)/faults/spare_distance.def) > $(CHECKS)/faults/$@.log 2>&1; status=$$?; \
+	    $(call refused,$@,spare distance: [0-9]* cells lie farther)
+
+# One input of a spare gate moves from its tie net to the nearest functional net.
+fault-spare-untied: | $(CHECKS)/faults
+	$(call plant_spare,untied,$(CHECKS)/faults/spare_untied.def)
+	! cmp -s $(CHECK_DEF) $(CHECKS)/faults/spare_untied.def
+	$(call spare_check,$(CHECKS)/faults/spare_untied.def) > $(CHECKS)/faults/$@.log 2>&1; status=$$?; \
+	    $(call refused,$@,untied spare input)
+
+# One load of a nearby functional net moves onto the output of a spare gate.
+fault-spare-loaded: | $(CHECKS)/faults
+	$(call plant_spare,loaded,$(CHECKS)/faults/spare_loaded.def)
+	! cmp -s $(CHECK_DEF) $(CHECKS)/faults/spare_loaded.def
+	$(call spare_check,$(CHECKS)/faults/spare_loaded.def) > $(CHECKS)/faults/$@.log 2>&1; status=$$?; \
+	    $(call refused,$@,loaded spare output)
+
+# One spare flop is stitched into the chain link nearest to it, between two chain flops.
+fault-spare-chain: | $(CHECKS)/faults
+	$(call plant_spare,chain,$(CHECKS)/faults/spare_chain.def)
+	! cmp -s $(CHECK_DEF) $(CHECKS)/faults/spare_chain.def
+	$(call spare_check,$(CHECKS)/faults/spare_chain.def) > $(CHECKS)/faults/$@.log 2>&1; status=$$?; \
+	    $(call refused,$@,is in a scan chain)
+
+# One spare gate takes another drive strength of its own function.
+fault-spare-resized: | $(CHECKS)/faults
+	$(call plant_spare,resized,$(CHECKS)/faults/spare_resized.def)
+	! cmp -s $(CHECK_DEF) $(CHECKS)/faults/spare_resized.def
+	$(call spare_check,$(CHECKS)/faults/spare_resized.def) > $(CHECKS)/faults/$@.log 2>&1; status=$$?; \
+	    $(call refused,$@,resized spare)
