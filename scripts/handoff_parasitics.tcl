@@ -37,7 +37,7 @@ foreach net [get_nets *] {
 }
 
 puts "nets: $nets, drivers without parasitics: [expr {[llength $idle] + [llength $open]}]"
-puts "  [llength $idle] drive no load, so they have no wire (unused outputs of adders and SRAMs):"
+puts "  [llength $idle] drive no load, so they have no wire (spare cells and unused outputs of adders and SRAMs):"
 for {set index 0} {$index < [llength $idle]} {incr index 4} { puts "    [join [lrange $idle $index [expr {$index + 3}]] { }]" }
 puts "  [llength $open] drive a load: [join [lrange $open 0 9] { }]"
 puts "loaded nets without a driver: [llength $undriven] [join [lrange $undriven 0 9] { }]"
