@@ -10,6 +10,7 @@ import klayout.lay as lay
 # Colour-blind safe set for the units, in order of cell count.
 UNIT_COLOURS = [0x4477AA, 0xCCBB44, 0x228833, 0xEE6677, 0x66CCEE, 0xAA3377, 0xEE7733, 0x009988, 0xEE3377]
 CLOCK_COLOUR = 0x505050
+SPARE_COLOUR = 0x000000
 BUFFER_COLOUR = 0xB0B0B0
 STRIPE_COLOUR = 0xDDE3EA
 LABEL_SIZE = 2.6
@@ -18,6 +19,8 @@ PHYSICAL_CLASSES = ("CORE SPACER", "CORE WELLTAP", "CORE ANTENNACELL", "ENDCAP")
 # Cells that the layout flow adds have no unit prefix. The clock tree is told apart by name, and the
 # port, repair and scan buffers are drawn together with the few gates that no unit claims.
 CLOCK_NAMES = re.compile(r"^(clkbuf_|clkload|sram_clock_)")
+SPARE_NAMES = re.compile(r"^spare_(\d+)_")
+SPARES = "spare cells and ties"
 OTHERS = "buffers and other cells"
 SYNTHESIS_NAMES = re.compile(r"^_\d+_$")
 
@@ -160,7 +163,9 @@ def main():
     groups = collections.Counter()
     group_of = {}
     for name, master, _, _, _ in logic:
-        if name in unit:
+        if SPARE_NAMES.match(name):
+            group = SPARES
+        elif name in unit:
             group = unit[name]
         elif CLOCK_NAMES.match(name):
             group = "clock tree"
@@ -174,6 +179,7 @@ def main():
     colour = dict(zip(units, UNIT_COLOURS))
     colour["clock tree"] = CLOCK_COLOUR
     colour[OTHERS] = BUFFER_COLOUR
+    colour[SPARES] = SPARE_COLOUR
     print("picture: %d cells, %d macros, %d M7 stripes, %d gates of no unit"
           % (len(logic), len(macros), len(stripes), undecided))
 
@@ -181,7 +187,7 @@ def main():
     layout = db.Layout()
     layout.dbu = 0.001
     top = layout.create_cell("units")
-    order = units + ["clock tree", OTHERS]
+    order = units + ["clock tree", OTHERS] + ([SPARES] if groups[SPARES] else [])
     layer = {group: layout.layer(10 + index, 0) for index, group in enumerate(order)}
     stripe_layer = layout.layer(1, 0)
     outline_layer = layout.layer(2, 0)
@@ -201,6 +207,23 @@ def main():
 
     for name, master, x, y, orient in logic:
         top.shapes(layer[group_of[name]]).insert(footprint(master, x, y, orient))
+
+    # SPARE CLUSTERS
+    # Each cluster is framed and numbered, since its cells alone are too small to see.
+    clusters = collections.defaultdict(db.DBox)
+    for name, master, x, y, orient in logic:
+        found = SPARE_NAMES.match(name)
+        if found:
+            clusters[int(found.group(1))] += footprint(master, x, y, orient)
+    cluster_layer = layout.layer(4, 0)
+    for number, box in sorted(clusters.items()):
+        top.shapes(cluster_layer).insert(box.enlarged(1.5, 1.5))
+        label = db.DText(str(number), db.DTrans(db.DVector(box.right + 2.0, box.top + 1.5)))
+        label.size = 0.7 * LABEL_SIZE
+        label.valign = db.VAlign.VAlignCenter
+        top.shapes(text_layer).insert(label)
+    if clusters:
+        print("picture: %d spare clusters" % len(clusters))
 
     # Inside a reserved stripe the cells are drawn paler, so that the stripes stand out across the units.
     reserved = db.Region([box.to_itype(layout.dbu) for box in stripes])
@@ -239,6 +262,8 @@ def main():
     entries = [(group, "%s  %s" % (group, format(groups[group], ","))) for group in order]
     entries.append(("stripes", "reserved M7 tracks"))
     entries.append(("macros", "SRAM macro"))
+    if clusters:
+        entries.append(("clusters", "spare cluster and its number"))
     title = db.DText("%s, cells by unit" % design, db.DTrans(db.DVector(left, top_y)))
     title.valign = db.VAlign.VAlignCenter
     title.size = LABEL_SIZE
@@ -251,6 +276,8 @@ def main():
             top.shapes(stripe_layer).insert(swatch)
         elif group == "macros":
             top.shapes(macro_layer[OTHERS]).insert(swatch)
+        elif group == "clusters":
+            top.shapes(cluster_layer).insert(swatch)
         else:
             top.shapes(layer[group]).insert(swatch)
         label = db.DText(text, db.DTrans(db.DVector(left + 8.5, y)))
@@ -284,6 +311,7 @@ def main():
         show(faded_layer[group], blend(colour[group], 0.45), blend(colour[group], 0.45))
     for group in order:
         show(macro_layer[group], blend(colour[group], 0.3), 0x000000, 0, 2)
+    show(cluster_layer, 0x000000, 0xD00000, 1, 2)
     show(outline_layer, 0x000000, 0x000000)
     show(text_layer, 0x000000, 0x000000)
 

@@ -113,7 +113,8 @@ class Report:
 def read_layout(path):
     need(os.path.isfile(path), "DEF %s is missing" % path)
     layout = {"units": None, "die": None, "m7_tracks": None, "masters": collections.Counter(),
-              "stripes": [], "supply_pins": collections.defaultdict(list), "straps": [], "design": None}
+              "stripes": [], "supply_pins": collections.defaultdict(list), "straps": [], "design": None,
+              "spares": collections.defaultdict(list), "spare_clocks": {}}
     section_name = None
     pin = None
     net = None
@@ -129,7 +130,7 @@ def read_layout(path):
                 elif re.match(r"TRACKS X -?\d+ DO \d+ STEP \d+ LAYER M7 ;", line):
                     layout["m7_tracks"] = [int(value) for value in re.findall(r"-?\d+", line)[:3]]
                 elif line.startswith("NETS "):
-                    break
+                    section_name = "NETS"
                 elif re.match(r"(COMPONENTS|PINS|BLOCKAGES|SPECIALNETS) ", line):
                     section_name = line.split()[0]
                 continue
@@ -137,9 +138,21 @@ def read_layout(path):
                 section_name = None
                 continue
             if section_name == "COMPONENTS":
-                found = re.match(r"\s*- \S+ (\S+) ", line)
+                found = re.match(r"\s*- (\S+) (\S+) ", line)
                 if found:
-                    layout["masters"][found.group(1)] += 1
+                    layout["masters"][found.group(2)] += 1
+                spare = re.match(r"\s*- spare_(\d+)_\S+ (\S+) \+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \)", line)
+                if spare:
+                    layout["spares"][int(spare.group(1))].append((spare.group(2), int(spare.group(3)),
+                                                                  int(spare.group(4))))
+            elif section_name == "NETS":
+                # Only the clock of each cluster's flops is taken from the nets.
+                if line.startswith("    - "):
+                    net = line.split()[1]
+                for cluster in re.findall(r"\( spare_(\d+)_flop_\d+ CLK \)", line):
+                    clock = re.search(r"(core_clk|pcie_clk)$", net)
+                    need(clock, "spare flop of cluster %s on net %s, which names no clock" % (cluster, net))
+                    layout["spare_clocks"][int(cluster)] = clock.group(1)
             elif section_name == "PINS":
                 found = re.match(r"\s*- (\S+) \+ NET \S+ .*\+ USE (POWER|GROUND)", line)
                 if found:
@@ -231,7 +244,8 @@ def read_netlist(path):
 
 
 # A chain is followed from its scan_in port through buffers and inverters to an SI pin, from that
-# flop's output to the next SI, and so on to its scan_out port.
+# flop's output to the next SI, and so on to its scan_out port. Repair also uses the clock inverters
+# (CKINVDC) on data nets, and a chain can pass through one.
 def trace_chain(index, instances, sinks):
     start = "scan_in[%d]" % index
     end = "scan_out[%d]" % index
@@ -249,7 +263,7 @@ def trace_chain(index, instances, sinks):
                 master, pins = instances[name]
                 if master.startswith(("BUF", "HB")) and pin == "A":
                     queue.append((pins.get("Y"), current_parity, inverters))
-                elif master.startswith("INV") and pin == "A":
+                elif master.startswith(("INV", "CKINV")) and pin == "A":
                     queue.append((pins.get("Y"), current_parity ^ 1, inverters + 1))
                 elif pin == "SI":
                     found.append(("flop", name, current_parity, inverters))
@@ -599,6 +613,31 @@ def write_scan(chains_path, netlist_path, pins, func_sdc, shift_sdc):
                       table("Modes", ["Mode", "scan_en"] + clocks, modes)])
 
 
+def write_spares(layout):
+    clusters = layout["spares"]
+    need(clusters, "no spare cells in the DEF")
+    units = layout["units"]
+    kinds = collections.Counter(master for cells in clusters.values() for master, _, _ in cells)
+    rows = []
+    for number_of, cells in sorted(clusters.items()):
+        need(number_of in layout["spare_clocks"], "cluster %d has no clocked spare flop" % number_of)
+        xs = [x for _, x, _ in cells]
+        ys = [y for _, _, y in cells]
+        rows.append([str(number_of), "%.1f" % ((min(xs) + max(xs)) / 2 / units),
+                     "%.1f" % ((min(ys) + max(ys)) / 2 / units), layout["spare_clocks"][number_of],
+                     number(len(cells), 0)])
+    counts = [[literal(master), number(count, 0)] for master, count in sorted(kinds.items())]
+    clocks = collections.Counter(layout["spare_clocks"].values())
+    return "\n".join([section("Spare cells"),
+                      "%d clusters of spare cells with their tie cells, %s cells in all. The position of a cluster "
+                      "is the middle of its cells' lower-left corners, in um from the block's south-west corner "
+                      "(R0). The clock is the one that the cluster's spare flops take: %d clusters on core_clk "
+                      "and %d on pcie_clk.\n"
+                      % (len(clusters), number(sum(kinds.values()), 0), clocks["core_clk"], clocks["pcie_clk"]),
+                      table("Spare cells by master", ["Master", "Cells"], counts),
+                      table("Spare clusters", ["Cluster", "x (um)", "y (um)", "Clock", "Cells"], rows)])
+
+
 def write_census(layout):
     counts = collections.Counter()
     macros = set(SRAM_MASTERS)
@@ -694,6 +733,7 @@ def main():
                  write_clocks(report, timing, options.skew),
                  write_ports(timing, pins),
                  write_scan(options.chains, options.netlist, pins, options.func_sdc, options.shift_sdc),
+                 write_spares(layout),
                  write_census(layout),
                  write_drc(report, options.drc)]
     except Missing as problem:
