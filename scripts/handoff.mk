@@ -99,7 +99,7 @@ fault-handoff-pin-order: | $(CHECKS)/faults
 	$(call handoff_lef,$(HANDOFF)/$(DESIGN).lef,$(CHECKS)/faults/pins.txt,$(CHECKS)/faults/$@.log); \
 	    status=$$?; $(call refused,$@,pins of the pin order differ from the routed DEF)
 
-# The slow view asks 2 ps less setup of desc_tdata[0] than the block needs.
+# The slow view asks 2 ps less setup of desc_tdata[0] than the block needs (6 ps off the banded tables).
 fault-handoff-liberty: | $(CHECKS)/faults
 	$(CHECK_PYTHON) scripts/handoff_faults.py earlier-setup $(HANDOFF)/$(DESIGN)_ss.lib $(CHECKS)/faults/early_setup.lib
 	$(call handoff_liberty,SS,$(CHECKS)/faults/early_setup.lib,$(CHECKS)/faults/$@.log); \

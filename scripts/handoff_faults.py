@@ -51,8 +51,9 @@ def swapped_layer(lines):
     return result, done
 
 
-def earlier_setup(lines, port="desc_tdata[0]", shift=2.0):
-    """The setup tables of one input ask 2 ps less than the block needs."""
+def earlier_setup(lines, port="desc_tdata[0]", shift=6.0):
+    """The setup tables of one input ask 2 ps less than the block needs. The views carry a 4 ps guard
+    band on setup, so the tables are lowered by 6 ps."""
     result, in_pin, in_setup, tables, done = [], False, False, 0, False
     for line in lines:
         if 'pin("%s")' % port in line:
