@@ -155,9 +155,107 @@ stage or a crossing's read register) never ends a chain.
 Each ``scan_in`` and ``scan_out`` pin has its own ``BUFx4`` next to it. These buffers are marked
 dont_touch, because timing-driven placement otherwise removes the input buffers as needless. Their
 nets stay free, so hold repair can add delay behind them. ``scan_en`` drives a tree of buffers built
-by location, at most 24 loads a net, which repair does not rebuild. The tree's nets carry the
-suffix ``_net``, since a netlist reader refuses a cell and a net of the same name. The final stage
-stops on any such pair.
+by location, at most 24 loads a net, which repair does not rebuild. Timing-driven placement may
+already have driven ``scan_en`` through buffers or pairs of inverters, and the stitching stage
+takes both out before it builds the tree. It stops if any enable pin would end up inverted. The
+tree's nets carry the suffix ``_net``, since a netlist reader refuses a cell and a net of the same
+name. The final stage stops on any such pair.
+
+Spare cells
+===========
+
+The base layout carries spare cells, so that a late functional fix can be made in metal alone once
+the chip's base masks are out. They stand in 51 clusters spread over the standard-cell area. Each
+cluster holds the same 18 spares and its own tie-high and tie-low cell:
+
+=========  =========================  =====  ==================================================
+Kind       Cell                       Count  Typical use in a fix
+=========  =========================  =====  ==================================================
+inv        ``INVx2_ASAP7_75t_R``      2      a polarity, the select of a mux
+buf        ``BUFx2_ASAP7_75t_R``      2      a long fix wire, a hold delay
+nand2      ``NAND2x1_ASAP7_75t_R``    2      a decode term, an enable
+nor2       ``NOR2x1_ASAP7_75t_R``     2      a decode term, an enable
+nand3      ``NAND3x1_ASAP7_75t_R``    1      a three-bit decode or compare
+nor3       ``NOR3x1_ASAP7_75t_R``     1      a three-bit decode or compare
+aoi21      ``AOI21x1_ASAP7_75t_R``    1      an enable or a clear added to a term
+oai21      ``OAI21x1_ASAP7_75t_R``    1      an enable or a clear added to a term
+aoi22      ``AOI22x1_ASAP7_75t_R``    1      two decoded terms merged
+oai22      ``OAI22x1_ASAP7_75t_R``    1      two decoded terms merged
+xor2       ``XOR2x1_ASAP7_75t_R``     1      a counter or pointer compare, a parity
+ao22       ``AO22x1_ASAP7_75t_R``     1      a two-way mux with an inverter on the select
+flop       ``SDFHx1_ASAP7_75t_R``     2      a retimed bit, a sticky status or mask bit
+=========  =========================  =====  ==================================================
+
+The mix follows the changes that this block is most likely to need late: a row of the status map
+or an opcode decode (the NAND, NOR, AOI and OAI terms), a compare of a counter or a ring pointer
+(the XOR with a NAND or NOR tree), a new enable or clear on an existing register (NAND2, AOI21 and
+OAI21), a mux (AO22 and an inverter) and a retimed or held bit (the flops). Inverters and buffers
+come twice, since nearly every fix needs one. All spares are RVT at the smallest drive that still
+moves the fix wire below. No LVT is used, because a spare's leakage is paid in every copy of the
+block and the fix path can be sized with the buffers instead.
+
+The flops are ``SDFHx1``, the scan flop that every register of the design becomes after the swap.
+Their ``D``, ``SI`` and ``SE`` pins are tied low, so they load a constant 0 on every edge. They hold
+no state that the function reads, so they are left out of the scan chains, and a fix that turns one
+into a register makes that bit non-scan. The 16 chains are stitched as before and skip every spare.
+Each spare flop's ``CLK`` joins the root net of the clock that most flops within a pitch of the
+cluster have (48 clusters on core_clk, the 3 in the east strip on pcie_clk). The tree builder then
+gives them leaves like any other register.
+
+Wiring
+------
+
+Every spare input except a flop's clock is tied to its cluster's tie-low cell, and every output is
+left open. The tie-high cell stands by for a fix that needs a 1. A metal fix therefore cuts one
+short wire at each input it uses and routes the new nets. The spare gates, the tie cells and the
+two tie nets of each cluster are ``dont_touch``, so repair neither resizes them nor buffers the tie
+nets (the tree stage buffers the design's own tie cells where they have many loads, and reports the
+51 spare ties as left alone). The spare flops must stay free while the tree is built, because the
+tree builder stops on a ``dont_touch`` sink, and take ``dont_touch`` right after it.
+
+Count and spread
+----------------
+
+Every functional standard cell must lie within 30 um (Manhattan, centre to centre) of a full
+cluster. A fix that uses a spare at that distance adds about 60 um of wire, 30 um on each side of
+the spare, or about 5 fF each at the kit's 0.17 fF/um. At SS, 5 fF costs an x1 spare about 33 ps
+and a typical x2 driver of the design about 17 ps, and the wire's own RC adds a few ps. With the
+spare's own delay (about 30 ps) a one-gate fix at the limit costs about 80 ps, which fits inside the
+90 ps to which the slowest paths are sized on the extracted routes. Halving the distance would
+need four times the clusters (about 7% of the instances).
+
+The spare stage (``flow/spares.tcl``) finds the core rows, the macros with their 2 um halo, the pin
+channels, the reserved M7 stripes and the units by query, and places clusters as follows:
+
+* A lattice of 9 by 6 points covers the core at a pitch of 24.6 um, the limit less 5 um. The 5 um
+  are kept for the cells that stitching, the tree and repair move or add after the spares are
+  placed.
+* A point in a macro's halo moves to the nearest free place in the rows within half a pitch, or is
+  dropped, which leaves 47 lattice sites. The lattice stays out of the pin channels.
+* Coverage is judged on points along every fifth row, not on the cells of the day, so that buffers
+  added later, in the channels too, still find a cluster. The farthest uncovered point and the
+  uncovered points within a pitch of it get a cluster at the free place nearest to their mean,
+  until every point is within a pitch. This adds 4 clusters, two in the SQ channel and one in each
+  PRP channel.
+
+This gives 51 clusters, 918 spares and 102 tie cells. At global placement the farthest row point
+lies 24.8 um from a cluster. The spare check measures the final layout (*vblk_xlat checks beside
+sign-off*). No unit gets extra clusters, since the lattice already puts at least four inside the
+area of each large unit, the control logic of the completion unit along the west edge included.
+
+The stage runs after global placement (``5_spares``, before scan stitching). Each cluster is laid
+out in four rows at its site, about 2.5 um wide, and legalized with the design. The spares are
+then held ``FIRM`` (``FIXED`` in the DEF), so the incremental placement after stitching and every
+later legalization leave them where they are.
+
+Spares are not part of the function and are counted apart. The final layout of release 1.2 holds
+49,146 functional standard cells, 918 spares and 102 spare tie cells (131.6 um2, 1.2% of the cell
+area). The size target of about 50,000 instances is judged on the functional count, and the spares
+are 1.9% of it. The Vt census counts the spares with the rest. The spare check finds the farthest
+functional cell 25.2 um from a full cluster.
+
+Legalization keeps the lattice clusters within about 3 by 1.5 um. In the pin channels, where the
+rows are short, it spread each cluster over up to 7 by 6 um.
 
 Clock trees
 ===========
@@ -168,12 +266,17 @@ pin. The trees are built after placement, once slew and load have been repaired.
 ==========================  ===================  ===================
 Item                        core_clk             pcie_clk
 ==========================  ===================  ===================
-Sinks (flops and gates)     about 17,800         about 1,550
-Tree buffers                about 1,150          about 175
-Insertion delay at SS       306 to 324 ps        228 to 231 ps
-Tree skew at SS             17.6 ps              3.8 ps
+Sinks (flops and gates)     about 18,700         about 1,560
+Of them spare flops         96                   6
+Tree buffers                about 1,230          about 190
+Insertion delay at SS       291 to 314 ps        250 to 253 ps
+Tree skew at SS             22.5 ps              3.0 ps
 Skew bound (``-max_skew``)  25 ps                25 ps
 ==========================  ===================  ===================
+
+The figures are the tree builder's own for the base layout of release 1.2. In release 1.1 the
+pcie_clk tree had 228 to 231 ps of insertion delay. The tree now also reaches the six spare flops
+in the east strip, and its insertion delay rose by about 20 ps. We have not isolated the cause.
 
 * The tree is made of LVT buffers (``BUFx4``, ``BUFx8``, ``BUFx12``, with a ``BUFx12`` root) and
   clock wires are estimated on M5, where the trunks run. At about 315 ps of insertion, the 5%
@@ -199,8 +302,8 @@ typical. The flops that launch into them often sit behind a clock gate of their 
 branch can arrive 25 ps before the mean of the tree. The net is therefore chosen by the hold slack
 at the SRAM's own inputs at the fast corner: the latest net on the way up that leaves at least
 25 ps there before any repair. The earlier clock also shortens the read paths, and the input paths
-pay for it in setup: the worst of them keeps 243 ps at SS in the final layout (the context SRAM's
-write data). Choosing by the mean arrival instead clocked the SQ banks 15 ps
+pay for it in setup: the worst of them keeps 301 ps at SS in the base layout of release 1.2 (the SQ
+banks' chip enable, timed on sign-off's SS extraction). Choosing by the mean arrival instead clocked the SQ banks 15 ps
 after their staging flops (``u_sq_buffer.stage_entry``), and left them 1.9 ps of hold at sign-off.
 
 Hold repair
@@ -300,10 +403,14 @@ the three models in ``views/``, and ``make handoff-check`` reads every view back
 Changes to the final layout
 ---------------------------
 
-``make eco ECO_SCRIPT=FILE`` applies a script of edits to the final database. It reads the final
-SPEF for both corners, takes the fill out, runs the edits inside an incremental global route,
-legalizes, routes again every net of a new, resized or moved cell, fills and extracts. The result is
-``10_eco`` beside the final stage, with its own summary.
+``make eco ECO_SCRIPTS=FILE`` runs a script of edits on the final database. The stage reads the
+final SPEF for both corners, runs the edits inside an incremental global route, places any new
+cell on fill within 8 rows of its start point, routes again every net that the edits list and every
+net of a new cell, fills the gaps and extracts. No cell of the start database may move. The result
+is ``10_eco`` beside the final stage, with its own summary and the paths through the drivers of the
+changed nets. A metal-only change adds no cell and only reconnects spares (section Changes in
+release 1.2 of *vblk_xlat integration notes*). With no script the stage gives back the final DEF
+unchanged. It is not part of the base layout.
 
 Timing constraints
 ==================

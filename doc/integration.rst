@@ -46,6 +46,68 @@ Requirements on firmware
 * A punt of a chain of more than 19 descriptors carries the first 19. Firmware reads the rest
   from the descriptor table with the head index and the next fields.
 
+Changes in release 1.2
+======================
+
+Release 1.2 is a new base layout of the release 1.1 RTL with spare cells, so that a late fix can be
+made in metal alone once the chip's base masks are out. The function, the ports, the packet
+formats, the budgets and the reset behaviour are those of release 1.1.
+
+* The outline, the macro places, the pins, the power grid and the reserved M7 stripes are unchanged.
+  The abstract and the pin order are byte-identical to those of releases 1.0 and 1.1 (SHA-256
+  ``d0efe46b...`` and ``19b1f0e7...``).
+* Every standard cell was placed and routed anew from the synthesis of the 1.1 RTL. The netlist,
+  GDS, SPEF, routed database and both clock trees are new files, and ``MANIFEST.txt`` names
+  release 1.2.
+* The block carries 51 clusters of spare cells, 918 spares and 102 tie cells, beside 49,146
+  functional standard cells. They add 131.6 um2 of cells and about 0.24 mW of clock power at TT
+  (the tree now clocks 102 spare flops). Leakage did not change in its third digit.
+* The timing models are renewed, and every setup table now carries a 4 ps guard band (section
+  Timing views). At SS the clock-to-output arcs span 338 to 894 ps (312 to 916 ps in 1.1). The
+  pcie_clk tree is about 20 ps longer, and its clock tree path values rose by 24 to 29 ps at SS.
+  A chip timed on the 1.1 models must read the 1.2 models.
+* The scan_out buffers of chains 8 and 9 stand at other places, so the output transition tables of
+  ``scan_out[8]`` and ``scan_out[9]`` moved by up to 386 ps at their largest load. Both pins are
+  timed only in shift mode.
+* The setup slack at SS is 111 ps (98 ps in 1.1), hold at FF 8.6 ps (9.6 ps), the drop 1.065%
+  and the power 52.3 mW (52.0 mW) on the same workload.
+
+Spare cells
+-----------
+
+*vblk_xlat floorplan, grid and timing*, section Spare cells, gives the mix, the count and the rule
+that places them. The table *Spare clusters* in *vblk_xlat integration figures* is the spare map:
+each cluster's place in the block and the clock of its flops. The picture at the top of the README
+frames and numbers every cluster. Each cluster holds the same 18 spares (inverters, buffers, NAND2,
+NOR2, NAND3, NOR3, AOI21, OAI21, AOI22, OAI22, XOR2, AO22 and two ``SDFHx1`` flops) with its own
+``TIELOx1`` and ``TIEHIx1``. Every functional standard cell lies within 30 um (Manhattan) of a full
+cluster, and the farthest lies 25.2 um away.
+
+In the base layout every spare input is on its cluster's tie-low net ``spare_N_zero``, every
+spare output is open, and the tie-high output ``spare_N_one`` drives nothing. A spare flop's clock
+is on a leaf of its cluster's clock tree, and its ``D``, ``SI`` and ``SE`` are tied low.
+
+A metal-only change is made on the routed 1.2 database as follows:
+
+1. Synthesize the changed RTL and compare the changed registers' input cones with the database, as
+   for the change of release 1.1. Map the difference onto the spare kinds of one or two clusters
+   within 30 um of the cells that it joins. At that distance a fix through one spare gate costs
+   about 80 ps at SS.
+2. Write the edit as a script under ``eco/`` that only reconnects pins. It takes each spare input
+   that it uses off the tie net and puts it on its design net, puts the spare's output on the net
+   that it drives, and lists every net whose pins changed in ``::eco_touched``. It adds, moves and
+   resizes no cell, so the fill, the taps and every cell stay where they are.
+3. Run ``make eco ECO_SCRIPTS=eco/NAME.tcl``. The ECO stage routes again only the listed nets, writes
+   ``10_eco`` and reports the paths through the drivers of the changed nets.
+4. Sign off with ``files.def`` set to ``10_eco.def``, ``files.synth`` set to the synthesis of the new
+   RTL, and a ``[frozen]`` table against release 1.2's ``9_final.def`` that keeps
+   ``base_layers``, ``pins``, ``pin_order`` and ``outline``. That holds that only metal changed.
+5. A spare flop that becomes a register stays out of the scan chains and keeps the clock of its
+   cluster. A register of the other clock must come from a cluster on that clock.
+
+The ECO stage has run on the 1.2 base only without a script, and then gave back the final DEF
+unchanged. No metal-only change has yet been made with it.
+
 Changes in release 1.1
 ======================
 
@@ -330,9 +392,16 @@ latency outside it, so only these absolute figures compare. A figure may be at m
 optimistic (more room than the block has) and at most 10 ps pessimistic. The tables are read at
 zero slew and the constraints' 10 fF load, between their index points, which puts the model up to
 0.6 ps off in either direction. The views are written by the router's timer, which computes some
-cell delays a few ps apart from OpenSTA: at ``cqe_tvalid`` its hold requirement at SS is 6.9 ps
-later than OpenSTA's. A pessimistic figure costs the chip margin but hides no violation, so it
-gets the wider bound.
+cell delays a few ps apart from OpenSTA: in release 1.1 its hold requirement at ``cqe_tvalid`` at
+SS was 6.9 ps later than OpenSTA's. A pessimistic figure costs the chip margin but hides no
+violation, so it gets the wider bound.
+
+In the base layout of release 1.2 the writer put the setup check of a falling ``prp_arvalid`` at
+SS 3.45 ps below the block's own, although the router's timer and OpenSTA agree on that path
+within 0.03 ps. The path runs from the pin through three full adders, and the rising edge of the
+same pin agreed exactly. The check refused the SS view at 2.48 ps optimistic. We did not find the
+cause inside the writer, so ``flow/timing_view.tcl`` raises every setup table of every view by
+4 ps after writing it. No view is then optimistic for setup, and the chip pays 4 ps at each input.
 
 Ports that are not compared:
 
@@ -363,19 +432,19 @@ pcie_clk at 2000 ps and ``scan_en`` held at 0.
 Results on the final layout
 ---------------------------
 
-``make handoff-check`` on the hand-off of r25, the layout of release 1.1 (release 1.0 differed
-only in 12,185 routed M7 shapes, 50,973 nets and 46,457 RVT cells):
+``make handoff-check`` on the hand-off of r28, the base layout of release 1.2:
 
 =====================  ===========================================================================
 Check                  Result
 =====================  ===========================================================================
-Abstract               11 M7 pieces, none within 0.032 um of a stripe, 12,188 routed M7 shapes
+Abstract               11 M7 pieces, none within 0.032 um of a stripe, 11,088 routed M7 shapes
                        covered, 1,215 pins equal to the DEF and the pin order
-Timing views, SS       2,170 figures, largest 0.33 ps optimistic, 6.93 ps pessimistic
-Timing views, TT       2,170 figures, largest 0.14 ps optimistic, 4.62 ps pessimistic
-Timing views, FF       2,170 figures, largest 0.09 ps optimistic, 3.09 ps pessimistic
-Netlist and SPEF       50,975 nets, 30 drivers without load and without parasitics, none other
-Vt census (netlist)    46,459 RVT, 3,029 LVT, 0 SLVT, 7 macros
+Timing views, SS       2,170 figures, largest 0.43 ps optimistic, 4.34 ps pessimistic
+Timing views, TT       2,170 figures, largest 0.17 ps optimistic, 4.27 ps pessimistic
+Timing views, FF       2,170 figures, largest 0.08 ps optimistic, 4.13 ps pessimistic
+Netlist and SPEF       50,733 nets, 1,001 drivers without load and without parasitics (the spare
+                       outputs among them), none other
+Vt census (netlist)    47,025 RVT, 3,141 LVT, 0 SLVT, 7 macros
 Constraints            read without a message, two clocks, ``scan_en`` at 0
 =====================  ===========================================================================
 

@@ -34,8 +34,7 @@ Clock skew and insertion delay                         clock tree check (own); s
                                                        spread at port registers and the clock slew
 Hold of 6 ps left for the chip's flat timing           sign-off (goal on the worst hold slack)
 Hand-off views right for their use                     hand-off checks (own)
-An ECO starts from the released routed layout          start check (own); sign-off's frozen check then
-                                                       compares the ECO layout with that start
+Spare cells for metal-only changes, by the plan        spare check (own)
 =====================================================  ==================================================
 
 Sign-off reports the die size and the final utilization, but the requirement is on the
@@ -54,9 +53,11 @@ for example::
 Variable               Default                                Read by
 =====================  =====================================  ==============================================
 ``CHECK_NETLIST``      ``build/handoff/vblk_xlat.v``          scan shift, reset, Vt census
-``CHECK_CHAINS``       ``build/flow/6_chains.txt``            scan shift
-``CHECK_DEF``          ``build/handoff/vblk_xlat.def``        outline, M7, clock tree
+``CHECK_CHAINS``       ``build/flow/6_chains.txt``            scan shift, spare check
+``CHECK_DEF``          ``build/handoff/vblk_xlat.def``        outline, M7, clock tree, spare check
 ``CHECK_START_DEF``    ``build/flow/2_scan_swap.def``         outline
+``SPARE_STAGE_DEF``    ``build/flow/5_spares.def``            spare check
+``SPARE_MIX``          ``flow/spare_mix.txt``                 spare check
 ``CHECK_GDS``          ``build/handoff/vblk_xlat.gds``        Vt census, M7
 ``CHECK_SPEF``         ``build/handoff/vblk_xlat.spef``       clock tree, when the file exists
 =====================  =====================================  ==============================================
@@ -173,15 +174,26 @@ each one leads the registers' mean instead of counting it into the skew.
 * Faults: one core_clk flop taken off its leaf and hung on the root net (skew 376 ps at SS), and
   one SRAM clock pin hung on the root net (315 ps ahead of the mean at SS).
 
-Start of the ECO
-================
+Spare cells
+===========
 
-The ECO stage changes release 1.0's routed database, rebuilt from committed files (section
-Changes in release 1.1 of *vblk_xlat integration notes*). ``make start-check`` holds the rebuilt final DEF to
-the SHA-256 sum of release 1.0's (``56c28f68...``, in the release record), so an ECO never starts
-from a layout that has drifted. Sign-off's frozen check takes the same DEF as its start.
+The check reads the final DEF, the DEF that the spare stage wrote, the cluster mix with its
+distance limit (``flow/spare_mix.txt``, section Spare cells of *vblk_xlat floorplan, grid and
+timing*), the chain list and the kit's LEF files. It fails unless:
 
-* Fault: the first fill cell of a copy of the DEF moved one site east.
+* every cluster holds the mix exactly, with both tie cells, and the totals by kind agree;
+* every functional standard cell's centre lies within the limit (30 um, Manhattan) of the centre of
+  a full cluster;
+* every spare input other than a flop's clock is on its own cluster's tie net, and every spare
+  flop's clock is on a clock net of the design;
+* no spare output drives anything, and the tie nets reach only their own cluster;
+* no spare is in a scan chain, in the netlist or in the chain list;
+* the spares and their tie cells of the final DEF are exactly those of the spare stage, with the
+  same masters, places and orientations, so no repair resized, moved or removed one.
+
+Faults, each planted in a copy of the final DEF: one spare deleted, every cluster near the core's
+south-west corner deleted, one spare input moved to a design net, one design load moved onto a
+spare output, one spare flop put into a scan chain, and one spare given a larger master.
 
 Hand-off checks
 ===============

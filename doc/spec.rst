@@ -300,23 +300,25 @@ The named risks are handled in the architecture:
 * The 512-bit entry, the 256-bit list write and the completion fields are registered at both
   ends, and no wide bus carries logic across the block.
 
-The four risks as measured on the final layout of release 1.0 (r23), from its sign-off run and
-``make closing-figures``. The status map ECO of release 1.1 moved no cell of that layout, and its
-sign-off gave the same worst setup and hold:
+The four risks as measured on the base layout of release 1.2 (r28), from its sign-off run and
+``make closing-figures``:
 
 =============================  ==============================================================  ===========
 Risk                           Measured                                                        Limit
 =============================  ==============================================================  ===========
 Routing of the west-to-east    global-route overflow 0; track use in the channel between       none
-buses with M7 partly reserved  the SRAM rows M2 14.6%, M4 29.3%, M6 23.4%; M7 outside the
-                               stripes 10.4%, inside 0
-Context SRAM read on the       +887 ps from the read pins to their register, +737 ps           0 ps
-completion path                from that register on, +475 ps into the address pins
+buses with M7 partly reserved  the SRAM rows M2 14.8%, M4 29.8%, M6 20.6%; M7 outside the
+                               stripes 8.3%, inside 0
+Context SRAM read on the       +845 ps from the read pins to their register, +670 ps           0 ps
+completion path                from that register on, +528 ps into the address pins
                                (func, SS)
-256-tag free-list search       +108.6 ps, 16 levels, ``back_tag`` to ``grant_tag``             0 ps
+256-tag free-list search       +134.0 ps, 17 levels, ``back_tag`` to ``grant_tag``             0 ps
                                (func, SS)
 Completion to used-ring write  7 core cycles on the bench, every completion the same           8 cycles
 =============================  ==============================================================  ===========
+
+Release 1.0 (r23) measured +108.6 ps and 16 levels on the tag search, and the same used-ring
+latency.
 
 Unit notes
 ==========
