@@ -32,3 +32,5 @@ r25,eco_1_1,41680,10_eco,90.5,0,10.4,0,,0,10593.0,0.548,49488,status map ECO on 
 r26,release,41680,10_eco,90.5,0,10.4,0,,0,10593.0,0.548,49488,release 1.1: make signoff --release from a clean checkout of d469a3b; 9_final DEF equal to r24 and 10_eco DEF equal to r25; SIGNOFF PASS with frozen equiv and rtl
 r27,spares_1_2,41680,9_final,89.9,0,10.2,0,1,0,10879.4,0.557,51423,base layout of rtl/ with 51 spare clusters (918 spares and 102 ties); SIGNOFF PASS; hand-off Liberty SS 2.48 ps optimistic at prp_arvalid; scan_en left on the placer's inverter pairs; not kept
 r28,spares_1_2,41680,9_final,98.7,0,10.1,0,0,0,10700.8,0.551,50166,stitching takes the inverter pairs off scan_en and builds its own tree; views with a 4 ps setup guard band; SIGNOFF PASS; all own and hand-off checks pass; recorded in runs/signoff.csv
+r29,release,41680,9_final,98.7,0,10.1,0,0,0,10700.8,0.551,50166,make signoff --release from a clean checkout of d0f952b in a folder without the lock file; lock not applicable; SIGNOFF PASS otherwise; not the release run
+r30,release,41680,9_final,98.7,0,10.1,0,0,0,10700.8,0.551,50166,release 1.2: make signoff --release from a clean checkout of d0f952b; final DEF equal to r28; SIGNOFF PASS with lock equiv and rtl; spare check and every own and hand-off check pass

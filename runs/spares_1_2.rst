@@ -8,6 +8,14 @@ built straight from the synthesis of ``rtl/`` by ``make layout``, and the 1.0 re
 started from is retired. The plan (mix, count, distance and wiring) is section Spare cells of
 *vblk_xlat floorplan, grid and timing*.
 
+Each cluster holds two each of ``INVx2``, ``BUFx2``, ``NAND2x1``, ``NOR2x1`` and ``SDFHx1``, one
+each of ``NAND3x1``, ``NOR3x1``, ``AOI21x1``, ``OAI21x1``, ``AOI22x1``, ``OAI22x1``, ``XOR2x1`` and
+``AO22x1``, all RVT, and its own ``TIEHIx1`` and ``TIELOx1``. The kinds serve the late changes most
+likely here: a status or opcode decode, a counter or pointer compare, an enable or clear, a mux and
+a retimed bit. The limit of 30 um from any functional cell to a full cluster keeps a one-gate fix
+to about 80 ps at SS, inside the 90 ps to which the slowest paths are sized. 51 clusters give 918
+spares, 1.9% of the 49,146 functional instances.
+
 The spare stage
 ===============
 
@@ -109,6 +117,15 @@ r28                889 stitch buffers                   24 loads
 Stitching now takes out inverter pairs too, and stops if an enable pin would end up inverted. In
 r28 its tree of 3 levels reaches all 20,378 enable pins. Final setup rose from 89.9 to 98.7 ps at
 SS by the router's extraction, and 1,257 fewer cells were placed.
+
+Sign-off
+========
+
+r28 gave SIGNOFF PASS with 29 checks passed and frozen, antenna, levels, faults and record not
+applicable (record because the run wrote ``runs/signoff.csv``). ``equiv`` and ``rtl`` ran on the
+final netlist with the spares in it and passed, and so did the own equivalence proof of the
+stitched netlist in CI. The spare outputs and the tie-high outputs are among the 1,001 unloaded
+drivers of the hand-off parasitics check.
 
 Before and after
 ================
