@@ -233,19 +233,29 @@ NVMe completion entries
 111:96) and the status field (bits 127:113: status code 120:113, status code type 123:121) and
 ignores the rest. Completions may arrive in any order.
 
-=========================================  =================
-NVMe status                                virtio status
-=========================================  =================
-SCT 0, SC 0x00                             0 (OK)
-SCT 0, SC 0x01 (invalid opcode)            2 (UNSUPP)
-SCT 0, SC 0x02 (invalid field in command)  2 (UNSUPP)
-anything else                              1 (IOERR)
-=========================================  =================
+==================================================  =================
+NVMe status                                         virtio status
+==================================================  =================
+SCT 0, SC 0x00                                      0 (OK)
+SCT 0, SC 0x01 (invalid opcode)                     2 (UNSUPP)
+SCT 0, SC 0x02 (invalid field in command)           2 (UNSUPP)
+SCT 0, SC 0x0B (invalid namespace or format)        2 (UNSUPP)
+SCT 1, SC 0x80 (conflicting attributes)             2 (UNSUPP)
+anything else                                       1 (IOERR)
+==================================================  =================
 
 A controller answers Invalid Field in Command when a command uses a field or feature that its
 namespace does not support. The guest driver should then see an unsupported request rather than
-a device error, so SC 0x02 maps to UNSUPP like an invalid opcode. Under any other status code type,
-SC 0x02 is an I/O error.
+a device error, so SC 0x02 maps to UNSUPP like an invalid opcode (since release 1.1).
+
+A namespace that answers Invalid Namespace or Format (SCT 0, SC 0x0B) or Conflicting Attributes
+(SCT 1, SC 0x80, command specific) will answer the same to every retry. A guest driver may retry
+a request that ends in IOERR, so these two map to UNSUPP, which tells it that the request is not
+supported, the way a host NVMe driver classes these two statuses (since release 1.3).
+
+The status code type and the status code are both compared: SC 0x02 or 0x0B under any status code
+type but 0, and SC 0x80 under any but 1, is an I/O error. The Do Not Retry and More bits are not
+read. The used length follows the status as section Completion writes says.
 
 A completion whose CID epoch is not the current epoch, or whose tag is not outstanding (a
 duplicate or an unknown CID), is dropped and reported by an event message with reason 1 or 2.
