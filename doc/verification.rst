@@ -314,16 +314,31 @@ lists) and, for the two measured runs, the ``FIGURE`` line.
 Status map rows
 ===============
 
-The rows of the status map are checked in a short case of their own, ``tests/cases/status.hex``,
-which the completion run also carries at its end (sign-off allows twelve runs). Reads, writes and
-flushes complete with SC 0x02 under SCT 0, 1, 2 and 7, with SC 0x01, 0x03 and 0x00 under SCT 0, and
-with SC 0x02 under SCT 0 and the Do Not Retry bit set. They run in order and then held and
-completed out of order. The random runs draw SC 0x02 under SCT 0 among their statuses.
+The rows of the status map are checked in two short cases of their own. The completion run also
+carries both at its end, the release 1.1 rows first, because sign-off allows twelve runs. Each case
+uses queues 0 and 1. Its reads and writes complete in order, then its flushes, and then the reads
+and writes are held and completed out of order.
 
-``make status-run`` runs the short case with the simulator on ``rtl/`` and on the 1.0 RTL (the
+* ``status`` holds the release 1.1 row. Reads and writes complete with SC 0x02 under SCT 0, 1, 2
+  and 7, with SC 0x01, 0x03 and 0x00 under SCT 0, and with SC 0x02 under SCT 0 and the Do Not
+  Retry bit set. Flushes complete with SC 0x02 under SCT 0 and 7.
+* ``status_1_3`` holds the two release 1.3 rows. Reads and writes complete with SC 0x0B and with
+  SC 0x80, each under SCT 0, 1, 2 and 7, with the neighbours SC 0x0A and 0x0C under SCT 0 and
+  SC 0x7F and 0x81 under SCT 1, and with both new rows once more with the Do Not Retry bit set.
+  Flushes complete with SCT 0 SC 0x0B, SCT 1 SC 0x80, SCT 7 SC 0x0B and SCT 0 SC 0x80.
+
+The random runs draw SC 0x02 under SCT 0 among their statuses, but none of the release 1.3 rows.
+
+``make status-run`` runs ``status`` with the simulator on ``rtl/`` and on the 1.0 RTL (the
 copy with the ECO patches taken back out). It passes only if the first ends in ``BENCH PASS`` and
 the second fails with a status byte of 1 where 2 is expected, so the case is seen to fail on the
 table that it replaced.
+
+``status_1_3`` runs by hand with ``+test=status_1_3``. On the release 1.2 RTL, which maps both new
+rows to IOERR, it ends in ``BENCH FAIL`` and so does the completion run. Each stops at its sixth
+failure, and all six are a status byte of 1 where 2 is expected on SCT 0 SC 0x0B or SCT 1 SC 0x80.
+The same cases with the release 1.2 table as their expected statuses pass on that RTL, so nothing
+else in them fails.
 
 What the bench does not check
 =============================

@@ -511,27 +511,43 @@ def completions():
     case.transfer(0, TYPE_IN, 4096)
     case.quiet()
 
-    # Status map rows, also a short run of their own
-    status_rows(case)
+    # Status map rows, also short runs of their own
+    status_rows(case, *STATUS_ROWS_1_1)
+    status_rows(case, *STATUS_ROWS_1_3)
     return case
+
+
+# STATUS MAP ROWS
+# Each set is the NVMe statuses of reads and writes, then those of flushes.
+STATUS_ROWS_1_1 = ([0x002, 0x102, 0x202, 0x702, 0x001, 0x003, 0x000, 0x4002], [0x002, 0x702])
+STATUS_ROWS_1_3 = ([0x00B, 0x10B, 0x20B, 0x70B, 0x080, 0x180, 0x280, 0x780,
+                    0x00A, 0x00C, 0x17F, 0x181, 0x400B, 0x4180],
+                   [0x00B, 0x180, 0x70B, 0x080])
 
 
 def status_map():
     case = Case("status")
     standard_queues(case, 2)
     case.quiet()
-    status_rows(case)
+    status_rows(case, *STATUS_ROWS_1_1)
     return case
 
 
-def status_rows(case):
-    statuses = [0x002, 0x102, 0x202, 0x702, 0x001, 0x003, 0x000, 0x4002]
+def status_map_1_3():
+    case = Case("status_1_3")
+    standard_queues(case, 2)
+    case.quiet()
+    status_rows(case, *STATUS_ROWS_1_3)
+    return case
+
+
+def status_rows(case, statuses, flush_statuses):
     for request_type in (TYPE_IN, TYPE_OUT):
         for number, status in enumerate(statuses):
             case.transfer(number % 2, request_type, 4096 * (1 + number % 3), nvme_status=status)
         case.quiet()
-    case.flush(0, 0x002)
-    case.flush(1, 0x702)
+    for number, status in enumerate(flush_statuses):
+        case.flush(number % 2, status)
     case.quiet()
 
     # Same statuses completed out of order
@@ -858,6 +874,7 @@ RUNS = {
     "config": configuration,
     "completion": completions,
     "status": status_map,
+    "status_1_3": status_map_1_3,
     "credit": credits,
     "axi": axi_reads,
     "core_reset": core_reset,

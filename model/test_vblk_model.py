@@ -126,6 +126,23 @@ class ModelTest(unittest.TestCase):
         for code_type in (1, 2, 7):
             self.assertEqual(vm.virtio_status(code_type << 8 | 0x02), vm.VIRTIO_IOERR)
 
+    def test_status_map_release_1_3(self):
+        self.assertEqual(vm.virtio_status(0x00B), vm.VIRTIO_UNSUPP)
+        self.assertEqual(vm.virtio_status(0x180), vm.VIRTIO_UNSUPP)
+        self.assertEqual(vm.virtio_status(0x400B), vm.VIRTIO_UNSUPP)
+        self.assertEqual(vm.virtio_status(0x4180), vm.VIRTIO_UNSUPP)
+        self.assertEqual(vm.virtio_status(0x600B), vm.VIRTIO_UNSUPP)
+        for status in (0x00A, 0x00C, 0x10B, 0x20B, 0x70B, 0x08B, 0x080, 0x181, 0x17F, 0x280, 0x780, 0x18B,
+                       0x410B, 0x4080):
+            self.assertEqual(vm.virtio_status(status), vm.VIRTIO_IOERR, hex(status))
+
+    def test_used_length_follows_status(self):
+        request = self.chain(0, TYPE_IN, 8, [(0x10000, 4096)])
+        self.assertEqual(vm.used_length(request, vm.virtio_status(0x000)), 4097)
+        self.assertEqual(vm.used_length(request, vm.virtio_status(0x00B)), 1)
+        self.assertEqual(vm.used_length(request, vm.virtio_status(0x180)), 1)
+        self.assertEqual(vm.used_length(request, vm.virtio_status(0x10B)), 1)
+
 
 if __name__ == "__main__":
     unittest.main()

@@ -316,7 +316,9 @@ def virtio_status(nvme_status):
     code_type = (nvme_status >> 8) & 7
     if code_type == 0 and code == 0:
         return VIRTIO_OK
-    if code_type == 0 and code in (0x01, 0x02):
+    if code_type == 0 and code in (0x01, 0x02, 0x0B):
+        return VIRTIO_UNSUPP
+    if code_type == 1 and code == 0x80:
         return VIRTIO_UNSUPP
     return VIRTIO_IOERR
 
