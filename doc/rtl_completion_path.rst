@@ -131,6 +131,8 @@ NVMe status (SCT, SC)                      virtio status
 0, 0x00                                    0 (OK)
 0, 0x01                                    2 (UNSUPP)
 0, 0x02                                    2 (UNSUPP)
+0, 0x0B                                    2 (UNSUPP)
+1, 0x80                                    2 (UNSUPP)
 anything else                              1 (IOERR)
 a walk step                                1 (IOERR)
 =========================================  =================
