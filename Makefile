@@ -11,19 +11,23 @@ LIB_DIR := $(BUILD)/flow/lib
 SDC := constraints/func.sdc
 LAYOUT_SDC := constraints/layout.sdc
 NETLIST := $(SYNTH)/$(DESIGN).v
-FINAL_STAGE := 9_final
 SRAM_MASTERS := fakeram_256x64 fakeram_256x128 fakeram7_64x256
 SYNTH_THREADS := 4
 PLACE_THREADS := 8
 LAYOUT_NETLIST := $(NETLIST)
 
 # ECO
-# A metal fix on the routed base is a script under eco/, named in ECO_SCRIPTS, which the ECO stage
-# runs. The status map change of release 1.1 is part of the RTL now. Its patch stays for the status
-# run, which must fail on the RTL without it.
-ECO_SCRIPTS ?=
-ECO_PATCHES := eco/status_map.patch
-BASE_RTL_DIR := $(BUILD)/base_rtl
+# Release 1.3 is a metal-only change on the routed base of release 1.2. The base is built from rtl/
+# with the 1.3 patch taken back out, and the scripts under eco/ change it into the current layout.
+# The patch of release 1.1 stays for the status run, which must fail on the RTL before it.
+FINAL_STAGE := 10_eco
+ECO_SCRIPTS ?= eco/status_map_1_3.tcl
+BASE_PATCHES := eco/status_map_1_3.patch
+OLD_PATCHES := eco/status_map.patch eco/status_map_1_3.patch
+BASE_RTL_DIR := $(BUILD)/rtl_1_2
+OLD_RTL_DIR := $(BUILD)/rtl_1_0
+BASE_SYNTH := $(BUILD)/synth_1_2$(QUEUE_SUFFIX)
+LAYOUT_NETLIST := $(BASE_SYNTH)/$(DESIGN).v
 
 export KIT_DIR LIB_DIR SDC LAYOUT_NETLIST ECO_SCRIPTS FINAL_STAGE
 export ECO_NETLIST := $(NETLIST)
@@ -70,16 +74,31 @@ $(eval $(call synthesis_rule,$(SYNTH)))
 synth: $(NETLIST)
 
 # RTL WITHOUT THE ECO PATCHES
-# The patches come out last first.
-BASE_RTL := $(addprefix $(BASE_RTL_DIR)/,$(RTL))
-$(eval $(call sum_rule,$(BASE_RTL_DIR).sum,$(RTL) $(ECO_PATCHES)))
-$(BASE_RTL_DIR)/files.txt: $(BASE_RTL_DIR).sum
-	rm -rf $(BASE_RTL_DIR) && mkdir -p $(BASE_RTL_DIR)
-	cp -r rtl $(BASE_RTL_DIR)/rtl
-	for patch in $(shell printf '%s\n' $(ECO_PATCHES) | tac); do \
-	    patch -R -d $(BASE_RTL_DIR) -p1 --fuzz=0 --no-backup-if-mismatch < $$patch || exit 1; done
-	printf '%s\n' $(abspath $(BASE_RTL)) > $@
-$(BASE_RTL): $(BASE_RTL_DIR)/files.txt ;
+# $(call patched_rtl_rule,FOLDER,PATCHES) copies rtl/ and takes the patches out, the last first.
+define patched_rtl_rule
+$(eval $(call sum_rule,$(1).sum,$(RTL) $(2)))
+$(1)/files.txt: $(1).sum
+	rm -rf $(1) && mkdir -p $(1)
+	cp -r rtl $(1)/rtl
+	for patch in $(shell printf '%s\n' $(2) | tac); do \
+	    patch -R -d $(1) -p1 --fuzz=0 --no-backup-if-mismatch < $$$$patch || exit 1; done
+	printf '%s\n' $(abspath $(addprefix $(1)/,$(RTL))) > $$@
+endef
+$(eval $(call patched_rtl_rule,$(BASE_RTL_DIR),$(BASE_PATCHES)))
+$(eval $(call patched_rtl_rule,$(OLD_RTL_DIR),$(OLD_PATCHES)))
+
+# The base layout's synthesis, of the release 1.2 RTL.
+$(BASE_SYNTH):
+	mkdir -p $@
+$(BASE_SYNTH)/files.txt: $(BASE_RTL_DIR)/files.txt | $(BASE_SYNTH)
+	@if ! cmp -s $< $@; then cp $< $@; fi
+$(BASE_SYNTH)/parameters.txt: FORCE | $(BASE_SYNTH)
+	@echo "NUM_QUEUES=$(NUM_QUEUES)" > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+$(eval $(call sum_rule,$(BASE_SYNTH)/synth.sum,$(BASE_SYNTH)/files.txt $(BASE_SYNTH)/parameters.txt \
+    $(addprefix $(BASE_RTL_DIR)/,$(RTL)) tools/synth.tcl $(SDC) $(LIB_DIR)/libraries.sum))
+$(eval $(call synthesis_rule,$(BASE_SYNTH)))
+$(addprefix $(BASE_RTL_DIR)/,$(RTL)): $(BASE_RTL_DIR)/files.txt ;
 
 # LAYOUT
 # The layout stages read their own constraints, the functional ones with scan_en free.
@@ -104,8 +123,32 @@ $(eval $(call stage_rule,8_3_route_repair,flow/route_repair.tcl,$(FLOW)/8_2_deta
 $(eval $(call stage_rule,9_final,flow/finish.tcl,$(FLOW)/8_3_route_repair.odb $(SDC)))
 
 # ECO STAGE
-# Outside the base layout: make eco ECO_SCRIPTS=... gives 10_eco from the routed base.
-$(eval $(call stage_rule,10_eco,flow/eco.tcl,$(FLOW)/9_final.odb $(ECO_SCRIPTS) $(NETLIST)))
+# The changed logic is taken from the synthesis of rtl/ and mapped onto the spare masters. The stage
+# runs only on the release 1.2 base, which the start check holds to its sum.
+ECO := $(BUILD)/eco
+$(ECO)/status_cone.v: $(NETLIST) eco/extract_cone.py $(LIB_DIR)/libraries.sum
+	mkdir -p $(ECO)
+	python3 eco/extract_cone.py --netlist $(NETLIST) --registers 'u_completion.u_completion_unit.front_status[*' \
+	    --module status_cone --verilog $@ --ports $(ECO)/status_cone_ports.txt \
+	    --liberty $(sort $(wildcard $(LIB_DIR)/SS/asap7sc7p5t_*.lib))
+$(eval $(call spare_map_rule,$(ECO)/status_cone_spares.v,$(ECO)/status_cone.v))
+export ECO_CONE := $(ECO)/status_cone_spares.v
+export ECO_CONE_PORTS := $(ECO)/status_cone_ports.txt
+
+$(FLOW)/9_final.start: $(FLOW)/9_final.odb
+	$(MAKE) --no-print-directory start-check
+	sha256sum $(FLOW)/9_final.def > $@
+# The edit, the routing of the changed nets in a scratch database, the splice of their wiring into
+# the edited DEF, and the final database with its timing.
+ECO_STEPS := flow/eco.tcl flow/eco_route.tcl flow/eco_splice.py flow/eco_finish.tcl
+$(eval $(call sum_rule,$(FLOW)/10_eco.sum,flow/common.tcl $(ECO_STEPS) $(FLOW)/9_final.start $(FLOW)/9_final.odb \
+    $(ECO_SCRIPTS) $(ECO)/status_cone_spares.v $(ECO)/status_cone_ports.txt $(LAYOUT_SDC)))
+$(FLOW)/10_eco.odb: $(FLOW)/10_eco.sum
+	SDC=$(LAYOUT_SDC) $(call layout_stage,flow/eco.tcl,$(FLOW)/10_eco.log)
+	SDC=$(LAYOUT_SDC) $(call layout_stage,flow/eco_route.tcl,$(FLOW)/10_eco_route.log)
+	python3 flow/eco_splice.py --edited $(FLOW)/10_eco_edit.def --routed $(FLOW)/10_eco_routed.def \
+	    --nets $(FLOW)/10_eco_nets.txt --out $(FLOW)/10_eco.def
+	SDC=$(LAYOUT_SDC) $(call layout_stage,flow/eco_finish.tcl,$(FLOW)/10_eco_finish.log)
 eco: $(FLOW)/10_eco.odb
 
 floorplan: $(FLOW)/4_power.odb
@@ -129,7 +172,14 @@ $(FLOW)/$(DESIGN).gds: $(FLOW)/$(FINAL_STAGE).odb flow/gds_merge.py
 	    --lef $(CELL_LEFS) --cells $(CELL_GDS) --abstract '^fakeram' --top $(DESIGN) -o $(FLOW)/$(DESIGN).tmp.gds
 	mv $(FLOW)/$(DESIGN).tmp.gds $@
 
-layout: gds $(FLOW)/$(FINAL_STAGE).png $(FLOW)/$(FINAL_STAGE)_units.png
+# The release 1.2 base streamed the same way, for the mask list.
+BASE_GDS := $(FLOW)/$(DESIGN)_base.gds
+$(BASE_GDS): $(FLOW)/9_final.start flow/gds_merge.py
+	$(PYTHON) flow/gds_merge.py --tech $(KIT_DIR)/KLayout/asap7.lyt --def $(FLOW)/9_final.def \
+	    --lef $(CELL_LEFS) --cells $(CELL_GDS) --abstract '^fakeram' --top $(DESIGN) -o $(FLOW)/$(DESIGN)_base.tmp.gds
+	mv $(FLOW)/$(DESIGN)_base.tmp.gds $@
+
+layout: gds $(BASE_GDS) $(FLOW)/$(FINAL_STAGE).png $(FLOW)/$(FINAL_STAGE)_units.png
 
 # HAND-OFF VIEWS
 # Everything comes from the final database. Each timing view is written in a run of its own with its
@@ -225,22 +275,29 @@ model:
 bench:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants
 
-# The short run of the status map rows, on rtl/ and on the 1.0 RTL, which must fail it.
+# The short runs of the status map rows: each passes on rtl/ and fails on the RTL before its release.
 BENCH_FILES := $(addprefix tb/,stream_hold_checker.sv axi_read_checker.sv noc_router_model.sv reset_port_checker.sv \
     vblk_xlat_tb.sv)
 BENCH_MODELS := sim/macros/ICGx1_ASAP7_75t_R.sv $(addprefix sim/macros/,$(addsuffix .sv,$(SRAM_MASTERS)))
 STATUS_RUN := $(BUILD)/status_run
-status-run: $(BASE_RTL_DIR)/files.txt
+# $(call status_case,CASE,FILE_LIST,LOG)
+status_case = $(call simulate,$(2),vblk_xlat_tb,$(3),+test=$(1)) || true
+status-run: $(BASE_RTL_DIR)/files.txt $(OLD_RTL_DIR)/files.txt
 	mkdir -p $(STATUS_RUN)
 	printf '%s\n' $(abspath $(RTL) $(BENCH_MODELS) $(BENCH_FILES)) > $(STATUS_RUN)/rtl.f
-	printf '%s\n' $(abspath $(BASE_RTL) $(BENCH_MODELS) $(BENCH_FILES)) > $(STATUS_RUN)/base.f
-	$(call simulate,$(STATUS_RUN)/rtl.f,vblk_xlat_tb,$(STATUS_RUN)/rtl.log,+test=status) || true
-	$(call simulate,$(STATUS_RUN)/base.f,vblk_xlat_tb,$(STATUS_RUN)/base.log,+test=status) || true
-	grep -q '^BENCH PASS' $(STATUS_RUN)/rtl.log || { tail -5 $(STATUS_RUN)/rtl.log; exit 1; }
-	echo "status run on rtl/: BENCH PASS"
-	! grep -q '^BENCH PASS' $(STATUS_RUN)/base.log
-	grep -q 'status byte 1, expected 2' $(STATUS_RUN)/base.log
-	echo "status run on the 1.0 RTL:" && grep -h '^BENCH FAIL' $(STATUS_RUN)/base.log
+	printf '%s\n' $$(cat $(BASE_RTL_DIR)/files.txt) $(abspath $(BENCH_MODELS) $(BENCH_FILES)) > $(STATUS_RUN)/rtl_1_2.f
+	printf '%s\n' $$(cat $(OLD_RTL_DIR)/files.txt) $(abspath $(BENCH_MODELS) $(BENCH_FILES)) > $(STATUS_RUN)/rtl_1_0.f
+	$(call status_case,status,$(STATUS_RUN)/rtl.f,$(STATUS_RUN)/status_rtl.log)
+	$(call status_case,status_1_3,$(STATUS_RUN)/rtl.f,$(STATUS_RUN)/status_1_3_rtl.log)
+	$(call status_case,status,$(STATUS_RUN)/rtl_1_0.f,$(STATUS_RUN)/status_rtl_1_0.log)
+	$(call status_case,status_1_3,$(STATUS_RUN)/rtl_1_2.f,$(STATUS_RUN)/status_1_3_rtl_1_2.log)
+	for log in status_rtl status_1_3_rtl; do \
+	    grep -q '^BENCH PASS' $(STATUS_RUN)/$$log.log || { tail -5 $(STATUS_RUN)/$$log.log; exit 1; }; \
+	    echo "$$log: BENCH PASS"; done
+	for log in status_rtl_1_0 status_1_3_rtl_1_2; do \
+	    ! grep -q '^BENCH PASS' $(STATUS_RUN)/$$log.log || { echo "$$log: passed"; exit 1; }; \
+	    grep -q 'status byte 1, expected 2' $(STATUS_RUN)/$$log.log || { tail -5 $(STATUS_RUN)/$$log.log; exit 1; }; \
+	    echo "$$log:" && grep -h '^BENCH FAIL' $(STATUS_RUN)/$$log.log; done
 
 ci: bench status-run ci-flow mutant-proofs
 

@@ -329,16 +329,13 @@ and writes are held and completed out of order.
 
 The random runs draw SC 0x02 under SCT 0 among their statuses, but none of the release 1.3 rows.
 
-``make status-run`` runs ``status`` with the simulator on ``rtl/`` and on the 1.0 RTL (the
-copy with the ECO patches taken back out). It passes only if the first ends in ``BENCH PASS`` and
-the second fails with a status byte of 1 where 2 is expected, so the case is seen to fail on the
-table that it replaced.
-
-``status_1_3`` runs by hand with ``+test=status_1_3``. On the release 1.2 RTL, which maps both new
-rows to IOERR, it ends in ``BENCH FAIL`` and so does the completion run. Each stops at its sixth
-failure, and all six are a status byte of 1 where 2 is expected on SCT 0 SC 0x0B or SCT 1 SC 0x80.
-The same cases with the release 1.2 table as their expected statuses pass on that RTL, so nothing
-else in them fails.
+``make status-run`` runs each case with the simulator on ``rtl/`` and on the RTL of the release
+before its rows: ``status`` on the 1.0 RTL and ``status_1_3`` on the 1.2 RTL (copies of ``rtl/``
+with the ECO patches taken back out). It passes only if both runs on ``rtl/`` end in ``BENCH PASS``
+and both older runs fail with a status byte of 1 where 2 is expected, so each case is seen to fail
+on the table that it replaced. On the 1.2 RTL ``status_1_3`` stops at its sixth failure, and all six
+are on SCT 0 SC 0x0B or SCT 1 SC 0x80. The same case with the 1.2 table as its expected statuses
+passes on that RTL, so nothing else in it fails.
 
 What the bench does not check
 =============================

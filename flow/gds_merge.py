@@ -70,7 +70,10 @@ def main():
         copied += shapes.size()
         top.shapes(drawn_layer).insert(shapes)
 
-    layout.write(arguments.output)
+    # No time stamps, so that the same layout always streams to the same bytes.
+    options = db.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    layout.write(arguments.output, options)
     print(f"gds merge: {len(replaced)} kit cells placed from {len(arguments.cells)} libraries, "
           f"{copied} pin shapes copied to drawn metal, written {arguments.output}")
 

@@ -24,6 +24,10 @@ GDS_M7_LAYER ?= 70/0
 SPARE_STAGE_DEF ?= $(FLOW)/5_spares.def
 SPARE_MIX ?= flow/spare_mix.txt
 
+# The routed base that the ECO starts from: release 1.2's final DEF.
+START_RELEASE_DEF ?= $(FLOW)/9_final.def
+START_RELEASE_SHA256 := 216dc67805f9d03ec20e78094823114c5c5310d7769bdd6d0a3aaf0229ecc5b7
+
 # The check's own bounds on the tree; the specification sets none.
 CLOCK_SKEW_PERCENT ?= 10
 CLOCK_SRAM_LEAD_PERCENT ?= 20
@@ -37,10 +41,11 @@ KIT_LEFS = $(KIT_DIR)/lef/asap7_tech_1x_201209.lef $(KIT_DIR)/lef/asap7sc7p5t_28
 RVT_MODELS = $(sort $(wildcard $(KIT_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_*.v))
 SRAM_MODELS := $(addprefix sim/macros/,fakeram_256x64.sv fakeram_256x128.sv fakeram7_64x256.sv)
 
-OWN_CHECKS := scan-shift-check reset-x-check vt-census outline-check m7-check clock-tree-check spare-check
+OWN_CHECKS := scan-shift-check reset-x-check vt-census outline-check m7-check clock-tree-check spare-check start-check
 OWN_FAULTS := fault-scan-enable fault-scan-length fault-reset fault-vt-netlist fault-vt-gds \
     fault-outline fault-start-utilization fault-m7 fault-clock-tree fault-sram-clock \
-    fault-spare-count fault-spare-distance fault-spare-untied fault-spare-loaded fault-spare-chain fault-spare-resized
+    fault-spare-count fault-spare-distance fault-spare-untied fault-spare-loaded fault-spare-chain fault-spare-resized \
+    fault-start-release
 
 .PHONY: own-checks own-checks-faults $(OWN_CHECKS) $(OWN_FAULTS) reset-x-rtl reset-x-netlist
 
@@ -263,3 +268,20 @@ fault-spare-resized: | $(CHECKS)/faults
 	! cmp -s $(CHECK_DEF) $(CHECKS)/faults/spare_resized.def
 	$(call spare_check,$(CHECKS)/faults/spare_resized.def) > $(CHECKS)/faults/$@.log 2>&1; status=$$?; \
 	    $(call refused,$@,resized spare)
+
+# RELEASE 1.2 START
+start-check:
+	@test -s $(START_RELEASE_DEF) || { echo "start-check: $(START_RELEASE_DEF) is missing"; exit 1; }
+	@sum=$$(sha256sum < $(START_RELEASE_DEF) | cut -d' ' -f1); \
+	if [ "$$sum" != "$(START_RELEASE_SHA256)" ]; then \
+	    echo "start-check: $(START_RELEASE_DEF) is not release 1.2's layout (SHA-256 $$sum)"; exit 1; fi; \
+	echo "start-check: $(START_RELEASE_DEF) is release 1.2's layout (SHA-256 $$sum)"
+
+# The first fill cell of the start layout moves one site east.
+fault-start-release: | $(CHECKS)/faults
+	awk '!done && /^    - FILLER_/ { $$(NF-4) = $$(NF-4) + 54; done = 1 } { print }' $(START_RELEASE_DEF) \
+	    > $(CHECKS)/faults/start_release.def
+	! cmp -s $(START_RELEASE_DEF) $(CHECKS)/faults/start_release.def
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) start-check \
+	    START_RELEASE_DEF=$(CHECKS)/faults/start_release.def > $(CHECKS)/faults/$@.log 2>&1; status=$$?; \
+	    $(call refused,$@,is not release 1.2)
