@@ -23,6 +23,7 @@ CHECK_START_DEF ?= $(FLOW)/2_scan_swap.def
 GDS_M7_LAYER ?= 70/0
 SPARE_STAGE_DEF ?= $(FLOW)/5_spares.def
 SPARE_MIX ?= flow/spare_mix.txt
+SPARE_USED ?= eco/spares_used.txt
 
 # The routed base that the ECO starts from: release 1.2's final DEF.
 START_RELEASE_DEF ?= $(FLOW)/9_final.def
@@ -45,7 +46,7 @@ OWN_CHECKS := scan-shift-check reset-x-check vt-census outline-check m7-check cl
 OWN_FAULTS := fault-scan-enable fault-scan-length fault-reset fault-vt-netlist fault-vt-gds \
     fault-outline fault-start-utilization fault-m7 fault-clock-tree fault-sram-clock \
     fault-spare-count fault-spare-distance fault-spare-untied fault-spare-loaded fault-spare-chain fault-spare-resized \
-    fault-start-release
+    fault-spare-listed fault-spare-unlisted fault-start-release
 
 .PHONY: own-checks own-checks-faults $(OWN_CHECKS) $(OWN_FAULTS) reset-x-rtl reset-x-netlist
 
@@ -119,7 +120,7 @@ m7-check: | $(CHECKS)
 # SPARE CELLS
 # $(call spare_check,DEF)
 spare_check = $(CHECK_PYTHON) scripts/spare_check.py --final-def $(1) --stage-def $(SPARE_STAGE_DEF) \
-    --mix $(SPARE_MIX) --chains $(CHECK_CHAINS) --lef $(KIT_LEFS)
+    --mix $(SPARE_MIX) --chains $(CHECK_CHAINS) --lef $(KIT_LEFS) --used $(SPARE_USED)
 # $(call plant_spare,KIND,DEF)
 plant_spare = $(CHECK_PYTHON) scripts/plant_spare_fault.py $(1) $(CHECK_DEF) $(2) --lef $(KIT_LEFS)
 
@@ -268,6 +269,20 @@ fault-spare-resized: | $(CHECKS)/faults
 	! cmp -s $(CHECK_DEF) $(CHECKS)/faults/spare_resized.def
 	$(call spare_check,$(CHECKS)/faults/spare_resized.def) > $(CHECKS)/faults/$@.log 2>&1; status=$$?; \
 	    $(call refused,$@,resized spare)
+
+# The list of used spares names one that is still tied and unloaded.
+fault-spare-listed: | $(CHECKS)/faults
+	cp $(SPARE_USED) $(CHECKS)/faults/spares_listed.txt
+	echo "spare_0_xor2_0" >> $(CHECKS)/faults/spares_listed.txt
+	$(call spare_check,$(CHECK_DEF)) --used $(CHECKS)/faults/spares_listed.txt > $(CHECKS)/faults/$@.log 2>&1; \
+	    status=$$?; $(call refused,$@,used spare: spare_0_xor2_0 is listed as used but is still tied)
+
+# The list of used spares loses its first entry, which the layout still uses.
+fault-spare-unlisted: | $(CHECKS)/faults
+	awk '/^spare_/ && !done { done = 1; next } { print }' $(SPARE_USED) > $(CHECKS)/faults/spares_unlisted.txt
+	! cmp -s $(SPARE_USED) $(CHECKS)/faults/spares_unlisted.txt
+	$(call spare_check,$(CHECK_DEF)) --used $(CHECKS)/faults/spares_unlisted.txt > $(CHECKS)/faults/$@.log 2>&1; \
+	    status=$$?; $(call refused,$@,untied spare input: spare_)
 
 # RELEASE 1.2 START
 start-check:

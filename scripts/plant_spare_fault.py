@@ -3,8 +3,8 @@ import collections
 import re
 import sys
 
-from spare_check import (Unreadable, centre, cluster_boxes, drivers, is_functional, master_of, read_def, read_lef,
-                         spare_cells)
+from spare_check import (Unreadable, centre, cluster_boxes, drivers, is_functional, is_in_use, master_of, read_def,
+                         read_lef, spare_cells)
 
 PIN = re.compile(r"\s*\( (\S+) (\S+) \)")
 PLUS = re.compile(r"(?:^|\s)\+(?=\s|$)")
@@ -29,8 +29,10 @@ def middle_cluster(layout, boxes):
     return min(boxes, key=lambda cluster: (distance(centre(boxes[cluster]), middle), cluster))
 
 
-def gates(cells, cluster):
-    return sorted(name for name, (owner, kind, _) in cells.items() if owner == cluster and kind not in ("tie", "flop"))
+# A spare that a metal-only change took is passed over, since the check holds it to other rules.
+def gates(layout, masters, cells, cluster):
+    return sorted(name for name, (owner, kind, _) in cells.items()
+                  if owner == cluster and kind not in ("tie", "flop") and not is_in_use(layout, masters, cells, name))
 
 
 def place(layout, masters, name):
@@ -58,14 +60,14 @@ def driven_by_function(layout, masters, net):
 
 # FAULTS
 def plant_count(layout, masters, cells, boxes, edits):
-    gate = gates(cells, middle_cluster(layout, boxes))[0]
+    gate = gates(layout, masters, cells, middle_cluster(layout, boxes))[0]
     edits.drop_components.add(gate)
     edits.drop_pins.update(pin for pin in layout.pin_nets if pin[0] == gate)
     return "deleted %s" % gate
 
 
 def plant_resized(layout, masters, cells, boxes, edits):
-    for gate in gates(cells, middle_cluster(layout, boxes)):
+    for gate in gates(layout, masters, cells, middle_cluster(layout, boxes)):
         master = master_of(layout, masters, gate)
         base, _, suffix = master.name.partition("_ASAP7")
         family = base.rsplit("x", 1)[0]
@@ -80,7 +82,7 @@ def plant_resized(layout, masters, cells, boxes, edits):
 
 
 def plant_untied(layout, masters, cells, boxes, edits):
-    gate = gates(cells, middle_cluster(layout, boxes))[0]
+    gate = gates(layout, masters, cells, middle_cluster(layout, boxes))[0]
     pin = master_of(layout, masters, gate).signal_pins("INPUT")[0]
     here = place(layout, masters, gate)
     chosen = None
@@ -99,7 +101,7 @@ def plant_untied(layout, masters, cells, boxes, edits):
 
 
 def plant_loaded(layout, masters, cells, boxes, edits):
-    gate = gates(cells, middle_cluster(layout, boxes))[0]
+    gate = gates(layout, masters, cells, middle_cluster(layout, boxes))[0]
     output = master_of(layout, masters, gate).signal_pins("OUTPUT")[0]
     here = place(layout, masters, gate)
     chosen = None

@@ -282,6 +282,22 @@ def read_def(path):
     return layout
 
 
+# USED SPARES
+def read_used(path):
+    used = {}
+    if path is None:
+        return used
+    with open(path) as listing:
+        for number, line in enumerate(listing, 1):
+            words = line.split("#")[0].split()
+            if not words:
+                continue
+            if not SPARE_CELL.match(words[0]):
+                raise Unreadable("%s line %d: %r is no spare name" % (path, number, words[0]))
+            used[words[0]] = " ".join(words[1:])
+    return used
+
+
 # CHAINS
 def read_chains(path):
     chains = []
@@ -527,14 +543,14 @@ def check_distance(layout, masters, boxes, full, limit, failures):
                                           % (far, limit, worst_cell, worst))
 
 
-def check_inputs(layout, masters, cells, clocks, failures):
+def check_inputs(layout, masters, cells, clocks, used, failures):
     tied = 0
     roots = collections.Counter()
     for owner, pin in layout.pin_nets:
         if owner in cells and pin not in master_of(layout, masters, owner).pins:
             failures["untied spare input"].append("%s %s is no pin of %s" % (owner, pin, layout.components[owner].master))
     for name, (cluster, kind, _) in sorted(cells.items()):
-        if cluster is None or kind == "tie":
+        if cluster is None or kind == "tie" or name in used:
             continue
         master = master_of(layout, masters, name)
         own = ("spare_%d_zero" % cluster, "spare_%d_one" % cluster)
@@ -581,10 +597,10 @@ def own_spare_input(layout, masters, cells, cluster, item):
     return master_of(layout, masters, owner).pins.get(pin, ("",))[0] == "INPUT"
 
 
-def check_outputs(layout, masters, cells, failures):
+def check_outputs(layout, masters, cells, used, failures):
     outputs = 0
     for name, (cluster, kind, side) in sorted(cells.items()):
-        if cluster is None:
+        if cluster is None or name in used:
             continue
         master = master_of(layout, masters, name)
         for pin in master.signal_pins("OUTPUT"):
@@ -599,6 +615,61 @@ def check_outputs(layout, masters, cells, failures):
                 if others:
                     failures["loaded spare output"].append("%s %s drives %s on net %s" % (name, pin, pin_text(others), net))
     print("spares: %d spare and tie outputs checked for loads" % outputs)
+
+
+def is_in_use(layout, masters, cells, name):
+    cluster = cells[name][0]
+    master = master_of(layout, masters, name)
+    own = ("spare_%d_zero" % cluster, "spare_%d_one" % cluster)
+    inputs = [net for pin in master.signal_pins("INPUT") for net in layout.pin_nets.get((name, pin), [])]
+    loads = [item for pin in master.signal_pins("OUTPUT") for net in layout.pin_nets.get((name, pin), [])
+             for item in layout.nets[net] if item != (name, pin)]
+    return any(net not in own for net in inputs) or bool(loads)
+
+
+def check_used(layout, masters, cells, used, failures):
+    for name in sorted(used):
+        if name not in cells:
+            failures["used spare"].append("%s is listed as used but is not in the layout" % name)
+        elif cells[name][1] in ("tie", "flop"):
+            failures["used spare"].append("%s is listed as used; the list takes gate spares only" % name)
+        elif not is_in_use(layout, masters, cells, name):
+            failures["used spare"].append("%s is listed as used but is still tied and unloaded" % name)
+        else:
+            master = master_of(layout, masters, name)
+            for pin in master.signal_pins("INPUT"):
+                if not layout.pin_nets.get((name, pin)):
+                    failures["used spare"].append("%s %s is unconnected" % (name, pin))
+            for pin in master.signal_pins("OUTPUT"):
+                nets = layout.pin_nets.get((name, pin), [])
+                if not nets or not [item for item in layout.nets[nets[0]] if item != (name, pin)]:
+                    failures["used spare"].append("%s %s drives nothing" % (name, pin))
+    print("spares: %d spares listed as used" % len(used))
+
+
+def report_left(layout, masters, cells, boxes, mix, used):
+    left = collections.Counter()
+    by_cluster = collections.defaultdict(collections.Counter)
+    for name, (cluster, kind, _) in cells.items():
+        if cluster is None or kind in ("tie", "flop") or name in used:
+            continue
+        left[kind] += 1
+        by_cluster[cluster][kind] += 1
+    functional = [centre(layout.box(component, masters)) for component in layout.components.values()
+                  if is_functional(component, masters) and component.x is not None]
+    print("spares: %-6s %6s %6s %28s" % ("kind", "used", "left", "largest distance to one, um"))
+    for kind, _, count in mix:
+        if kind == "flop":
+            continue
+        centres = [centre(boxes[cluster]) for cluster in sorted(by_cluster) if by_cluster[cluster][kind]]
+        worst = max((min(abs(x - cx) + abs(y - cy) for cx, cy in centres) for x, y in functional), default=0.0) \
+            if centres else float("inf")
+        spent = sum(1 for name in used if name in cells and cells[name][1] == kind)
+        print("spares: %-6s %6d %6d %28.2f" % (kind, spent, left[kind], worst))
+    touched = sorted({cells[name][0] for name in used if name in cells})
+    for cluster in touched:
+        print("spares: cluster %d left %s" % (cluster, " ".join(
+            "%s %d" % (kind, by_cluster[cluster][kind]) for kind, _, _ in mix if kind != "flop")))
 
 
 def check_chains(layout, masters, cells, chains, failures):
@@ -681,7 +752,7 @@ def load(options):
     return mix, limit, masters, chains, final, stage
 
 
-def run_checks(mix, limit, masters, chains, final, stage, failures):
+def run_checks(mix, limit, masters, chains, final, stage, used, failures):
     final_cells = spare_cells(final)
     stage_cells = spare_cells(stage)
     print("spares: %d spare and tie cells in %s, %d in %s"
@@ -701,10 +772,16 @@ def run_checks(mix, limit, masters, chains, final, stage, failures):
 
     # TIES AND CLOCKS
     clocks = {clock for _, clock, _, _, _ in chains}
-    check_inputs(final, masters, final_cells, clocks, failures)
+    check_inputs(final, masters, final_cells, clocks, used, failures)
 
     # OUTPUTS
-    check_outputs(final, masters, final_cells, failures)
+    check_outputs(final, masters, final_cells, used, failures)
+
+    # USED SPARES
+    # A spare that a metal-only change took is listed. It must be in use, and every other spare is
+    # held to the rules above.
+    check_used(final, masters, final_cells, used, failures)
+    report_left(final, masters, final_cells, boxes, mix, used)
 
     # SCAN CHAINS
     check_chains(final, masters, final_cells, chains, failures)
@@ -720,19 +797,21 @@ def main():
     parser.add_argument("--mix", required=True)
     parser.add_argument("--chains", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--used", help="list of the spares that metal-only changes took")
     options = parser.parse_args()
     failures = collections.OrderedDict((reason, []) for reason in (
         "unreadable input", "spare count", "spare distance", "untied spare input", "spare flop clock",
-        "loaded spare output", "spare in a scan chain", "removed spare", "added spare", "resized spare",
+        "loaded spare output", "used spare", "spare in a scan chain", "removed spare", "added spare", "resized spare",
         "moved spare"))
 
     try:
         mix, limit, masters, chains, final, stage = load(options)
+        used = read_used(options.used)
     except (Unreadable, OSError, UnicodeDecodeError) as problem:
         failures["unreadable input"].append(str(problem))
         report(failures)
     try:
-        run_checks(mix, limit, masters, chains, final, stage, failures)
+        run_checks(mix, limit, masters, chains, final, stage, used, failures)
     except Exception as problem:
         failures["unreadable input"].append("the check stopped on %s: %s" % (type(problem).__name__, problem))
     report(failures)
