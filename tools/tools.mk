@@ -29,13 +29,15 @@ layout_stage = $(LAYOUT) $(1) > $(2) 2>&1 || (grep -h -B2 -A8 'Error' $(2) | tai
 # EQUIVALENCE
 # The proof runs in the real folder, not through the build link, with its inputs one folder down.
 # The scan outputs are taken off both sides and scan_en is held low, so the chains are out of it.
+# EQ_SYNTH names the synthesis folder whose sources and hints the placed layout is proved against.
 EQ_DIR = $(realpath $(FLOW))/equivalence
+EQ_SYNTH ?= $(SYNTH)
 EQ_WALL := 1800
 
-$(FLOW)/equivalence/pass: $(FLOW)/6_scan_stitch.odb $(SYNTH)/files.txt tools/strip_port.tcl
+$(FLOW)/equivalence/pass: $(FLOW)/6_scan_stitch.odb $(EQ_SYNTH)/files.txt tools/strip_port.tcl
 	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/inputs
 	$(SYNTHESIS) ref --top $(DESIGN) $(addprefix --lib ,$(EQ_LIBS)) $(EQ_BOXES) --remove-port scan_out \
-	    --findings $(EQ_DIR)/inputs/findings.txt -o $(EQ_DIR)/inputs/reference.v $$(cat $(SYNTH)/files.txt) \
+	    --findings $(EQ_DIR)/inputs/findings.txt -o $(EQ_DIR)/inputs/reference.v $$(cat $(EQ_SYNTH)/files.txt) \
 	    > $(EQ_DIR)/reference.log 2>&1 || (tail -20 $(EQ_DIR)/reference.log; exit 1)
 	tclsh tools/strip_port.tcl $(FLOW)/6_scan_stitch.v scan_out $(EQ_DIR)/inputs/layout.v
 	printf '%s\n' \
@@ -51,7 +53,7 @@ $(FLOW)/equivalence/pass: $(FLOW)/6_scan_stitch.odb $(SYNTH)/files.txt tools/str
 	    "clock: [core_clk, pcie_clk]" \
 	    "control_rule: off" \
 	    "constants: {scan_en: 0}" \
-	    "hints: ['$(realpath $(SYNTH))/stages']" \
+	    "hints: ['$(realpath $(EQ_SYNTH))/stages']" \
 	    "threads: $(SYNTH_THREADS)" \
 	    "budget_wall_s: $(EQ_WALL)" \
 	    "report_json: report.json" \
@@ -63,4 +65,4 @@ $(FLOW)/equivalence/pass: $(FLOW)/6_scan_stitch.odb $(SYNTH)/files.txt tools/str
 comma := ,
 space := $(empty) $(empty)
 EQ_LIBS = $(sort $(wildcard $(LIB_DIR)/SS/*.lib)) $(addprefix $(LIB_DIR)/,$(addsuffix .lib,$(SRAM_MASTERS)))
-EQ_BOXES = $(foreach master,$(SRAM_MASTERS),$(if $(shell grep -lw "module $(master)" $$(cat $(SYNTH)/files.txt 2>/dev/null) /dev/null),--blackbox $(master)))
+EQ_BOXES = $(foreach master,$(SRAM_MASTERS),$(if $(shell grep -lw "module $(master)" $$(cat $(EQ_SYNTH)/files.txt 2>/dev/null) /dev/null),--blackbox $(master)))
