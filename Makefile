@@ -28,6 +28,8 @@ BASE_RTL_DIR := $(BUILD)/rtl_1_2
 OLD_RTL_DIR := $(BUILD)/rtl_1_0
 BASE_SYNTH := $(BUILD)/synth_1_2$(QUEUE_SUFFIX)
 LAYOUT_NETLIST := $(BASE_SYNTH)/$(DESIGN).v
+# The placed base is proved against the RTL that it was built from.
+EQ_SYNTH := $(BASE_SYNTH)
 
 export KIT_DIR LIB_DIR SDC LAYOUT_NETLIST ECO_SCRIPTS FINAL_STAGE
 export ECO_NETLIST := $(NETLIST)
@@ -179,7 +181,7 @@ $(BASE_GDS): $(FLOW)/9_final.start flow/gds_merge.py
 	    --lef $(CELL_LEFS) --cells $(CELL_GDS) --abstract '^fakeram' --top $(DESIGN) -o $(FLOW)/$(DESIGN)_base.tmp.gds
 	mv $(FLOW)/$(DESIGN)_base.tmp.gds $@
 
-layout: gds $(BASE_GDS) $(FLOW)/$(FINAL_STAGE).png $(FLOW)/$(FINAL_STAGE)_units.png
+layout: gds $(BASE_GDS) $(FLOW)/$(FINAL_STAGE).png $(FLOW)/$(FINAL_STAGE)_units.png $(FLOW)/10_eco_area.png
 
 # HAND-OFF VIEWS
 # Everything comes from the final database. Each timing view is written in a run of its own with its
