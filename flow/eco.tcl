@@ -47,5 +47,6 @@ foreach name $nets {
 close $listing
 puts "eco: [llength $nets] nets to route again"
 
+write_db $flow_dir/10_eco_edit.odb
 write_def $flow_dir/10_eco_edit.def
 write_verilog -remove_cells {TAPCELL_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L} $flow_dir/10_eco.v

@@ -2,9 +2,66 @@ source [file dirname [info script]]/common.tcl
 set ::clock_tree_built 1
 
 # FINAL DATABASE
-# Read from the spliced DEF, which is the final layout. Writing it back must give the same file.
+# The edited database takes the wiring of the routed nets from the spliced DEF, which is the final
+# layout. A database read from the DEF alone would hold the supply pins first and so change the
+# abstract, and an incremental read of the DEF takes no wiring. Writing it back must give the DEF.
 read_corner_views
-read_def $flow_dir/10_eco.def
+read_db $flow_dir/10_eco_edit.odb
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+set channel [open $flow_dir/10_eco_nets.txt r]
+set nets [lsearch -all -inline -not [split [read $channel] \n] {}]
+close $channel
+
+set channel [open $flow_dir/10_eco.def r]
+set text [read $channel]
+close $channel
+set text [string range $text [string first "\nNETS " $text] [string first "\nEND NETS" $text]]
+set entries {}
+foreach entry [lrange [split [string map [list "\n    - " \x01] $text] \x01] 1 end] {
+    dict set entries [string map {\\ {}} [lindex [split $entry] 0]] $entry
+}
+set encoder [odb::dbWireEncoder]
+foreach name $nets {
+    set net [$block findNet $name]
+    if {![dict exists $entries $name]} { error "eco: $name is not in the spliced DEF" }
+    set entry [dict get $entries $name]
+    set start [string first "+ ROUTED " $entry]
+    if {$start < 0} continue
+    set words [regexp -all -inline {\S+} [string range $entry $start end]]
+    set wire [odb::dbWire_create $net]
+    $encoder begin $wire
+    set index 0
+    while {$index < [llength $words]} {
+        set word [lindex $words $index]
+        if {$word in {+ NEW ROUTED}} {
+            incr index
+            if {$word ne "+"} {
+                $encoder newPath [$tech findLayer [lindex $words $index]] ROUTED
+                incr index
+                set x {}
+            }
+        } elseif {$word eq "("} {
+            set close [lsearch -start $index $words )]
+            lassign [lrange $words [expr {$index + 1}] [expr {$close - 1}]] new_x new_y extension
+            if {$new_x ne "*"} { set x $new_x }
+            if {$new_y ne "*"} { set y $new_y }
+            if {$extension eq ""} { $encoder addPoint $x $y } else { $encoder addPoint $x $y $extension }
+            set index [expr {$close + 1}]
+        } elseif {$word eq "RECT"} {
+            $encoder addRect {*}[lrange $words [expr {$index + 2}] [expr {$index + 5}]]
+            incr index 7
+        } elseif {$word in {USE SIGNAL ;}} {
+            incr index
+        } else {
+            set via [$tech findVia $word]
+            if {$via eq "NULL"} { error "eco: $name has the unknown word $word in its wiring" }
+            $encoder addTechVia $via
+            incr index
+        }
+    }
+    $encoder end
+}
 read_constraints $::env(SDC)
 set_wire_values
 write_db $flow_dir/10_eco.odb.tmp
@@ -14,7 +71,6 @@ if {[exec sha256sum < $flow_dir/10_eco.def] ne [exec sha256sum < $flow_dir/10_ec
 }
 file delete $flow_dir/10_eco_written.def
 file rename -force $flow_dir/10_eco.odb.tmp $flow_dir/10_eco.odb
-set block [ord::get_db_block]
 check_supplies
 check_names
 
@@ -32,9 +88,6 @@ foreach clock {core_clk pcie_clk} {
 
 # PATHS THROUGH THE CHANGE
 # Every path through a driver of a routed net, setup at the slow corner and hold at the fast one.
-set channel [open $flow_dir/10_eco_nets.txt r]
-set nets [lsearch -all -inline -not [split [read $channel] \n] {}]
-close $channel
 set drivers {}
 foreach name $nets {
     foreach iterm [[$block findNet $name] getITerms] {
