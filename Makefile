@@ -190,7 +190,8 @@ HANDOFF := $(BUILD)/handoff
 VIEW_CORNERS := SS TT FF
 view_suffix = $(shell echo $(1) | tr A-Z a-z)
 HANDOFF_LIBS := $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/$(DESIGN)_$(call view_suffix,$(corner)).lib)
-HANDOFF_FILES := $(addprefix $(HANDOFF)/$(DESIGN),.odb .def .gds .v .spef .sdc .lef _pins.txt _vt_census.txt) $(HANDOFF_LIBS)
+HANDOFF_FILES := $(addprefix $(HANDOFF)/$(DESIGN),.odb .def .gds .v .spef .sdc .lef _pins.txt _vt_census.txt _masks.txt) \
+    $(HANDOFF_LIBS)
 export HANDOFF_DIR := $(HANDOFF)
 
 handoff: $(HANDOFF_FILES)
@@ -227,6 +228,12 @@ $(HANDOFF)/$(DESIGN)_%.lib: $(HANDOFF)/$(DESIGN).spef $(HANDOFF)/views.sdc flow/
 $(HANDOFF)/$(DESIGN)_vt_census.txt: $(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN).gds scripts/vt_census.py
 	$(CHECK_PYTHON) scripts/vt_census.py --netlist $(HANDOFF)/$(DESIGN).v --gds $(HANDOFF)/$(DESIGN).gds \
 	    --top $(DESIGN) > $@.tmp 2>&1 || (cat $@.tmp; exit 1)
+	mv $@.tmp $@
+
+# The masks that the release re-makes: the layers where the GDS differs from the release 1.2 base.
+$(HANDOFF)/$(DESIGN)_masks.txt: $(FLOW)/$(DESIGN).gds $(BASE_GDS) scripts/mask_list.py $(MASK_NAMED)
+	mkdir -p $(HANDOFF)
+	$(call mask_list,$(FLOW)/$(DESIGN).gds,$@.tmp) > $(HANDOFF)/masks.log 2>&1 || (cat $(HANDOFF)/masks.log; exit 1)
 	mv $@.tmp $@
 
 include scripts/handoff.mk

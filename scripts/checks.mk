@@ -42,11 +42,12 @@ KIT_LEFS = $(KIT_DIR)/lef/asap7_tech_1x_201209.lef $(KIT_DIR)/lef/asap7sc7p5t_28
 RVT_MODELS = $(sort $(wildcard $(KIT_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_*.v))
 SRAM_MODELS := $(addprefix sim/macros/,fakeram_256x64.sv fakeram_256x128.sv fakeram7_64x256.sv)
 
-OWN_CHECKS := scan-shift-check reset-x-check vt-census outline-check m7-check clock-tree-check spare-check start-check
+OWN_CHECKS := scan-shift-check reset-x-check vt-census outline-check m7-check clock-tree-check spare-check start-check \
+    mask-list
 OWN_FAULTS := fault-scan-enable fault-scan-length fault-reset fault-vt-netlist fault-vt-gds \
     fault-outline fault-start-utilization fault-m7 fault-clock-tree fault-sram-clock \
     fault-spare-count fault-spare-distance fault-spare-untied fault-spare-loaded fault-spare-chain fault-spare-resized \
-    fault-spare-listed fault-spare-unlisted fault-start-release
+    fault-spare-listed fault-spare-unlisted fault-start-release fault-mask-move fault-mask-vt
 
 .PHONY: own-checks own-checks-faults $(OWN_CHECKS) $(OWN_FAULTS) reset-x-rtl reset-x-netlist
 
@@ -283,6 +284,35 @@ fault-spare-unlisted: | $(CHECKS)/faults
 	! cmp -s $(SPARE_USED) $(CHECKS)/faults/spares_unlisted.txt
 	$(call spare_check,$(CHECK_DEF)) --used $(CHECKS)/faults/spares_unlisted.txt > $(CHECKS)/faults/$@.log 2>&1; \
 	    status=$$?; $(call refused,$@,untied spare input: spare_)
+
+# MASK LIST
+# Release 1.3 is a metal-only ECO on the release 1.2 base, so only the named metal and via layers may change.
+MASK_BASE_GDS ?= $(FLOW)/$(DESIGN)_base.gds
+MASK_ECO_GDS ?= $(FLOW)/$(DESIGN).gds
+MASK_NAMED ?= eco/mask_layers_1_3.txt
+# The GDS merge writes the soft placement blockages on a layer number that the kit's map leaves free.
+MASK_FLOW_LAYERS ?= PLACEMENT_BLK=31/0
+
+# $(call mask_list,GDS,REPORT)
+mask_list = $(CHECK_PYTHON) scripts/mask_list.py --base $(MASK_BASE_GDS) --eco $(1) --named $(MASK_NAMED) \
+    --top $(DESIGN) --tech $(KIT_DIR)/KLayout/asap7.lyt $(addprefix --flow-layer ,$(MASK_FLOW_LAYERS)) --out $(2)
+
+mask-list: | $(CHECKS)
+	$(call mask_list,$(MASK_ECO_GDS),$(CHECKS)/mask_list.txt) > $(CHECKS)/mask_list.log 2>&1; status=$$?; \
+	    cat $(CHECKS)/mask_list.log; test $$status -eq 0
+
+# One logic cell of the ECO layout moves one placement site east.
+fault-mask-move: | $(CHECKS)/faults
+	$(CHECK_PYTHON) scripts/plant_mask_fault.py move $(MASK_ECO_GDS) $(CHECKS)/faults/mask_move.gds --top $(DESIGN)
+	$(call mask_list,$(CHECKS)/faults/mask_move.gds,$(CHECKS)/faults/mask_move.txt) > $(CHECKS)/faults/$@.log 2>&1; \
+	    status=$$?; $(call refused,$@,FAIL placed cells differ)
+
+# One RVT logic cell of the ECO layout becomes its LVT twin.
+fault-mask-vt: | $(CHECKS)/faults
+	$(CHECK_PYTHON) scripts/plant_mask_fault.py vt $(MASK_ECO_GDS) $(CHECKS)/faults/mask_vt.gds --top $(DESIGN) \
+	    --lvt-gds $(KIT_DIR)/gds/asap7sc7p5t_28_L_220121a.gds
+	$(call mask_list,$(CHECKS)/faults/mask_vt.gds,$(CHECKS)/faults/mask_vt.txt) > $(CHECKS)/faults/$@.log 2>&1; \
+	    status=$$?; $(call refused,$@,FAIL LVT (98/0) changed)
 
 # RELEASE 1.2 START
 start-check:

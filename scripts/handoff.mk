@@ -1,7 +1,7 @@
 HANDOFF_CHECKS = $(CHECKS)/handoff
 VIEWS_DIR ?= views
 SIGNOFF_CONFIG ?= signoff/$(DESIGN).toml
-RELEASE ?= 1.2
+RELEASE ?= 1.3
 SIGNOFF_REPORT ?= $(BUILD)/signoff/$(DESIGN)/report.json
 COMMITTED_VIEWS := $(DESIGN).lef $(DESIGN)_pins.txt $(foreach corner,$(VIEW_CORNERS),$(DESIGN)_$(call view_suffix,$(corner)).lib)
 HANDOFF_CLOCKS := core_clk 1111 pcie_clk 2000
