@@ -35,7 +35,7 @@ export KIT_DIR LIB_DIR SDC LAYOUT_NETLIST ECO_SCRIPTS FINAL_STAGE
 export ECO_NETLIST := $(NETLIST)
 export FLOW_DIR := $(FLOW)
 
-.PHONY: all synth status-run floorplan place cts global-route route finish gds layout handoff eco picture check-floorplan check-floorplan-fault equivalence early ci-flow ci bench model signoff mutant-proofs mutant-proofs-fault FORCE
+.PHONY: all synth eco-timing status-run floorplan place cts global-route route finish gds layout handoff eco picture check-floorplan check-floorplan-fault equivalence early ci-flow ci bench model signoff mutant-proofs mutant-proofs-fault FORCE
 all: place
 
 include tools/tools.mk
@@ -152,6 +152,18 @@ $(FLOW)/10_eco.odb: $(FLOW)/10_eco.sum
 	    --nets $(FLOW)/10_eco_nets.txt --out $(FLOW)/10_eco.def
 	SDC=$(LAYOUT_SDC) $(call layout_stage,flow/eco_finish.tcl,$(FLOW)/10_eco_finish.log)
 eco: $(FLOW)/10_eco.odb
+
+# Worst setup at SS and hold at FF through every pin of the cone, on the base and after the change,
+# each on its own stage's extraction.
+eco-timing: $(FLOW)/10_eco.odb scripts/eco_timing.tcl
+	for stage in 9_final 10_eco; do \
+	    ECO_TIMING_STAGE=$$stage ECO_SPARES=$(SPARE_USED) ECO_TIMING_OUT=$(ECO)/timing_$$stage.txt SDC=$(LAYOUT_SDC) \
+	    $(call layout_stage,scripts/eco_timing.tcl,$(ECO)/timing_$$stage.log) || exit 1; done
+	for stage in 9_final 10_eco; do tail -n +2 $(ECO)/timing_$$stage.txt | sort > $(ECO)/timing_$$stage.sorted; done
+	(echo "pin base_setup_ss_ps base_hold_ff_ps eco_setup_ss_ps eco_hold_ff_ps"; \
+	    join -a 2 -e - -o 0,1.2,1.3,2.2,2.3 $(ECO)/timing_9_final.sorted $(ECO)/timing_10_eco.sorted) \
+	    | column -t > $(ECO)/timing.txt
+	cat $(ECO)/timing.txt
 
 floorplan: $(FLOW)/4_power.odb
 place: $(FLOW)/6_scan_stitch.odb
