@@ -9,8 +9,8 @@ vblk_xlat,exceptions,18
 vblk_xlat,hold_slack_ns,0.008557
 vblk_xlat,max_delays_ns,1.111
 vblk_xlat,period_ns,1.111
-vblk_xlat,power_mw,52.3328
+vblk_xlat,power_mw,52.3348
 vblk_xlat,setup_slack_ns,0.110963
-vblk_xlat,synth_cells,41673
+vblk_xlat,synth_cells,41703
 vblk_xlat,timed_endpoints,83594
-vblk_xlat,wire_length_um,585830
+vblk_xlat,wire_length_um,586491

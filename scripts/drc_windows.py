@@ -55,12 +55,53 @@ def markers(folder, columns, rows, die):
     return counts
 
 
+# Tiles that the wiring of the listed nets crosses, from the routing points of the DEF.
+def net_tiles(def_path, names, columns, rows, die):
+    wanted = set(names)
+    found = {name: set() for name in names}
+    units = 1000.0
+    current = None
+    section = False
+    with open(def_path) as source:
+        for line in source:
+            if line.startswith("UNITS DISTANCE MICRONS"):
+                units = float(line.split()[3])
+            if line.startswith("NETS "):
+                section = True
+                continue
+            if line.startswith("END NETS"):
+                break
+            if not section:
+                continue
+            if line.startswith("    - "):
+                current = line.split()[1].replace("\\", "")
+            if current not in wanted:
+                continue
+            for path in re.split(r"\+ ROUTED |\bNEW ", line)[1:]:
+                last = None
+                for x_text, y_text in re.findall(r"\( (\S+) (\S+)(?: \S+)? \)", path):
+                    if x_text.lstrip("-").isdigit() is False and x_text != "*":
+                        continue
+                    x = last[0] if x_text == "*" else int(x_text) / units
+                    y = last[1] if y_text == "*" else int(y_text) / units
+                    points = [(x, y)] if last is None else [last, (x, y)]
+                    low_x, high_x = min(p[0] for p in points), max(p[0] for p in points)
+                    low_y, high_y = min(p[1] for p in points), max(p[1] for p in points)
+                    for column in range(int(low_x // (die[0] / columns)), int(high_x // (die[0] / columns)) + 1):
+                        for row in range(int(low_y // (die[1] / rows)), int(high_y // (die[1] / rows)) + 1):
+                            found[current].add((column, row))
+                    last = (x, y)
+    return found
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--before", required=True, help="drc folder of the earlier run")
     parser.add_argument("--after", required=True, help="drc folder of the later run")
     parser.add_argument("--die", nargs=2, type=float, required=True, help="die width and height in um")
     parser.add_argument("--window", type=float, default=10.0)
+    parser.add_argument("--def", dest="def_file", help="layout whose listed nets are looked up in the sample")
+    parser.add_argument("--nets", help="list of nets, one a line")
     options = parser.parse_args()
 
     die = options.die
@@ -94,6 +135,20 @@ def main():
         alone = sorted(set(sampled.values()) - set(both))
         print("sampled %s only: %d tiles, %d markers" % (name, len(alone),
                                                         sum(sum(counts.get(tile, {}).values()) for tile in alone)))
+
+    # LISTED NETS IN THE SAMPLE
+    if options.def_file and options.nets:
+        names = [line.split()[0] for line in open(options.nets) if line.strip()]
+        crossed = net_tiles(options.def_file, names, columns, rows, die)
+        sampled = set(after.values())
+        inside = 0
+        for name in names:
+            tiles_of_net = sorted(crossed[name])
+            hit = [tile for tile in tiles_of_net if tile in sampled]
+            inside += bool(hit)
+            print("net %s: %d tiles, %d sampled%s" % (name, len(tiles_of_net), len(hit),
+                  " (" + " ".join("%d,%d" % tile for tile in hit) + ")" if hit else ""))
+        print("listed nets: %d of %d have wiring in a sampled tile" % (inside, len(names)))
 
 
 if __name__ == "__main__":
