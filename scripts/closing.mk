@@ -31,6 +31,7 @@ CLOSING_SCRIPTS = $(foreach mode,$(CLOSING_MODES),$(foreach corner,$(CLOSING_COR
 $(CLOSING_OUT)/inputs.ok: $(CLOSING_REPORT) $(CLOSING_DEF) $(CLOSING_SDC) $(CLOSING_SCRIPTS)
 	mkdir -p $(CLOSING_OUT)/timing
 	$(CLOSING_PYTHON) scripts/closing_paths.py inputs --report $(CLOSING_REPORT) --def $(CLOSING_DEF) \
+	    --config signoff/$(DESIGN).toml \
 	    --sdc $(CLOSING_SDC) --signoff $(CLOSING_SIGNOFF) --corners $(CLOSING_CORNERS) --out $(CLOSING_OUT)/timing
 	touch $@
 

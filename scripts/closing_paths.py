@@ -5,6 +5,7 @@ import os
 import re
 import subprocess
 import sys
+import tomllib
 
 PIN_LINE = re.compile(r"\s([\^v])\s+(\S+)\s+\(([^)]*)\)\s*$")
 MODES = ("func", "shift")
@@ -159,13 +160,22 @@ def check_inputs(options):
     report = json.loads(read_text(options.report))
     inputs = report.get("inputs", {})
     failures = []
+    # A metal-only change also lists the DEF of its start, which [frozen] reads, so the DEF must be
+    # the configuration's final one.
     defs = [name for name in inputs if name.endswith(".def")]
-    if len(defs) != 1:
-        failures.append("the sign-off report lists %d DEF inputs, not one" % len(defs))
+    final = os.path.normpath(options.def_file)
+    with open(options.config, "rb") as config:
+        named = os.path.normpath(tomllib.load(config).get("files", {}).get("def", ""))
+    if not defs:
+        failures.append("the sign-off report lists no DEF input")
+    elif final != named:
+        failures.append("%s is not the final DEF of %s (%s)" % (options.def_file, options.config, named))
+    elif final not in [os.path.normpath(name) for name in defs]:
+        failures.append("sign-off read %s, not %s" % (" and ".join(defs), options.def_file))
     elif not os.path.isfile(options.def_file):
         failures.append("%s is missing" % options.def_file)
-    elif sha256(options.def_file) != inputs[defs[0]]:
-        failures.append("%s is not the DEF that sign-off read (%s)" % (options.def_file, defs[0]))
+    elif sha256(options.def_file) != inputs[[name for name in defs if os.path.normpath(name) == final][0]]:
+        failures.append("%s is not the DEF that sign-off read" % options.def_file)
     for sdc in options.sdc:
         if sdc not in inputs:
             failures.append("the sign-off report does not list %s" % sdc)
@@ -306,6 +316,7 @@ def main():
     inputs = commands.add_parser("inputs")
     inputs.add_argument("--report", required=True)
     inputs.add_argument("--def", dest="def_file", required=True)
+    inputs.add_argument("--config", required=True, help="sign-off configuration that names the final DEF")
     inputs.add_argument("--sdc", nargs="+", required=True)
     inputs.add_argument("--signoff", required=True)
     inputs.add_argument("--corners", nargs="+", required=True)
