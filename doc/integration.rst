@@ -46,6 +46,36 @@ Requirements on firmware
 * A punt of a chain of more than 19 descriptors carries the first 19. Firmware reads the rest
   from the descriptor table with the head index and the next fields.
 
+Changes in release 1.3
+======================
+
+Release 1.3 changes two rows of the status map. A completion with SCT 0 and SC 0x0B (Invalid
+Namespace or Format) or with SCT 1 and SC 0x80 (Conflicting Attributes) now gives virtio status 2
+(UNSUPP), where release 1.2 gave 1 (IOERR), as section NVMe completion entries of *vblk_xlat ports
+and packet formats* states. Firmware and the guest driver see no other change, and no port, packet
+format, budget or reset behaviour changes.
+
+The change is a metal-only ECO on the routed 1.2 database, made with its spare cells, so the chip
+re-makes only metal and via masks:
+
+* The masks that change are M2, M3, M4 and M5 and the vias V1, V2, V3 and V4
+  (``vblk_xlat_masks.txt`` in the hand-off). No layer below M1 changes, and M1, M6 to M9 and V5 to
+  V9 stay as they were. Every cell, the fill and the taps stand where they stood in 1.2.
+* The new logic takes 22 spares of clusters 12, 21, 22 and 30 (``eco/spares_used.txt``), and 896
+  spares are left. Cluster 21 keeps only two buffers, an AOI22 and an XOR2. The next change near the
+  completion unit finds each gate kind within 37.2 um of every cell, and NOR2, NAND3, AOI21, OAI21 and
+  OAI22 no longer within 30 um of every cell. The eight gates of the old status logic stay in place
+  with their outputs unloaded.
+* 44 signal nets are routed again, none of them a clock or supply net. The M7 stripes stay free.
+* The outline, the pins, the pin order and the abstract are byte-identical to release 1.2's.
+* The timing models are renewed. No table value moves by more than 1.07 ps at SS, 0.67 ps at TT or
+  0.44 ps at FF, and no port budget changes. A chip timed on the 1.2 models should read the 1.3
+  models.
+* The GDS, netlist, SPEF and routed database are new files, and ``MANIFEST.txt`` names release
+  1.3. The GDS is now written without time stamps.
+* Setup, hold, the drop, the power and the Vt mix are those of release 1.2 within the figures' last
+  digit.
+
 Changes in release 1.2
 ======================
 
@@ -87,26 +117,24 @@ In the base layout every spare input is on its cluster's tie-low net ``spare_N_z
 spare output is open, and the tie-high output ``spare_N_one`` drives nothing. A spare flop's clock
 is on a leaf of its cluster's clock tree, and its ``D``, ``SI`` and ``SE`` are tied low.
 
-A metal-only change is made on the routed 1.2 database as follows:
+A metal-only change is made on the routed 1.2 database as follows, as release 1.3 did:
 
-1. Synthesize the changed RTL and compare the changed registers' input cones with the database, as
-   for the change of release 1.1. Map the difference onto the spare kinds of one or two clusters
-   within 30 um of the cells that it joins. At that distance a fix through one spare gate costs
-   about 80 ps at SS.
-2. Write the edit as a script under ``eco/`` that only reconnects pins. It takes each spare input
-   that it uses off the tie net and puts it on its design net, puts the spare's output on the net
-   that it drives, and lists every net whose pins changed in ``::eco_touched``. It adds, moves and
-   resizes no cell, so the fill, the taps and every cell stay where they are.
-3. Run ``make eco ECO_SCRIPTS=eco/NAME.tcl``. The ECO stage routes again only the listed nets, writes
-   ``10_eco`` and reports the paths through the drivers of the changed nets.
-4. Sign off with ``files.def`` set to ``10_eco.def``, ``files.synth`` set to the synthesis of the new
-   RTL, and a ``[frozen]`` table against release 1.2's ``9_final.def`` that keeps
-   ``base_layers``, ``pins``, ``pin_order`` and ``outline``. That holds that only metal changed.
+1. Change ``rtl/`` and keep the change as a patch under ``eco/``. ``make layout`` takes the patches
+   of later releases back out of a copy, rebuilds the 1.2 base from it, and the start check holds
+   its final DEF to release 1.2's sum before the ECO stage runs.
+2. The ECO stage takes the changed registers' fan-in cone from the synthesis of ``rtl/`` and maps it
+   onto the spare masters. A script under ``eco/`` gives each gate the nearest free spare of its
+   kind, takes each used input off its tie net, reconnects the loads and lists every net whose pins
+   changed. It adds, moves and resizes no cell, so the fill, the taps and every cell stay where they
+   are.
+3. Only the listed nets are routed again, in a scratch database in which every other net is held
+   as special wiring, and their wiring is spliced into the final DEF. No other wire moves.
+4. Sign-off takes the final DEF with a ``[frozen]`` table against the rebuilt ``9_final.def`` that
+   keeps ``base_layers``, ``pins``, ``pin_order``, ``outline``, ``clock_tree`` and the upper layers,
+   and ``files.synth`` set to the synthesis of the new RTL. The mask list names the layers that
+   changed, and the spare check takes the list of used spares.
 5. A spare flop that becomes a register stays out of the scan chains and keeps the clock of its
    cluster. A register of the other clock must come from a cluster on that clock.
-
-The ECO stage has run on the 1.2 base only without a script, and then gave back the final DEF
-unchanged. No metal-only change has yet been made with it.
 
 Changes in release 1.1
 ======================
@@ -346,6 +374,7 @@ Abstract             ``vblk_xlat.lef``              ``make handoff``      ``hand
 Pin order            ``vblk_xlat_pins.txt``         ``make handoff``      ``handoff-lef-check``       exact to 1 nm
 Timing views         ``vblk_xlat_{ss,tt,ff}.lib``   ``make handoff``      ``handoff-liberty-check``   1 ps optimistic, 10 ps pessimistic
 Vt census            ``vblk_xlat_vt_census.txt``    ``make handoff``      ``handoff-netlist-check``   no SLVT instance
+Mask list            ``vblk_xlat_masks.txt``        ``make handoff``      ``mask-list`` (own check)   only the named metal and via layers change
 ===================  =============================  ====================  ==========================  ==========================================
 
 The netlist, SPEF, constraints, abstract and pin order come from one run of ``flow/handoff.tcl``,

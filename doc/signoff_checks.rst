@@ -4,7 +4,7 @@ Checks beside sign-off
 
 The sign-off command judges timing, the layout, the decks and the bench, but it does not trace
 scan chains, run the design in four states or measure every target of the block. We cover the
-rest with seven short checks of our own. ``make own-checks`` runs them all and fails if any of them
+rest with nine short checks of our own. ``make own-checks`` runs them all and fails if any of them
 fails, and ``make own-checks-faults`` plants a fault in a copy of each check's input and passes
 only if every check refuses its fault for the stated reason. A check whose input is missing
 fails.
@@ -35,6 +35,9 @@ Clock skew and insertion delay                         clock tree check (own); s
 Hold of 6 ps left for the chip's flat timing           sign-off (goal on the worst hold slack)
 Hand-off views right for their use                     hand-off checks (own)
 Spare cells for metal-only changes, by the plan        spare check (own)
+A metal-only change starts from the released base      start check (own)
+A metal-only change re-makes only metal and via        mask list (own); sign-off (frozen) for cells,
+masks                                                  pins, outline, clock tree and the upper layers
 =====================================================  ==================================================
 
 Sign-off reports the die size and the final utilization, but the requirement is on the
@@ -60,6 +63,11 @@ Variable               Default                                Read by
 ``SPARE_MIX``          ``flow/spare_mix.txt``                 spare check
 ``CHECK_GDS``          ``build/handoff/vblk_xlat.gds``        Vt census, M7
 ``CHECK_SPEF``         ``build/handoff/vblk_xlat.spef``       clock tree, when the file exists
+``SPARE_USED``         ``eco/spares_used.txt``                spare check
+``START_RELEASE_DEF``  ``build/flow/9_final.def``             start check
+``MASK_BASE_GDS``      ``build/flow/vblk_xlat_base.gds``      mask list
+``MASK_ECO_GDS``       ``build/flow/vblk_xlat.gds``           mask list
+``MASK_NAMED``         ``eco/mask_layers_1_3.txt``            mask list
 =====================  =====================================  ==============================================
 
 The checks
@@ -187,13 +195,48 @@ timing*), the chain list and the kit's LEF files. It fails unless:
 * every spare input other than a flop's clock is on its own cluster's tie net, and every spare
   flop's clock is on a clock net of the design;
 * no spare output drives anything, and the tie nets reach only their own cluster;
+* every spare that a metal-only change took is named in ``eco/spares_used.txt`` and is in use
+  (an input off its tie net or a load on its output), and only those are exempt from the two
+  rules above;
 * no spare is in a scan chain, in the netlist or in the chain list;
 * the spares and their tie cells of the final DEF are exactly those of the spare stage, with the
   same masters, places and orientations, so no repair resized, moved or removed one.
 
-Faults, each planted in a copy of the final DEF: one spare deleted, every cluster near the core's
-south-west corner deleted, one spare input moved to a design net, one design load moved onto a
-spare output, one spare flop put into a scan chain, and one spare given a larger master.
+It also reports the spares used and left by kind, what is left in each cluster that a change
+touched, and for each kind the largest distance from a functional cell to a cluster that still has
+one.
+
+Faults, each planted in a copy of the final DEF or of the list: one spare deleted, every cluster
+near the core's south-west corner deleted, one spare input moved to a design net, one design load
+moved onto a spare output, one spare flop put into a scan chain, one spare given a larger master,
+a free spare added to the list of used ones, and a used spare left out of it. The planted faults
+pass over spares in use.
+
+Start of a metal-only change
+============================
+
+Release 1.3 is a metal-only change on the routed base of release 1.2, which ``make layout``
+rebuilds from ``rtl/`` with the 1.3 patch taken out. The start check holds that base's final DEF
+to the SHA-256 of release 1.2's (``216dc678...``), and the ECO stage runs only after it has
+passed. Its fault moves the first fill cell of a copy one site east.
+
+Mask list
+=========
+
+The mask list compares the GDS of the 1.2 base with the GDS of the change, both streamed by the
+same merge without time stamps. The top cell is flattened and compared layer by layer with an XOR
+in 20 um tiles, and every layer that differs is listed with its changed area and its number of
+XOR polygons. Layer names come from the kit's KLayout layer properties and then from its LEF and
+DEF layer map. The merge writes the soft placement blockages on 31/0, which the map leaves free,
+and the make target names that layer. Both layouts must also place the same cells with the same
+transformations, and every cell that both use must have the same content. Only routing vias may
+differ. The check fails when a layer changes that is not a metal or via from M1 and V1 upward,
+when a changed layer is not in ``eco/mask_layers_1_3.txt``, or when an input, the layer map or a
+layer name is missing. ``make handoff`` writes the same list as ``vblk_xlat_masks.txt``.
+
+Faults, each planted in a copy of the GDS of the change: one logic cell moved one placement site
+(0.054 um) east, and one RVT cell replaced by its LVT twin. The check must report the changed
+placement, and the device or LVT layers.
 
 Hand-off checks
 ===============

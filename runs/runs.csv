@@ -34,3 +34,4 @@ r27,spares_1_2,41680,9_final,89.9,0,10.2,0,1,0,10879.4,0.557,51423,base layout o
 r28,spares_1_2,41680,9_final,98.7,0,10.1,0,0,0,10700.8,0.551,50166,stitching takes the inverter pairs off scan_en and builds its own tree; views with a 4 ps setup guard band; SIGNOFF PASS; all own and hand-off checks pass; recorded in runs/signoff.csv
 r29,release,41680,9_final,98.7,0,10.1,0,0,0,10700.8,0.551,50166,make signoff --release from a clean checkout of d0f952b in a folder without the lock file; lock not applicable; SIGNOFF PASS otherwise; not the release run
 r30,release,41680,9_final,98.7,0,10.1,0,0,0,10700.8,0.551,50166,release 1.2: make signoff --release from a clean checkout of d0f952b; final DEF equal to r28; SIGNOFF PASS with lock equiv and rtl; spare check and every own and hand-off check pass
+r31,eco_1_3,41703,10_eco,98.7,0,10.1,0,0,0,10700.8,0.551,50166,metal-only ECO of two status map rows on the rebuilt 1.2 base (start check passed): 22 spares used and 44 nets routed with every other net held; SIGNOFF PASS with frozen equiv rtl and rebuilt; all own and hand-off checks pass; recorded in runs/signoff.csv
