@@ -248,11 +248,12 @@ out in four rows at its site, about 2.5 um wide, and legalized with the design. 
 then held ``FIRM`` (``FIXED`` in the DEF), so the incremental placement after stitching and every
 later legalization leave them where they are.
 
-Spares are not part of the function and are counted apart. The final layout of release 1.2 holds
+Spares are not part of the function and are counted apart. The base layout of release 1.2 holds
 49,146 functional standard cells, 918 spares and 102 spare tie cells (131.6 um2, 1.2% of the cell
 area). The size target of about 50,000 instances is judged on the functional count, and the spares
 are 1.9% of it. The Vt census counts the spares with the rest. The spare check finds the farthest
-functional cell 25.2 um from a full cluster.
+functional cell 25.2 um from a full cluster. Release 1.3 used 22 of the spares, which the check
+takes from ``eco/spares_used.txt``.
 
 Legalization keeps the lattice clusters within about 3 by 1.5 um. In the pin channels, where the
 rows are short, it spread each cluster over up to 7 by 6 um.
@@ -403,14 +404,14 @@ the three models in ``views/``, and ``make handoff-check`` reads every view back
 Changes to the final layout
 ---------------------------
 
-``make eco ECO_SCRIPTS=FILE`` runs a script of edits on the final database. The stage reads the
-final SPEF for both corners, runs the edits inside an incremental global route, places any new
-cell on fill within 8 rows of its start point, routes again every net that the edits list and every
-net of a new cell, fills the gaps and extracts. No cell of the start database may move. The result
-is ``10_eco`` beside the final stage, with its own summary and the paths through the drivers of the
-changed nets. A metal-only change adds no cell and only reconnects spares (section Changes in
-release 1.2 of *vblk_xlat integration notes*). With no script the stage gives back the final DEF
-unchanged. It is not part of the base layout.
+``make eco`` runs the scripts of ``ECO_SCRIPTS`` on the routed base, and only after the start
+check has held the base to its release's sum. The scripts only reconnect pins: a new cell, or a
+cell moved or resized, stops the stage. The nets that they list are routed again on M2 to M5 in a
+scratch database read from the edited DEF, in which every other net is held as special wiring, so
+the router moves no other wire. Their wiring is spliced into the edited DEF and encoded into the
+edited database, which must write the spliced DEF back byte for byte. The stage then extracts the
+result and reports the paths through the drivers of the changed nets. The result is ``10_eco``,
+the final stage of release 1.3 (section Changes in release 1.3 of *vblk_xlat integration notes*).
 
 Timing constraints
 ==================

@@ -300,19 +300,20 @@ The named risks are handled in the architecture:
 * The 512-bit entry, the 256-bit list write and the completion fields are registered at both
   ends, and no wide bus carries logic across the block.
 
-The four risks as measured on the base layout of release 1.2 (r28), from its sign-off run and
-``make closing-figures``:
+The four risks as measured on the layout of release 1.3 (r31), from its sign-off run and
+``make closing-figures``. The base layout of release 1.2 (r28) measured the same but for M4 at
+29.8% and the search at +134.0 ps:
 
 =============================  ==============================================================  ===========
 Risk                           Measured                                                        Limit
 =============================  ==============================================================  ===========
 Routing of the west-to-east    global-route overflow 0; track use in the channel between       none
-buses with M7 partly reserved  the SRAM rows M2 14.8%, M4 29.8%, M6 20.6%; M7 outside the
+buses with M7 partly reserved  the SRAM rows M2 14.8%, M4 29.9%, M6 20.6%; M7 outside the
                                stripes 8.3%, inside 0
 Context SRAM read on the       +845 ps from the read pins to their register, +670 ps           0 ps
 completion path                from that register on, +528 ps into the address pins
                                (func, SS)
-256-tag free-list search       +134.0 ps, 17 levels, ``back_tag`` to ``grant_tag``             0 ps
+256-tag free-list search       +134.1 ps, 17 levels, ``back_tag`` to ``grant_tag``             0 ps
                                (func, SS)
 Completion to used-ring write  7 core cycles on the bench, every completion the same           8 cycles
 =============================  ==============================================================  ===========
