@@ -146,8 +146,10 @@ byte for byte.
 Timing through the change
 =========================
 
-``make eco-timing`` gives the worst setup slack at SS and hold slack at FF through each pin, on the
-flow's own extraction of each layout (``build/eco/timing.txt``). The spares drove nothing before.
+``make eco-timing`` gives the worst setup slack at SS and hold slack at FF through each pin of the
+cone, on the flow's own extraction of each layout. ``runs/eco_1_3_timing.txt`` holds all 40 pins:
+the 16 register outputs, the two D pins and the 22 spare outputs, which drove nothing before. The
+table gives the worst of each group.
 
 =========================================  ==============  ==============
 Pin                                        Setup SS, ps    Hold FF, ps
