@@ -35,3 +35,4 @@ r28,spares_1_2,41680,9_final,98.7,0,10.1,0,0,0,10700.8,0.551,50166,stitching tak
 r29,release,41680,9_final,98.7,0,10.1,0,0,0,10700.8,0.551,50166,make signoff --release from a clean checkout of d0f952b in a folder without the lock file; lock not applicable; SIGNOFF PASS otherwise; not the release run
 r30,release,41680,9_final,98.7,0,10.1,0,0,0,10700.8,0.551,50166,release 1.2: make signoff --release from a clean checkout of d0f952b; final DEF equal to r28; SIGNOFF PASS with lock equiv and rtl; spare check and every own and hand-off check pass
 r31,eco_1_3,41703,10_eco,98.7,0,10.1,0,0,0,10700.8,0.551,50166,metal-only ECO of two status map rows on the rebuilt 1.2 base (start check passed): 22 spares used and 44 nets routed with every other net held; SIGNOFF PASS with frozen equiv rtl and rebuilt; all own and hand-off checks pass; recorded in runs/signoff.csv
+r32,release,41703,10_eco,98.7,0,10.1,0,0,0,10700.8,0.551,50166,release 1.3: make signoff --release from a clean checkout of 0c239ff; 9_final DEF equal to release 1.2 and 10_eco DEF and GDS equal to r31; SIGNOFF PASS with lock frozen equiv rtl and rebuilt; spare check mask list and every own and hand-off check pass
