@@ -159,14 +159,16 @@ Pin                                        Setup SS, ps    Hold FF, ps
 ``front_status[1]`` D                      652.1 / 364.3   30.0 / 63.2
 ``stage_valid[1]`` QN                      217.9 / 152.9   35.3 / 57.2
 ``front_work[1]`` QN                       281.7 / 200.4   22.2 / 50.9
-``front_code[5]`` QN, worst of the 11      747.3 / 309.7   19.8 / 31.5
+``front_code[5]`` QN, worst setup of 11    747.3 / 309.7   19.8 / 31.5
+``front_code[4]`` QN, worst hold of 11     742.4 / 311.8   19.9 / 30.8
 ``front_status[0]`` QN                     822.9 / 794.7   23.0 / 33.3
 Outputs of the 22 used spares, worst       - / 309.7       - / 51.0
 =========================================  ==============  ==============
 
 The mapping for the fewest cells made the new logic nine spare gates deep to ``front_status[0]``
 and eight to ``front_status[1]``, over up to 49 um of wire a net, so the status paths lose up to
-324 ps of setup and keep at least 152.9 ps. Hold through every pin of the cone improves. No spare
+324 ps of setup and keep at least 152.9 ps. Hold through every pin of the cone improves, and the
+least is 30.8 ps. No spare
 buffer or inverter pair was needed. Sign-off's figures did not move beyond the fourth digit:
 
 =====================================  ========================  ========================
