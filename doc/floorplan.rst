@@ -277,7 +277,7 @@ Skew bound (``-max_skew``)  25 ps                25 ps
 
 The figures are the tree builder's own for the base layout of release 1.2. In release 1.1 the
 pcie_clk tree had 228 to 231 ps of insertion delay. The tree now also reaches the six spare flops
-in the east strip, and its insertion delay rose by about 20 ps. We have not isolated the cause.
+in the east strip, and its insertion delay rose by about 20 ps. The cause is not isolated.
 
 * The tree is made of LVT buffers (``BUFx4``, ``BUFx8``, ``BUFx12``, with a ``BUFx12`` root) and
   clock wires are estimated on M5, where the trunks run. At about 315 ps of insertion, the 5%

@@ -428,8 +428,8 @@ violation, so it gets the wider bound.
 In the base layout of release 1.2 the writer put the setup check of a falling ``prp_arvalid`` at
 SS 3.45 ps below the block's own, although the router's timer and OpenSTA agree on that path
 within 0.03 ps. The path runs from the pin through three full adders, and the rising edge of the
-same pin agreed exactly. The check refused the SS view at 2.48 ps optimistic. We did not find the
-cause inside the writer, so ``flow/timing_view.tcl`` raises every setup table of every view by
+same pin agreed exactly. The check refused the SS view at 2.48 ps optimistic. The cause inside the writer
+was not found, so ``flow/timing_view.tcl`` raises every setup table of every view by
 4 ps after writing it. No view is then optimistic for setup, and the chip pays 4 ps at each input.
 
 Ports that are not compared:

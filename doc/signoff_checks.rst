@@ -3,8 +3,8 @@ Checks beside sign-off
 =======================
 
 The sign-off command judges timing, the layout, the decks and the bench, but it does not trace
-scan chains, run the design in four states or measure every target of the block. We cover the
-rest with nine short checks of our own. ``make own-checks`` runs them all and fails if any of them
+scan chains, run the design in four states or measure every target of the block. Nine short checks of the
+project cover the rest. ``make own-checks`` runs them all and fails if any of them
 fails, and ``make own-checks-faults`` plants a fault in a copy of each check's input and passes
 only if every check refuses its fault for the stated reason. A check whose input is missing
 fails.

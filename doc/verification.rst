@@ -386,8 +386,8 @@ Mutant  Change                                        Status
 
 Mutant 90 makes the core side answer the pcie side's flush request at its 10th edge after the
 request, not the 11th (port note, Resets, Flush handshake). The bench follows every pcie reset
-that finds both domains open through the handshake, and fails when a port opens before its edge. We applied the change to a copy
-of the RTL and ran ``pcie_reset`` on it: it failed with 26 port errors at six of its pcie resets in
+that finds both domains open through the handshake, and fails when a port opens before its edge. With the change applied to a copy
+of the RTL, ``pcie_reset`` failed with 26 port errors at six of its pcie resets in
 Verilator, two of them among the ten short ones, and it failed in the four-state simulator too. The
 unchanged RTL passes both. The other runs do not see the change.
 
@@ -397,15 +397,15 @@ is the same for every value. ``make mutant-proofs`` applies the change
 proves it equal to the unchanged module, register by register. The proof ends with exit 0 in under
 a minute from an empty build folder, and the target fails on any other exit.
 ``make mutant-proofs-fault`` makes the same change on page entry 8, where it is a real fault, and
-passes only when that proof fails with a difference (exit 1) or with no answer (exit 2). We saw
-both on a loaded machine.
+passes only when that proof fails with a difference (exit 1) or with no answer (exit 2). Both
+endings were seen on a loaded machine.
 
 Mutant 6 copies the synchronized epoch in every cycle in which the core side waits for the pcie
 side to withdraw its flush request, not only in the last. The copy can differ from the original
 there, because the pcie epoch restarts at 0 with a pcie reset. In that state the descriptor port,
 the NoC port, translation and list reads are stopped, a completion in the read register was judged
-before the ports closed, and both designs copy the epoch again as the wait ends. We found no
-sequence of port events that tells the two apart. The proofs that we tried did not pass:
+before the ports closed, and both designs copy the epoch again as the wait ends. No sequence
+of port events that tells the two apart was found. These proofs did not pass:
 
 * ``reset_control`` alone, register by register: exit 1. Its ``epoch`` output does differ in
   that state.

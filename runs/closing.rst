@@ -82,8 +82,8 @@ r23                         6          56         6,744                     1.06
 Two V6 cuts cost 2.8 mV and eight V7 cuts 1.4 mV, so the drop climbs through these vias in
 series with the sparse M7 straps. r23 keeps the M6 to M7 arrays whole and eight rows of the
 seven columns between M7 and M8. That removes 10,567 markers of ``V7.M8.AUX.2`` (61%) for
-0.28 mV of drop, and the drop stays within the block's goal of 1.5%. We did not find a cut
-pattern that keeps the rule itself: any cut under a strap wider than the cut breaks it.
+0.28 mV of drop, and the drop stays within the block's goal of 1.5%. No cut pattern that
+keeps the rule itself was found: any cut under a strap wider than the cut breaks it.
 
 Markers per rule in the sampled windows (74 of the die's 368, drawn with the default seed in both
 runs):

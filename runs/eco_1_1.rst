@@ -13,7 +13,7 @@ I/O error. The RTL change is one term of the cycle-1 status map in ``completion_
     -      end else if (code_type == 3'd0 && code_status == 8'h01) begin
     +      end else if (code_type == 3'd0 && (code_status == 8'h01 || code_status == 8'h02)) begin
 
-We made it as an ECO on the routed 1.0 database. The architecture does not change and the change
+It is an ECO on the routed 1.0 database. The architecture does not change and the change
 brings no hazard of its own, so the design review has no new row.
 
 Model and bench first

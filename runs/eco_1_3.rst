@@ -15,7 +15,7 @@ of the cycle-1 status map in ``completion_unit``:
     +      end else if ((code_type == 3'd0 && code_status == 8'h0B) || (code_type == 3'd1 && code_status == 8'h80)) begin
     +        front_status <= VIRTIO_S_UNSUPP[1:0];
 
-We made it as a metal-only change on the routed base of release 1.2, with the spare cells of that
+It is a metal-only change on the routed base of release 1.2, with the spare cells of that
 base and no cell added, moved, resized or removed. The architecture does not change, so the design
 review has no new row.
 

@@ -3,7 +3,7 @@ Queue count trial
 =====================
 
 The size target is about 50,000 routed instances, fill, taps and decaps aside, with NUM_QUEUES
-chosen between 8 and 24. We routed the design at the RTL default of 16 queues and synthesized it
+chosen between 8 and 24. The design was routed at the RTL default of 16 queues and synthesized
 at 8, 10, 11, 12 and 24 (``make synth NUM_QUEUES=N``, which writes to ``build/synth_qN``). All six
 netlists come from the same RTL. The SRAMs, the tags and the lists do not depend on the queue
 count, so the routed count of the other sizes is estimated by the growth that the routed run

@@ -2,8 +2,8 @@
 Release 1.0 (commit 1c402f9, r23)
 =================================
 
-Release 1.0 is commit 1c402f9. We cloned it into an empty folder, linked ``build`` to an empty
-folder and ran ``make signoff SIGNOFF_FLAGS=--release``. That one command synthesized the RTL,
+Release 1.0 is commit 1c402f9. It was cloned into an empty folder, with ``build`` linked to an
+empty folder, and the run was ``make signoff SIGNOFF_FLAGS=--release``. That one command synthesized the RTL,
 ran the layout to GDS, wrote the hand-off views, ran the whole sign-off with the release bars and
 then the own checks and the hand-off checks. It took 31 min 17 s of wall time (22:57 to 23:29 UTC
 on 20 December 2026) and ended with exit 0:

@@ -2,8 +2,8 @@
 Release 1.1 (commit d469a3b, r26)
 =================================
 
-Release 1.1 is commit d469a3b: release 1.0 with the status map ECO of ``runs/eco_1_1.rst``. We
-cloned it into an empty folder, linked ``build`` to an empty folder and ran
+Release 1.1 is commit d469a3b: release 1.0 with the status map ECO of ``runs/eco_1_1.rst``. It
+was cloned into an empty folder, with ``build`` linked to an empty folder, and the run was
 ``make signoff SIGNOFF_FLAGS=--release``, with its log kept outside the build folder. That one
 command synthesized the 1.0 copy of the RTL and ``rtl/``, rebuilt the routed 1.0 layout, ran the
 ECO stage, wrote the GDS and the hand-off views, ran the whole sign-off with the release bars and

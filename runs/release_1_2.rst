@@ -3,8 +3,8 @@ Release 1.2 (commit d0f952b, r30)
 =================================
 
 Release 1.2 is commit d0f952b: a new base layout of the release 1.1 RTL with 51 clusters of spare
-cells for metal-only changes (``runs/spares_1_2.rst``). We cloned it into an empty folder beside
-the project's own, linked ``build`` to an empty folder and ran ``make signoff SIGNOFF_FLAGS=--release``,
+cells for metal-only changes (``runs/spares_1_2.rst``). It was cloned into an empty folder beside
+the project's own, with ``build`` linked to an empty folder, and the run was ``make signoff SIGNOFF_FLAGS=--release``,
 with its log kept outside the build folder. That one command synthesized ``rtl/``, built the
 layout with its spares, wrote the GDS and the hand-off views, ran the whole sign-off with the
 release bars and then the own checks and the hand-off checks. It took 31 min 32 s of wall time

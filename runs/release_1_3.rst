@@ -3,8 +3,8 @@ Release 1.3 (commit 0c239ff, r32)
 =================================
 
 Release 1.3 is commit 0c239ff: the status map change of ``runs/eco_1_3.rst``, made as a metal-only
-ECO with the spare cells of the rebuilt release 1.2 base. We cloned it into an empty folder beside
-the project's own, linked ``build`` to an empty folder and ran ``make signoff SIGNOFF_FLAGS=--release``,
+ECO with the spare cells of the rebuilt release 1.2 base. It was cloned into an empty folder beside
+the project's own, with ``build`` linked to an empty folder, and the run was ``make signoff SIGNOFF_FLAGS=--release``,
 with its log kept outside the build folder. That one command synthesized the 1.2 RTL (``rtl/``
 with the 1.3 patch taken out), rebuilt the 1.2 base, held it to release 1.2's sum, ran the ECO
 stage on it, synthesized ``rtl/``, wrote both GDS and the hand-off views, ran the whole sign-off

@@ -90,7 +90,7 @@ r27 was the first layout with spares. Sign-off passed, but two own checks did no
 * The hand-off Liberty check refused the SS view. The writer put the setup check of a falling
   ``prp_arvalid`` 3.45 ps below the block's own. The router's timer and OpenSTA agree on that path
   (three full adders from the pin to ``u_prp_read.u_port.prp_arready``) within 0.03 ps, and the
-  rising edge agreed exactly, so the error is the writer's. We did not find its cause. Every setup
+  rising edge agreed exactly, so the error is the writer's. Its cause was not found. Every setup
   table of the views is now raised by 4 ps after writing, and the check reads no view as
   optimistic for setup.
 * The floorplan check in CI stopped chain 7 after 488 flops and counted 1,432 flops in no chain.
