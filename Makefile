@@ -1,15 +1,25 @@
 DESIGN := vblk_xlat
 BUILD := build
 
+# SPEED GRADES
+# The 900 MHz grade is the default. GRADE=1ghz builds the 1 GHz grade of the same RTL, with its own
+# constraints, sign-off file and folders, which all carry the grade's name.
+GRADE ?=
+GRADES := 1ghz
+GRADE_SUFFIX := $(if $(GRADE),_$(GRADE))
+SIGNOFF_NAME := $(DESIGN)$(GRADE_SUFFIX)
+SIGNOFF_CONFIG := signoff/$(SIGNOFF_NAME).toml
+SIGNOFF_LIMITS := signoff/$(SIGNOFF_NAME).limits.toml
+
 # Queue count for synthesis. Other counts than the RTL's default build in folders of their own.
 NUM_QUEUES ?= 22
 QUEUE_SUFFIX := $(if $(filter-out 22,$(NUM_QUEUES)),_q$(NUM_QUEUES))
-SYNTH := $(BUILD)/synth$(QUEUE_SUFFIX)
-FLOW := $(BUILD)/flow$(QUEUE_SUFFIX)
+SYNTH := $(BUILD)/synth$(QUEUE_SUFFIX)$(GRADE_SUFFIX)
+FLOW := $(BUILD)/flow$(QUEUE_SUFFIX)$(GRADE_SUFFIX)
 KIT_DIR ?= $(FLOW_HOME)/platforms/asap7
 LIB_DIR := $(BUILD)/flow/lib
-SDC := constraints/func.sdc
-LAYOUT_SDC := constraints/layout.sdc
+SDC := constraints/func$(GRADE_SUFFIX).sdc
+LAYOUT_SDC := constraints/layout$(GRADE_SUFFIX).sdc
 NETLIST := $(SYNTH)/$(DESIGN).v
 SRAM_MASTERS := fakeram_256x64 fakeram_256x128 fakeram7_64x256
 SYNTH_THREADS := 4
@@ -17,25 +27,30 @@ PLACE_THREADS := 8
 LAYOUT_NETLIST := $(NETLIST)
 
 # ECO
-# Release 1.3 is a metal-only change on the routed base of release 1.2. The base is built from rtl/
-# with the 1.3 patch taken back out, and the scripts under eco/ change it into the current layout.
-# The patch of release 1.1 stays for the status run, which must fail on the RTL before it.
-FINAL_STAGE := 10_eco
+# The 900 MHz grade is release 1.3, a metal-only change on the routed base of release 1.2. The base
+# is built from rtl/ with the 1.3 patch taken back out, and the scripts under eco/ change it into the
+# current layout. The patch of release 1.1 stays for the status run, which must fail on the RTL
+# before it. The 1 GHz grade is a layout of rtl/ of its own and ends at the final stage.
 ECO_SCRIPTS ?= eco/status_map_1_3.tcl
 BASE_PATCHES := eco/status_map_1_3.patch
 OLD_PATCHES := eco/status_map.patch eco/status_map_1_3.patch
 BASE_RTL_DIR := $(BUILD)/rtl_1_2
 OLD_RTL_DIR := $(BUILD)/rtl_1_0
 BASE_SYNTH := $(BUILD)/synth_1_2$(QUEUE_SUFFIX)
+ifeq ($(GRADE),)
+FINAL_STAGE := 10_eco
 LAYOUT_NETLIST := $(BASE_SYNTH)/$(DESIGN).v
 # The placed base is proved against the RTL that it was built from.
 EQ_SYNTH := $(BASE_SYNTH)
+else
+FINAL_STAGE := 9_final
+endif
 
 export KIT_DIR LIB_DIR SDC LAYOUT_NETLIST ECO_SCRIPTS FINAL_STAGE
 export ECO_NETLIST := $(NETLIST)
 export FLOW_DIR := $(FLOW)
 
-.PHONY: all synth eco-timing status-run floorplan place cts global-route route finish gds layout handoff eco picture check-floorplan check-floorplan-fault equivalence early ci-flow ci bench model signoff mutant-proofs mutant-proofs-fault FORCE
+.PHONY: all synth signoff-grade ci-grades eco-timing status-run floorplan place cts global-route route finish gds layout handoff eco picture check-floorplan check-floorplan-fault equivalence early ci-flow ci bench model signoff mutant-proofs mutant-proofs-fault FORCE
 all: place
 
 include tools/tools.mk
@@ -193,17 +208,17 @@ $(BASE_GDS): $(FLOW)/9_final.start flow/gds_merge.py
 	    --lef $(CELL_LEFS) --cells $(CELL_GDS) --abstract '^fakeram' --top $(DESIGN) -o $(FLOW)/$(DESIGN)_base.tmp.gds
 	mv $(FLOW)/$(DESIGN)_base.tmp.gds $@
 
-layout: gds $(BASE_GDS) $(FLOW)/$(FINAL_STAGE).png $(FLOW)/$(FINAL_STAGE)_units.png $(FLOW)/10_eco_area.png
+layout: gds $(FLOW)/$(FINAL_STAGE).png $(FLOW)/$(FINAL_STAGE)_units.png $(if $(GRADE),,$(BASE_GDS) $(FLOW)/10_eco_area.png)
 
 # HAND-OFF VIEWS
 # Everything comes from the final database. Each timing view is written in a run of its own with its
 # corner alone, from the constraints without the driving cell, which would count into every arc.
-HANDOFF := $(BUILD)/handoff
+HANDOFF := $(BUILD)/handoff$(GRADE_SUFFIX)
 VIEW_CORNERS := SS TT FF
 view_suffix = $(shell echo $(1) | tr A-Z a-z)
 HANDOFF_LIBS := $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/$(DESIGN)_$(call view_suffix,$(corner)).lib)
-HANDOFF_FILES := $(addprefix $(HANDOFF)/$(DESIGN),.odb .def .gds .v .spef .sdc .lef _pins.txt _vt_census.txt _masks.txt) \
-    $(HANDOFF_LIBS)
+HANDOFF_FILES := $(addprefix $(HANDOFF)/$(DESIGN),.odb .def .gds .v .spef .sdc .lef _pins.txt _vt_census.txt \
+    $(if $(GRADE),,_masks.txt)) $(HANDOFF_LIBS)
 export HANDOFF_DIR := $(HANDOFF)
 
 handoff: $(HANDOFF_FILES)
@@ -228,9 +243,11 @@ $(HANDOFF)/$(DESIGN).spef: $(FLOW)/$(FINAL_STAGE).odb flow/handoff.tcl $(SDC)
 	mkdir -p $(HANDOFF)
 	$(call layout_stage,flow/handoff.tcl,$(HANDOFF)/handoff.log)
 
-$(HANDOFF)/views.sdc: $(SDC)
+# A grade's file sets its period and reads the 900 MHz file, which is written out in its place.
+$(HANDOFF)/views.sdc: $(SDC) constraints/func.sdc
 	mkdir -p $(HANDOFF)
-	grep -v 'set_driving_cell' $(SDC) > $@
+	{ grep -v -e 'set_driving_cell' -e '^source \[file join' $(SDC); \
+	    $(if $(GRADE),grep -v 'set_driving_cell' constraints/func.sdc;) } > $@
 
 $(HANDOFF)/$(DESIGN)_%.lib: $(HANDOFF)/$(DESIGN).spef $(HANDOFF)/views.sdc flow/timing_view.tcl
 	VIEW_CORNER=$(shell echo $* | tr a-z A-Z) $(call layout_stage,flow/timing_view.tcl,$(HANDOFF)/view_$*.log)
@@ -281,7 +298,7 @@ check-floorplan-fault: $(FLOW)/6_scan_stitch.odb
 equivalence: $(FLOW)/equivalence/pass
 
 early: $(FLOW)/6_scan_stitch.odb
-	signoff run signoff/$(DESIGN).toml --early $(FLOW)/6_scan_stitch.def
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW)/6_scan_stitch.def
 
 ci-flow: place check-floorplan check-floorplan-fault equivalence early
 
@@ -292,9 +309,10 @@ model:
 
 # CONTINUOUS INTEGRATION
 # The bench, its coverage and its mutants on the RTL, then the flow through placement with its checks, proof
-# and early sign-off, and the proofs of the mutants that change no output.
+# and early sign-off, and the proofs of the mutants that change no output. Each grade runs the bench
+# at its own core period and places its own layout.
 bench:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
 
 # The short runs of the status map rows: each passes on rtl/ and fails on the RTL before its release.
 BENCH_FILES := $(addprefix tb/,stream_hold_checker.sv axi_read_checker.sv noc_router_model.sv reset_port_checker.sv \
@@ -320,14 +338,27 @@ status-run: $(BASE_RTL_DIR)/files.txt $(OLD_RTL_DIR)/files.txt
 	    grep -q 'status byte 1, expected 2' $(STATUS_RUN)/$$log.log || { tail -5 $(STATUS_RUN)/$$log.log; exit 1; }; \
 	    echo "$$log:" && grep -h '^BENCH FAIL' $(STATUS_RUN)/$$log.log; done
 
-ci: bench status-run ci-flow mutant-proofs
+ci: bench status-run ci-flow mutant-proofs $(if $(GRADE),,ci-grades)
+
+ci-grades:
+	for grade in $(GRADES); do $(MAKE) --no-print-directory GRADE=$$grade bench ci-flow || exit 1; done
 
 # SIGN-OFF
 # Outside CI: the layout to GDS, the hand-off views, the whole sign-off run and the own checks.
 # SIGNOFF_FLAGS passes --release or --record to the run.
+# Without GRADE, both grades run, one after the other, and the target fails if either failed.
 SIGNOFF_FLAGS ?=
-signoff: layout handoff $(NETLIST)
-	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS)
+signoff-grade: layout handoff $(NETLIST)
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
 	$(write_manifest)
 	$(MAKE) own-checks
 	$(MAKE) handoff-check
+
+ifeq ($(GRADE),)
+signoff:
+	@failed=""; $(MAKE) --no-print-directory signoff-grade || failed=" 900mhz"; \
+	for grade in $(GRADES); do $(MAKE) --no-print-directory GRADE=$$grade signoff-grade || failed="$$failed $$grade"; done; \
+	if [ -n "$$failed" ]; then echo "sign-off failed for the grades:$$failed"; exit 1; fi; echo "sign-off: both grades done"
+else
+signoff: signoff-grade
+endif

@@ -1,12 +1,17 @@
 # Units are ps and fF, as in the ASAP7 libraries.
 source /opt/signoff/sdc.tcl
 
+# CORE PERIOD
+# The 900 MHz grade times core_clk at 1111 ps with 33.4 ps of setup uncertainty, which stays above
+# 3% of the period after rounding. A faster grade's own file sets both and then reads this one.
+if {![info exists core_period_ps]} { set core_period_ps 1111 }
+if {![info exists core_setup_uncertainty_ps]} { set core_setup_uncertainty_ps 33.4 }
+
 # CLOCKS
-create_clock -name core_clk -period 1111 [get_ports core_clk]
+create_clock -name core_clk -period $core_period_ps [get_ports core_clk]
 create_clock -name pcie_clk -period 2000 [get_ports pcie_clk]
 
-# 33.4 ps stays above 3% of the core period after rounding.
-set_clock_uncertainty -setup 33.4 [get_clocks core_clk]
+set_clock_uncertainty -setup $core_setup_uncertainty_ps [get_clocks core_clk]
 set_clock_uncertainty -setup 60 [get_clocks pcie_clk]
 set_clock_uncertainty -hold 10 [get_clocks {core_clk pcie_clk}]
 
@@ -73,22 +78,22 @@ set_output_delay {*}$pcie_outside -min 0 [get_ports cqe_tready]
 # synchronizer or in a FIFO word that is read only after its Gray pointer has been
 # synchronized, so the path is bounded to one core period for skew and left without a
 # hold check.
-set_max_delay 1111 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks pcie_clk]
-set_max_delay 1111 -ignore_clock_latency -from [get_clocks pcie_clk] -to [get_clocks core_clk]
+set_max_delay $core_period_ps -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks pcie_clk]
+set_max_delay $core_period_ps -ignore_clock_latency -from [get_clocks pcie_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks pcie_clk]
 set_false_path -hold -from [get_clocks pcie_clk] -to [get_clocks core_clk]
 
 # RESETS
 # The resets are asserted asynchronously and released through a synchronizer in their own
 # domain, so their pin paths are bounded to one core period and have no hold check.
-set_max_delay 1111 -ignore_clock_latency -from [get_ports {core_rst_n pcie_rst_n}]
+set_max_delay $core_period_ps -ignore_clock_latency -from [get_ports {core_rst_n pcie_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n pcie_rst_n}]
 
 # SCAN PORTS
 # The scan ports carry no data while scan_en is low, and the specification gives them a budget in
 # shift mode only. The scan flops' SI checks do not depend on the enable, so these paths are bounded
 # here like asynchronous pins, to one core period and without a hold check.
-set_max_delay 1111 -ignore_clock_latency -from [get_ports {scan_in[*]}]
-set_max_delay 1111 -ignore_clock_latency -to [get_ports {scan_out[*]}]
+set_max_delay $core_period_ps -ignore_clock_latency -from [get_ports {scan_in[*]}]
+set_max_delay $core_period_ps -ignore_clock_latency -to [get_ports {scan_out[*]}]
 set_false_path -hold -from [get_ports {scan_in[*]}]
 set_false_path -hold -to [get_ports {scan_out[*]}]

@@ -6,7 +6,7 @@ source [file dirname [info script]]/func.sdc
 # shift paths alike. The enable is constant in both signed-off modes, so its own tree is bounded
 # to one core period and has no hold check.
 unset_case_analysis [get_ports scan_en]
-set_max_delay 1111 -ignore_clock_latency -from [get_ports scan_en]
+set_max_delay $core_period_ps -ignore_clock_latency -from [get_ports scan_en]
 set_false_path -hold -from [get_ports scan_en]
 
 # SCAN PORTS

@@ -1,6 +1,11 @@
 # Units are ps and fF, as in the ASAP7 libraries.
 source /opt/signoff/sdc.tcl
 
+# CORE PERIOD
+# The crossings keep the functional bound of one core period: 1111 ps in the 900 MHz grade. A
+# faster grade's own file sets the period and then reads this one.
+if {![info exists core_period_ps]} { set core_period_ps 1111 }
+
 # CLOCKS
 create_clock -name core_clk -period 10000 [get_ports core_clk]
 create_clock -name pcie_clk -period 10000 [get_ports pcie_clk]
@@ -62,13 +67,13 @@ set_output_delay {*}$pcie_outside -min 0 $pcie_out
 # The two clocks come from separate pins and stay asynchronous in shift. No chain crosses
 # between them, so the functional crossings keep their bound of one core period and have no
 # hold check.
-set_max_delay 1111 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks pcie_clk]
-set_max_delay 1111 -ignore_clock_latency -from [get_clocks pcie_clk] -to [get_clocks core_clk]
+set_max_delay $core_period_ps -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks pcie_clk]
+set_max_delay $core_period_ps -ignore_clock_latency -from [get_clocks pcie_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks pcie_clk]
 set_false_path -hold -from [get_clocks pcie_clk] -to [get_clocks core_clk]
 
 # RESETS
 # The resets are asserted asynchronously and released through a synchronizer in their own
 # domain, so their pin paths are bounded to one core period and have no hold check.
-set_max_delay 1111 -ignore_clock_latency -from [get_ports {core_rst_n pcie_rst_n}]
+set_max_delay $core_period_ps -ignore_clock_latency -from [get_ports {core_rst_n pcie_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n pcie_rst_n}]

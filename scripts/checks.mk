@@ -7,7 +7,7 @@ KIT_DIR ?= $(FLOW_HOME)/platforms/asap7
 LIB_DIR ?= $(BUILD)/flow/lib
 SDC ?= constraints/func.sdc
 RTL ?= $(sort $(wildcard rtl/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv)))
-CHECKS := $(BUILD)/checks
+CHECKS := $(BUILD)/checks$(GRADE_SUFFIX)
 CHECK_PYTHON ?= $(or $(PYTHON_EXE),python3)
 CHECK_OPENROAD := openroad -exit -no_init -no_splash -threads 4
 
@@ -23,7 +23,8 @@ CHECK_START_DEF ?= $(FLOW)/2_scan_swap.def
 GDS_M7_LAYER ?= 70/0
 SPARE_STAGE_DEF ?= $(FLOW)/5_spares.def
 SPARE_MIX ?= flow/spare_mix.txt
-SPARE_USED ?= eco/spares_used.txt
+# The 1 GHz grade has had no metal-only change, so none of its spares is used.
+SPARE_USED ?= $(if $(GRADE),,eco/spares_used.txt)
 
 # The routed base that the ECO starts from: release 1.2's final DEF.
 START_RELEASE_DEF ?= $(FLOW)/9_final.def
@@ -42,12 +43,15 @@ KIT_LEFS = $(KIT_DIR)/lef/asap7_tech_1x_201209.lef $(KIT_DIR)/lef/asap7sc7p5t_28
 RVT_MODELS = $(sort $(wildcard $(KIT_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_*.v))
 SRAM_MODELS := $(addprefix sim/macros/,fakeram_256x64.sv fakeram_256x128.sv fakeram7_64x256.sv)
 
-OWN_CHECKS := scan-shift-check reset-x-check vt-census outline-check m7-check clock-tree-check spare-check start-check \
-    mask-list
+# The start check and the mask list judge the ECO of the 900 MHz grade only.
+ECO_CHECKS := start-check mask-list
+ECO_FAULTS := fault-spare-unlisted fault-start-release fault-mask-move fault-mask-vt
+OWN_CHECKS := scan-shift-check reset-x-check vt-census outline-check m7-check clock-tree-check spare-check \
+    $(if $(GRADE),,$(ECO_CHECKS))
 OWN_FAULTS := fault-scan-enable fault-scan-length fault-reset fault-vt-netlist fault-vt-gds \
     fault-outline fault-start-utilization fault-m7 fault-clock-tree fault-sram-clock \
     fault-spare-count fault-spare-distance fault-spare-untied fault-spare-loaded fault-spare-chain fault-spare-resized \
-    fault-spare-listed fault-spare-unlisted fault-start-release fault-mask-move fault-mask-vt
+    fault-spare-listed $(if $(GRADE),,$(ECO_FAULTS))
 
 .PHONY: own-checks own-checks-faults $(OWN_CHECKS) $(OWN_FAULTS) reset-x-rtl reset-x-netlist
 
@@ -121,7 +125,7 @@ m7-check: | $(CHECKS)
 # SPARE CELLS
 # $(call spare_check,DEF)
 spare_check = $(CHECK_PYTHON) scripts/spare_check.py --final-def $(1) --stage-def $(SPARE_STAGE_DEF) \
-    --mix $(SPARE_MIX) --chains $(CHECK_CHAINS) --lef $(KIT_LEFS) --used $(SPARE_USED)
+    --mix $(SPARE_MIX) --chains $(CHECK_CHAINS) --lef $(KIT_LEFS) $(if $(SPARE_USED),--used $(SPARE_USED))
 # $(call plant_spare,KIND,DEF)
 plant_spare = $(CHECK_PYTHON) scripts/plant_spare_fault.py $(1) $(CHECK_DEF) $(2) --lef $(KIT_LEFS)
 
@@ -273,8 +277,7 @@ fault-spare-resized: | $(CHECKS)/faults
 
 # The list of used spares names one that is still tied and unloaded.
 fault-spare-listed: | $(CHECKS)/faults
-	cp $(SPARE_USED) $(CHECKS)/faults/spares_listed.txt
-	echo "spare_0_xor2_0" >> $(CHECKS)/faults/spares_listed.txt
+	{ $(if $(SPARE_USED),cat $(SPARE_USED);) echo "spare_0_xor2_0"; } > $(CHECKS)/faults/spares_listed.txt
 	$(call spare_check,$(CHECK_DEF)) --used $(CHECKS)/faults/spares_listed.txt > $(CHECKS)/faults/$@.log 2>&1; \
 	    status=$$?; $(call refused,$@,used spare: spare_0_xor2_0 is listed as used but is still tied)
 

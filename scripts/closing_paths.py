@@ -191,6 +191,8 @@ def check_inputs(options):
     os.makedirs(options.out, exist_ok=True)
     for sdc in options.sdc:
         mode = os.path.splitext(os.path.basename(sdc))[0]
+        if options.suffix and mode.endswith(options.suffix):
+            mode = mode[:-len(options.suffix)]
         for corner in options.corners:
             files = signoff_libraries(os.path.join(options.signoff, "timing", mode, corner, "sta.tcl"), sdc)
             with open(os.path.join(options.out, "%s_%s.libs" % (mode, corner)), "w") as out:
@@ -318,6 +320,7 @@ def main():
     inputs.add_argument("--def", dest="def_file", required=True)
     inputs.add_argument("--config", required=True, help="sign-off configuration that names the final DEF")
     inputs.add_argument("--sdc", nargs="+", required=True)
+    inputs.add_argument("--suffix", default="", help="grade suffix of the constraint files, left off the mode names")
     inputs.add_argument("--signoff", required=True)
     inputs.add_argument("--corners", nargs="+", required=True)
     inputs.add_argument("--out", required=True)

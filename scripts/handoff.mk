@@ -1,10 +1,11 @@
 HANDOFF_CHECKS = $(CHECKS)/handoff
-VIEWS_DIR ?= views
+VIEWS_DIR ?= views$(if $(GRADE),/$(GRADE))
 SIGNOFF_CONFIG ?= signoff/$(DESIGN).toml
-RELEASE ?= 1.3
-SIGNOFF_REPORT ?= $(BUILD)/signoff/$(DESIGN)/report.json
+SIGNOFF_NAME ?= $(DESIGN)
+RELEASE ?= 1.4
+SIGNOFF_REPORT ?= $(BUILD)/signoff/$(SIGNOFF_NAME)/report.json
 COMMITTED_VIEWS := $(DESIGN).lef $(DESIGN)_pins.txt $(foreach corner,$(VIEW_CORNERS),$(DESIGN)_$(call view_suffix,$(corner)).lib)
-HANDOFF_CLOCKS := core_clk 1111 pcie_clk 2000
+HANDOFF_CLOCKS := core_clk $(if $(filter 1ghz,$(GRADE)),1000,1111) pcie_clk 2000
 HANDOFF_THREADS := 4
 
 HANDOFF_CHECK_LIST := handoff-lef-check handoff-liberty-check handoff-netlist-check handoff-sdc-check

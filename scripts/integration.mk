@@ -36,18 +36,18 @@ $(ECO_PICTURE): $(FLOW)/10_eco.odb flow/picture_eco.py flow/picture_units.py
 # INTEGRATION FIGURES
 # The tables of the physical integration notes, from the final run. Point the inputs at a copy of a
 # run to take its figures.
-FIGURES_SIGNOFF ?= $(BUILD)/signoff/$(DESIGN)
+FIGURES_SIGNOFF ?= $(BUILD)/signoff/$(SIGNOFF_NAME)
 FIGURES_REPORT ?= $(FIGURES_SIGNOFF)/report.json
 FIGURES_DRC ?= $(FIGURES_SIGNOFF)/drc/violations.txt
 FIGURES_DEF ?= $(FLOW)/$(FINAL_STAGE).def
 FIGURES_SKEW ?= $(FLOW)/$(FINAL_STAGE)_skew.rpt
 FIGURES_CHAINS ?= $(FLOW)/6_chains.txt
-FIGURES_HANDOFF ?= $(BUILD)/handoff
+FIGURES_HANDOFF ?= $(HANDOFF)
 FIGURES_NETLIST ?= $(FIGURES_HANDOFF)/$(DESIGN).v
 FIGURES_SPEF ?= $(FIGURES_HANDOFF)/$(DESIGN).spef
 FIGURES_PINS ?= $(FIGURES_HANDOFF)/$(DESIGN)_pins.txt
-FIGURES_WORK ?= $(BUILD)/integration
-FIGURES_PAGE ?= doc/integration_figures.rst
+FIGURES_WORK ?= $(BUILD)/integration$(GRADE_SUFFIX)
+FIGURES_PAGE ?= doc/integration_figures$(GRADE_SUFFIX).rst
 FIGURES_RUNS := func_SS func_FF shift_SS shift_FF
 FIGURES_TIMING = $(foreach run,$(FIGURES_RUNS),$(FIGURES_WORK)/timing_$(run).txt)
 
@@ -67,15 +67,15 @@ $(FIGURES_WORK)/lib/libraries.sum: $(LIB_DIR)/libraries.sum
 # The sum file changes only when an input does.
 $(FIGURES_WORK)/inputs.sum: integration-inputs
 	@mkdir -p $(FIGURES_WORK)
-	@sha256sum $(FIGURES_NETLIST) $(FIGURES_SPEF) scripts/integration_timing.tcl constraints/func.sdc \
-	    constraints/shift.sdc > $@.new || (rm -f $@.new; exit 1)
+	@sha256sum $(FIGURES_NETLIST) $(FIGURES_SPEF) scripts/integration_timing.tcl constraints/func$(GRADE_SUFFIX).sdc \
+	    constraints/shift$(GRADE_SUFFIX).sdc > $@.new || (rm -f $@.new; exit 1)
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # One timer run a mode and corner, on the hand-off netlist and parasitics. Only the functional runs
 # measure the clock arrival.
 $(FIGURES_WORK)/timing_%.txt: $(FIGURES_WORK)/lib/libraries.sum $(FIGURES_WORK)/inputs.sum
 	LIB_DIR=$(FIGURES_WORK)/lib FIGURES_NETLIST=$(FIGURES_NETLIST) FIGURES_SPEF=$(FIGURES_SPEF) DESIGN=$(DESIGN) \
-	    FIGURES_SDC=constraints/$(word 1,$(subst _, ,$*)).sdc FIGURES_CORNER=$(word 2,$(subst _, ,$*)) \
+	    FIGURES_SDC=constraints/$(word 1,$(subst _, ,$*))$(GRADE_SUFFIX).sdc FIGURES_CORNER=$(word 2,$(subst _, ,$*)) \
 	    FIGURES_CLOCKS=$(if $(filter func_%,$*),1,0) \
 	    timeout 1200 sta -no_init -no_splash -threads 1 -exit scripts/integration_timing.tcl > $@.log 2>&1; \
 	    status=$$?; grep -E '^(corner|FAIL|Error|timing figures)' $@.log; \
@@ -85,7 +85,7 @@ $(FIGURES_WORK)/timing_%.txt: $(FIGURES_WORK)/lib/libraries.sum $(FIGURES_WORK)/
 # $(call integration_figures,SKEW,CHAINS,PAGE)
 integration_figures = $(INTEGRATION_PYTHON) scripts/integration_figures.py --report $(FIGURES_REPORT) \
     --def $(FIGURES_DEF) --netlist $(FIGURES_NETLIST) --pins $(FIGURES_PINS) --chains $(2) --skew $(1) \
-    --drc $(FIGURES_DRC) --func-sdc constraints/func.sdc --shift-sdc constraints/shift.sdc \
+    --drc $(FIGURES_DRC) --func-sdc constraints/func$(GRADE_SUFFIX).sdc --shift-sdc constraints/shift$(GRADE_SUFFIX).sdc \
     --timing $(foreach run,$(FIGURES_RUNS),$(subst _,:,$(run))=$(FIGURES_WORK)/timing_$(run).txt) --out $(3)
 
 integration-figures: $(FIGURES_TIMING)

@@ -284,8 +284,24 @@ def trace_chain(index, instances, sinks):
 
 
 # CONSTRAINTS
+# A grade's constraints set the core period and read the 900 MHz file, whose defaults then stand
+# back. The first value set for a name is the one that holds.
+def constraint_lines(path):
+    lines = []
+    for line in read_lines(path, "constraints"):
+        sourced = re.match(r"source \[file join \[file dirname \[info script\]\] (\S+)\]$", line.strip())
+        lines.extend(constraint_lines(os.path.join(os.path.dirname(path), sourced.group(1))) if sourced else [line])
+    return lines
+
+
 def read_mode(path):
-    text = "\n".join(read_lines(path, "constraints"))
+    lines = constraint_lines(path)
+    values = {}
+    for line in lines:
+        found = re.search(r"\bset (\w+) ([\d.]+) ?\}?$", line.strip())
+        if found and found.group(1) not in values:
+            values[found.group(1)] = found.group(2)
+    text = re.sub(r"\$(\w+)", lambda name: values.get(name.group(1), name.group(0)), "\n".join(lines))
     periods = dict((name, float(period)) for period, name in
                    re.findall(r"create_clock -name \S+ -period ([\d.]+) \[get_ports (\S+)\]", text))
     enable = re.search(r"set_case_analysis ([01]) \[get_ports scan_en\]", text)
