@@ -50,7 +50,7 @@ export KIT_DIR LIB_DIR SDC LAYOUT_NETLIST ECO_SCRIPTS FINAL_STAGE
 export ECO_NETLIST := $(NETLIST)
 export FLOW_DIR := $(FLOW)
 
-.PHONY: all synth signoff-grade ci-grades eco-timing status-run floorplan place cts global-route route finish gds layout handoff eco picture check-floorplan check-floorplan-fault equivalence early ci-flow ci bench model signoff mutant-proofs mutant-proofs-fault FORCE
+.PHONY: all synth signoff-grade ci-grades bench-ratio eco-timing status-run floorplan place cts global-route route finish gds layout handoff eco picture check-floorplan check-floorplan-fault equivalence early ci-flow ci bench model signoff mutant-proofs mutant-proofs-fault FORCE
 all: place
 
 include tools/tools.mk
@@ -338,9 +338,28 @@ status-run: $(BASE_RTL_DIR)/files.txt $(OLD_RTL_DIR)/files.txt
 	    grep -q 'status byte 1, expected 2' $(STATUS_RUN)/$$log.log || { tail -5 $(STATUS_RUN)/$$log.log; exit 1; }; \
 	    echo "$$log:" && grep -h '^BENCH FAIL' $(STATUS_RUN)/$$log.log; done
 
+# A LISTED MISS OF THE 1 GHZ BENCH
+# At exactly 1.000 and 2.000 ns the two clocks keep one phase, so the sweep of short pcie resets in
+# pcie_reset never finds its other nine phases and the watchdog ends the run. The grade's sign-off
+# runs pcie_reset at 0.998 ns. This run at 1.000 ns stays as a listed miss: it must end at the
+# watchdog after the sweep has started, and the target fails if it passes or fails in another way.
+BENCH_RATIO_PERIOD ?= 1.0
+bench-ratio: | $(STATUS_RUN)
+	printf '%s\n' $(abspath $(RTL) $(BENCH_MODELS) $(BENCH_FILES)) > $(STATUS_RUN)/rtl.f
+	$(call simulate,$(STATUS_RUN)/rtl.f,vblk_xlat_tb,$(STATUS_RUN)/pcie_reset_1000.log,+test=pcie_reset +period_ns=$(BENCH_RATIO_PERIOD)) || true
+	! grep -q '^BENCH PASS' $(STATUS_RUN)/pcie_reset_1000.log || \
+	    { echo "pcie_reset at $(BENCH_RATIO_PERIOD) ns passes: the listed miss is gone"; exit 1; }
+	grep -q '^sync 30 reached' $(STATUS_RUN)/pcie_reset_1000.log
+	test "$$(grep -c '^BENCH FAIL' $(STATUS_RUN)/pcie_reset_1000.log)" -eq 2
+	grep '^BENCH FAIL: .* watchdog: no transfer for 20000 core cycles .*sync 30/21' $(STATUS_RUN)/pcie_reset_1000.log
+	@echo "pcie_reset at 1.000 ns: listed miss, the phase sweep ends at the watchdog"
+
+$(STATUS_RUN):
+	mkdir -p $@
+
 ci: bench status-run ci-flow mutant-proofs $(if $(GRADE),,ci-grades)
 
-ci-grades:
+ci-grades: bench-ratio
 	for grade in $(GRADES); do $(MAKE) --no-print-directory GRADE=$$grade bench ci-flow || exit 1; done
 
 # SIGN-OFF
