@@ -8,9 +8,10 @@ COMMITTED_VIEWS := $(DESIGN).lef $(DESIGN)_pins.txt $(foreach corner,$(VIEW_CORN
 HANDOFF_CLOCKS := core_clk $(if $(filter 1ghz,$(GRADE)),1000,1111) pcie_clk 2000
 HANDOFF_THREADS := 4
 
-HANDOFF_CHECK_LIST := handoff-lef-check handoff-liberty-check handoff-netlist-check handoff-sdc-check
+HANDOFF_CHECK_LIST := handoff-lef-check handoff-liberty-check handoff-netlist-check handoff-sdc-check \
+    $(if $(GRADE),handoff-pin-compat-check)
 HANDOFF_FAULTS := fault-handoff-m7 fault-handoff-pin fault-handoff-pin-order fault-handoff-liberty \
-    fault-handoff-parasitics fault-handoff-slvt fault-handoff-sdc
+    fault-handoff-parasitics fault-handoff-slvt fault-handoff-sdc $(if $(GRADE),fault-handoff-pin-compat)
 
 .PHONY: views handoff-check handoff-check-faults $(HANDOFF_CHECK_LIST) $(HANDOFF_FAULTS)
 
@@ -75,6 +76,19 @@ handoff-netlist-check: | $(HANDOFF_CHECKS)
 	$(call handoff_netlist,$(HANDOFF)/$(DESIGN).v,$(HANDOFF)/$(DESIGN).spef,$(HANDOFF_CHECKS)/netlist.log); \
 	    status=$$?; grep -v '^Warning 1212' $(HANDOFF_CHECKS)/netlist.log; test $$status -eq 0
 
+# PIN COMPATIBILITY
+# A grade must fit the 900 MHz grade's slot: the same SIZE, PIN sections and pin order as its
+# committed views.
+PIN_REFERENCE_LEF := views/$(DESIGN).lef
+PIN_REFERENCE_ORDER := views/$(DESIGN)_pins.txt
+# $(call pin_compat,LEF,PIN_ORDER,LOG)
+pin_compat = python3 scripts/pin_compat.py --reference-lef $(PIN_REFERENCE_LEF) --reference-pins $(PIN_REFERENCE_ORDER) \
+    --lef $(1) --pins $(2) --macro $(DESIGN) > $(3) 2>&1
+
+handoff-pin-compat-check: | $(HANDOFF_CHECKS)
+	$(call pin_compat,$(HANDOFF)/$(DESIGN).lef,$(HANDOFF)/$(DESIGN)_pins.txt,$(HANDOFF_CHECKS)/pin_compat.log); \
+	    status=$$?; cat $(HANDOFF_CHECKS)/pin_compat.log; test $$status -eq 0
+
 handoff-sdc-check: | $(HANDOFF_CHECKS)
 	$(call handoff_sdc,$(HANDOFF)/$(DESIGN).sdc,$(HANDOFF_CHECKS)/sdc.log); \
 	    status=$$?; grep -v '^Warning 1212' $(HANDOFF_CHECKS)/sdc.log; test $$status -eq 0
@@ -125,3 +139,9 @@ fault-handoff-sdc: | $(CHECKS)/faults
 	! cmp -s $(HANDOFF)/$(DESIGN).sdc $(CHECKS)/faults/renamed_port.sdc
 	$(call handoff_sdc,$(CHECKS)/faults/renamed_port.sdc,$(CHECKS)/faults/$@.log); \
 	    status=$$?; $(call refused,$@,not found)
+
+# One pin of the grade's abstract stands one M5 track east of the 900 MHz grade's.
+fault-handoff-pin-compat: | $(CHECKS)/faults
+	$(CHECK_PYTHON) scripts/handoff_faults.py moved-pin $(HANDOFF)/$(DESIGN).lef $(CHECKS)/faults/grade_moved_pin.lef
+	$(call pin_compat,$(CHECKS)/faults/grade_moved_pin.lef,$(HANDOFF)/$(DESIGN)_pins.txt,$(CHECKS)/faults/$@.log); \
+	    status=$$?; $(call refused,$@,FAIL 1 PIN sections changed)
