@@ -146,6 +146,26 @@ clock_tree = failed=0; for corner in $(CLOCK_CORNERS); do \
 clock-tree-check: | $(CHECKS)
 	$(call clock_tree,$(CHECK_DEF),$(CHECKS)/clock_tree)
 
+# INSERTION DELAY BY LEVEL
+# A report beside the check: each clock's insertion delay split into its stages, one timer run a
+# clock and corner. The timer's messages stay in the .log, the report goes to the .txt.
+CLOCK_DELAY_DEF ?= $(FLOW)/$(FINAL_STAGE).def
+CLOCK_DELAY_SPEF ?= $(FLOW)/$(FINAL_STAGE).spef
+CLOCK_DELAY_CLOCKS ?= core_clk pcie_clk
+
+.PHONY: clock-delay
+clock-delay: | $(CHECKS)
+	@failed=""; for clock in $(CLOCK_DELAY_CLOCKS); do for corner in $(CLOCK_CORNERS); do \
+	    stem=$(CHECKS)/clock_delay_$${clock}_$$corner; \
+	    CLOCK_DELAY_DEF=$(CLOCK_DELAY_DEF) CLOCK_DELAY_SPEF=$(CLOCK_DELAY_SPEF) CLOCK_DELAY_CLOCK=$$clock \
+	    CLOCK_DELAY_CORNER=$$corner KIT_DIR=$(KIT_DIR) LIB_DIR=$(LIB_DIR) SDC=$(SDC) \
+	    timeout 1800 $(CHECK_OPENROAD) scripts/clock_delay.tcl > $$stem.log 2>&1; status=$$?; \
+	    grep -v -E '^\[(INFO|WARNING) ' $$stem.log > $$stem.txt; \
+	    grep -E '^(FAIL|Error|[a-z_]+: insertion delay)' $$stem.txt; \
+	    if [ $$status -ne 0 ] || ! grep -q '^clock delay (.*): done' $$stem.txt; then \
+	        failed="$$failed $${clock}_$$corner"; fi; done; done; \
+	if [ -n "$$failed" ]; then echo "clock delay failed:$$failed"; exit 1; fi; echo "clock delay: reports in $(CHECKS)"
+
 # FAULTS
 # Each fault is planted in a copy of a check's input. The check must fail, and say why.
 # $(call refused,NAME,MESSAGE) reads the log of the fault's run, whose status is in $$status.
