@@ -32,6 +32,10 @@ LAYOUT_NETLIST := $(NETLIST)
 # current layout. The patch of release 1.1 stays for the status run, which must fail on the RTL
 # before it. The 1 GHz grade is a layout of rtl/ of its own and ends at the final stage.
 ECO_SCRIPTS ?= eco/status_map_1_3.tcl
+# Release 1.3 was routed with the clock wires held at the LEF's spacing. A new change sets rule, which
+# keeps the clocks' non-default spacing.
+ECO_CLOCK_SPACING ?= lef
+export ECO_CLOCK_SPACING
 BASE_PATCHES := eco/status_map_1_3.patch
 OLD_PATCHES := eco/status_map.patch eco/status_map_1_3.patch
 BASE_RTL_DIR := $(BUILD)/rtl_1_2
@@ -158,8 +162,11 @@ $(FLOW)/9_final.start: $(FLOW)/9_final.odb
 # The edit, the routing of the changed nets in a scratch database, the splice of their wiring into
 # the edited DEF, and the final database with its timing.
 ECO_STEPS := flow/eco.tcl flow/eco_route.tcl flow/eco_splice.py flow/eco_finish.tcl
+$(FLOW)/10_eco_parameters.txt: FORCE | $(FLOW)
+	@echo "ECO_CLOCK_SPACING=$(ECO_CLOCK_SPACING)" > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 $(eval $(call sum_rule,$(FLOW)/10_eco.sum,flow/common.tcl $(ECO_STEPS) $(FLOW)/9_final.start $(FLOW)/9_final.odb \
-    $(ECO_SCRIPTS) $(ECO)/status_cone_spares.v $(ECO)/status_cone_ports.txt $(LAYOUT_SDC)))
+    $(ECO_SCRIPTS) $(ECO)/status_cone_spares.v $(ECO)/status_cone_ports.txt $(LAYOUT_SDC) $(FLOW)/10_eco_parameters.txt))
 $(FLOW)/10_eco.odb: $(FLOW)/10_eco.sum
 	SDC=$(LAYOUT_SDC) $(call layout_stage,flow/eco.tcl,$(FLOW)/10_eco.log)
 	SDC=$(LAYOUT_SDC) $(call layout_stage,flow/eco_route.tcl,$(FLOW)/10_eco_route.log)

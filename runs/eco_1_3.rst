@@ -308,3 +308,152 @@ What was not done
 * The scratch routing holds the clock nets as plain special wiring, so the router spaced the new
   wires from them by the LEF's spacing, not by their non-default rule. Sign-off's routing check
   notes the same of every net with a rule.
+
+Clock-rule spacing of the ECO wires (measured after release)
+============================================================
+
+This section was added after release 1.3. It measures how close the 44 rerouted nets come to
+clock wires, against each clock net's own spacing rule, which the list above left open. The 1.3
+layout stays as released.
+
+The tree builder puts the root nets of both clocks under the rule ``CTS_NDR_0``, which keeps the
+LEF width and doubles the LEF spacing on every layer. Four nets carry it (``core_clk``,
+``pcie_clk``, ``clknet_0_core_clk`` and ``clknet_0_pcie_clk``), which run on M6 and M7 with via
+stacks down to their buffers. The other 1,627 clock nets have no rule, so their spacing is the
+LEF's.
+
+========  ========  =============
+Layers    LEF, um   CTS_NDR_0, um
+========  ========  =============
+M1 to M3  0.018     0.036
+M4, M5    0.024     0.048
+M6, M7    0.032     0.064
+M8, M9    0.040     0.080
+========  ========  =============
+
+The measurement
+---------------
+
+``scripts/clock_spacing.py`` rebuilds the metal of each listed net and of every clock net (``USE
+CLOCK`` or a ``NONDEFAULTRULE``) from the DEF's routed centre lines and the technology LEF: wires
+at the LEF width, or the rule's width on paths that carry the rule, ends extended by half a width
+unless the DEF gives the extension, ``RECT`` patches, and the metal pads of every via, the LEF's
+and the DEF's generated ones alike. A ``TAPER`` path keeps the LEF spacing, as the DEF defines it.
+On each layer it merges a net's shapes and reports the length of the net's edges that face a
+clock wire closer than that wire's spacing, the least such spacing, corner-to-corner approaches
+and overlaps, and the nearest clock wire within 0.2 um. It fails on a file it cannot read, a line
+it cannot parse, clock wiring held as special wiring, or a listed net missing from the DEF, and
+with ``--require-clean`` on any run below the rule. Cut layers, the clocks' pins, and the LEF's
+width-dependent and end-of-line spacings are not measured. The router's own check covers these.
+Its shapes were held against KLayout's reading of the same DEF for the 85 nets of the trial below
+and the four nets with the rule. In all 388 net and layer pairs every shape of the check lies
+within KLayout's metal, and every wire that KLayout gives the net lies within the check's shapes.
+
+The run on the release DEF (``9f7008ca...``), which ``make clock-spacing`` also runs:
+
+::
+
+    python3 scripts/clock_spacing.py --def build/flow/10_eco.def --nets build/flow/10_eco_nets.txt \
+        --lef $KIT_DIR/lef/asap7_tech_1x_201209.lef
+
+    total: 0 of 44 nets below the clock rule, run 0.000 um, 0 corners, 0 overlaps, least spacing -
+    clock nets concerned: none
+    CLOCK SPACING PASS: none of 44 nets comes closer to a clock wire than its rule
+
+All 44 nets have no run below the rule, no corner and no overlap, so no clock net is concerned.
+The nearest clock wires are leaf and branch nets without the rule, at exactly the LEF spacing:
+
+=================================  ====  =============================================
+Nearest clock wire within 0.2 um   Nets  Examples
+=================================  ====  =============================================
+0.018 um (rule 0.018 um)           11    ``_08755_``, ``_20038_``, ``eco_status_5``
+0.024 um (rule 0.024 um)           4     ``_08563_``, ``spare_22_zero``, ``eco_status_3``
+0.038 to 0.198 um                  20    ``_08756_``, ``eco_status_1``, ``spare_12_zero``
+none within 0.2 um                 9     ``_30560_`` and ``_30562_`` have no wire
+=================================  ====  =============================================
+
+A separate all-pairs search over the same shapes (not part of the check) puts the nearest shape
+under the rule 0.696 um from ``_08562_``, on M5 beside the via stack of ``clknet_0_core_clk`` at
+x = 158.4 um. The change met the rule because its wires pass far from the root nets, not because
+the scratch routing kept it.
+
+The ECO stage with the rule
+---------------------------
+
+``flow/eco_route.tcl`` now reads ``ECO_CLOCK_SPACING``. With ``rule``, the script's default, every
+shape of a path that carries a rule is ringed with special wiring on a net of its own
+(``eco_clock_keepout``), as wide as the rule's spacing less the LEF's. The router keeps the LEF
+spacing from the ring, so a new wire stays at least the rule's spacing from the clock shape.
+Tapered paths get no ring. The router counts every place where a ring meets its own clock wire as
+a violation, though both are held, so the ring net is deleted after routing and the whole layout
+is checked again, and that check writes the stage's DRC report. Obstructions in place of the ring
+net were tried first and were counted the same way (1,786 violations). With ``lef`` the stage runs
+as it did for release 1.3. The Makefile sets ``ECO_CLOCK_SPACING ?= lef`` so that the 1.3 layout
+keeps rebuilding as released, and the value enters ``10_eco.sum`` through
+``10_eco_parameters.txt``. A new change sets ``rule``.
+
+Both settings ran the four steps of the stage's recipe in scratch folders outside the build
+folder, each holding copies of the rebuilt 1.2 base (``9_final.def`` ``216dc678...``), the
+libraries and the cone files, with ``FLOW_DIR`` pointing there:
+
+==============================================  ==================  ==================
+Scratch run of the ECO stage                    ``lef``             ``rule``
+==============================================  ==================  ==================
+Shapes ringed                                   0                   145, on 4 nets
+Router violations by iteration                  6, 3, 1, 0          6, 3, 1, 0
+Router count at the end                         0                   968, ring contacts
+Check of the layout without the rings           not run             0 violations
+Routed DEF of the scratch database              ``f2ca546b...``     ``f2ca546b...``
+Final DEF                                       ``9f7008ca...``     ``9f7008ca...``
+Wire of the 44 nets                             754 um              754 um
+Setup SS, core_clk / pcie_clk (flow timing)     +98.7 / +428.9 ps   +98.7 / +428.9 ps
+Hold FF, core_clk / pcie_clk (flow timing)      +10.1 / +10.3 ps    +10.1 / +10.3 ps
+``clock_spacing.py --require-clean``            pass                pass
+==============================================  ==================  ==================
+
+With ``lef`` the stage rebuilt every output of release 1.3 byte for byte (final DEF and database,
+netlist, SPEF, path reports and the empty DRC report). With ``rule`` the 44 nets took exactly the
+same routes, so the rule costs this change nothing. The timing figures are the stage's own summary
+on the flow's extraction, not sign-off's.
+
+Because the 44 nets pass far from the rule's shapes, the rings were also tried where they matter.
+41 more nets whose release wiring lies within 0.126 um of a shape under the rule on M2 to M5 (an
+all-pairs search as above) had their wiring removed and were routed with the 44 in the same
+scratch stage (routing and splice only), once with each setting. This is a trial, not a layout of
+the project:
+
+=============================================  ================  ================
+41 nets rerouted beside the rule's shapes      ``lef``           ``rule``
+=============================================  ================  ================
+Nets below the rule                            8                 0
+Run below the rule                             0.434 um          0
+Least spacing below the rule                   0.018 um          none
+Router count at the end, without the rings     0                 0
+Wire and vias of all 85 nets                   2,187 um, 1,702   2,189 um, 1,723
+=============================================  ================  ================
+
+With ``lef`` the router put eight of them at the LEF spacing beside ``clknet_0_core_clk``,
+``clknet_0_pcie_clk`` and ``pcie_clk``, 0.018 um on M2 and M3 where the rule asks 0.036 um and
+0.024 um on M4 and M5 where it asks 0.048 um. With ``rule`` none came closer than the rule, for
+2 um more wire and 21 more vias.
+
+``make clock-spacing-fault`` adds a 1 um wire to ``_08562_`` beside the first horizontal clock
+wire under the rule (M6 of ``clknet_0_core_clk``), with the centre lines 0.064 um apart, and the
+check fails on it:
+
+::
+
+    _08562_                                        1.032   0.032       0      0.018   0.018  _21265_ / clknet_0_core_clk
+    CLOCK SPACING FAIL: 1 of 44 nets run 1.032 um below the clock rule (0 corners, 0 overlaps)
+
+Not done or not checked
+-----------------------
+
+* Sign-off was not run again. The 1.3 layout did not change, and the ``rule`` scratch layout is
+  byte-identical to it.
+* ``make clock-spacing`` and ``make clock-spacing-fault`` ran in a copy of the repository on the
+  same DEF, not in the build folder.
+* The ring code has not met a point with its own extension or a rule wider than the LEF width,
+  since this wiring has neither.
+* Where the rings of a wire and of its via pad overlap, the merged ring can be wider than 0.025 um
+  on M4 and M5, and then asks the LEF's wide-metal spacing of 0.072 um, more than the rule needs.

@@ -308,6 +308,41 @@ fault-spare-unlisted: | $(CHECKS)/faults
 	$(call spare_check,$(CHECK_DEF)) --used $(CHECKS)/faults/spares_unlisted.txt > $(CHECKS)/faults/$@.log 2>&1; \
 	    status=$$?; $(call refused,$@,untied spare input: spare_)
 
+# CLOCK RULE SPACING OF THE ECO WIRES
+# Release 1.3 was routed with the clock wires held at the LEF's spacing, so the check reports its
+# figures without requiring them clean. CLOCK_SPACING_OPTIONS=--require-clean fails any run below the rule.
+CLOCK_SPACING_DEF ?= $(FLOW)/10_eco.def
+CLOCK_SPACING_NETS ?= $(FLOW)/10_eco_nets.txt
+CLOCK_SPACING_OPTIONS ?=
+# $(call clock_spacing,DEF)
+clock_spacing = $(CHECK_PYTHON) scripts/clock_spacing.py --def $(1) --nets $(CLOCK_SPACING_NETS) \
+    --lef $(KIT_DIR)/lef/asap7_tech_1x_201209.lef
+
+.PHONY: clock-spacing clock-spacing-fault
+clock-spacing: | $(CHECKS)
+	$(call clock_spacing,$(CLOCK_SPACING_DEF)) $(CLOCK_SPACING_OPTIONS) > $(CHECKS)/clock_spacing.log 2>&1; \
+	    status=$$?; cat $(CHECKS)/clock_spacing.log; test $$status -eq 0
+
+# The first listed net gets a 1 um wire beside the first horizontal clock wire that carries a rule,
+# with the centre lines one rule spacing apart, so the wires are at the LEF's spacing but inside the rule's.
+clock-spacing-fault: | $(CHECKS)/faults
+	set -- $$(awk '/^NONDEFAULTRULES/ { rules = 1 } /^END NONDEFAULTRULES/ { rules = 0 } \
+	    rules && $$1 == "+" && $$2 == "LAYER" && $$6 == "SPACING" { spacing[$$3] = $$7 } \
+	    /^NETS/ { nets = 1 } nets && /^    - / { ruled = / \+ NONDEFAULTRULE / } \
+	    nets && ruled && $$1 == "NEW" && ($$2 in spacing) && $$3 == "(" && $$9 == "*" { \
+	        print $$2, $$4, $$5 + spacing[$$2]; exit }' $(CLOCK_SPACING_DEF)); \
+	test $$# -eq 3 || { echo "fault $@: no horizontal clock wire with a rule in $(CLOCK_SPACING_DEF)"; exit 1; }; \
+	awk -v net="$$(head -n 1 $(CLOCK_SPACING_NETS))" -v wire="$$1 ( $$2 $$3 ) ( $$(($$2 + 1000)) * )" \
+	    '/^NETS/ { nets = 1 } nets && $$1 == "-" { here = ($$2 == net) } \
+	    nets && here && !done && / \+ USE SIGNAL ;$$/ { \
+	        sub(/ \+ USE SIGNAL ;$$/, " + ROUTED " wire " + USE SIGNAL ;"); done = 1 } \
+	    nets && here && !done && /^ +\+ ROUTED / { sub(/\+ ROUTED /, "+ ROUTED " wire "\n      NEW "); done = 1 } \
+	    { print }' \
+	    $(CLOCK_SPACING_DEF) > $(CHECKS)/faults/clock_spacing.def
+	! cmp -s $(CLOCK_SPACING_DEF) $(CHECKS)/faults/clock_spacing.def
+	$(call clock_spacing,$(CHECKS)/faults/clock_spacing.def) --require-clean > $(CHECKS)/faults/$@.log 2>&1; \
+	    status=$$?; $(call refused,$@,CLOCK SPACING FAIL: 1 of [0-9]* nets run)
+
 # MASK LIST
 # Release 1.3 is a metal-only ECO on the release 1.2 base, so only the named metal and via layers may change.
 MASK_BASE_GDS ?= $(FLOW)/$(DESIGN)_base.gds
