@@ -54,7 +54,7 @@ export KIT_DIR LIB_DIR SDC LAYOUT_NETLIST ECO_SCRIPTS FINAL_STAGE
 export ECO_NETLIST := $(NETLIST)
 export FLOW_DIR := $(FLOW)
 
-.PHONY: all synth signoff-grade ci-grades bench-ratio eco-timing status-run floorplan place cts global-route route finish gds layout handoff eco picture check-floorplan check-floorplan-fault equivalence early ci-flow ci bench model signoff mutant-proofs mutant-proofs-fault FORCE
+.PHONY: all synth signoff-grade ci-grades bench-ratio worst-paths eco-timing status-run floorplan place cts global-route route finish gds layout handoff eco picture check-floorplan check-floorplan-fault equivalence early ci-flow ci bench model signoff mutant-proofs mutant-proofs-fault FORCE
 all: place
 
 include tools/tools.mk
@@ -186,6 +186,14 @@ eco-timing: $(FLOW)/10_eco.odb scripts/eco_timing.tcl
 	    join -a 2 -e - -o 0,1.2,1.3,2.2,2.3 $(ECO)/timing_9_final.sorted $(ECO)/timing_10_eco.sorted) \
 	    | column -t > $(ECO)/timing.txt
 	cat $(ECO)/timing.txt
+
+# The worst setup endpoints of a stage at SS, one path each, with their units.
+WORST_STAGE ?= 6_scan_stitch
+WORST_COUNT ?= 30
+worst-paths: $(FLOW)/$(WORST_STAGE).odb scripts/worst_paths.tcl
+	WORST_STAGE=$(WORST_STAGE) WORST_COUNT=$(WORST_COUNT) WORST_OUT=$(FLOW)/worst_$(WORST_STAGE).txt SDC=$(LAYOUT_SDC) \
+	    $(call layout_stage,scripts/worst_paths.tcl,$(FLOW)/worst_$(WORST_STAGE).log)
+	tail -n 12 $(FLOW)/worst_$(WORST_STAGE).txt
 
 floorplan: $(FLOW)/4_power.odb
 place: $(FLOW)/6_scan_stitch.odb

@@ -33,7 +33,7 @@ proc master_of {pin} {
 # input pin; the rest of the data path is cell delay.
 set paths [find_timing_paths -path_delay max -group_path_count $count -endpoint_path_count 1 -sort_by_slack]
 set out [open $out_file w]
-puts $out "# $count worst setup endpoints at SS, stage $stage, $wires"
+puts $out "# $count worst setup endpoints at SS, stage $stage, $wires (make worst-paths, scripts/worst_paths.tcl)"
 puts $out "# rank slack_ps start_clock start start_master end end_master levels data_ps wire_ps start_ps required_ps"
 puts $out "# start_ps is the arrival at the start point (clock latency and clock to output); required_ps holds the capture latency"
 set rank 0
