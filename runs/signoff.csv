@@ -14,3 +14,18 @@ vblk_xlat,setup_slack_ns,0.110963
 vblk_xlat,synth_cells,41703
 vblk_xlat,timed_endpoints,83594
 vblk_xlat,wire_length_um,586491
+vblk_xlat_1ghz,bench_cycles_per_request,3.325
+vblk_xlat_1ghz,bench_used_ring_latency_cycles,7
+vblk_xlat_1ghz,cell_area_um2,10662
+vblk_xlat_1ghz,core_area_um2,32690.6
+vblk_xlat_1ghz,die_area_um2,34631.8
+vblk_xlat_1ghz,excepted_endpoints,2764
+vblk_xlat_1ghz,exceptions,18
+vblk_xlat_1ghz,hold_slack_ns,0.008796
+vblk_xlat_1ghz,max_delays_ns,1
+vblk_xlat_1ghz,period_ns,1
+vblk_xlat_1ghz,power_mw,58.199
+vblk_xlat_1ghz,setup_slack_ns,0.093131
+vblk_xlat_1ghz,synth_cells,42314
+vblk_xlat_1ghz,timed_endpoints,83594
+vblk_xlat_1ghz,wire_length_um,586455
