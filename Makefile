@@ -187,11 +187,15 @@ eco-timing: $(FLOW)/10_eco.odb scripts/eco_timing.tcl
 	    | column -t > $(ECO)/timing.txt
 	cat $(ECO)/timing.txt
 
-# The worst setup endpoints of a stage at SS, one path each, with their units.
+# The worst setup endpoints of a stage at SS, one path each, with their units. WORST_SDC and
+# WORST_SPEF give the final layout sign-off's functional constraints and parasitics.
 WORST_STAGE ?= 6_scan_stitch
 WORST_COUNT ?= 30
+WORST_SDC ?= $(LAYOUT_SDC)
+WORST_SPEF ?=
 worst-paths: $(FLOW)/$(WORST_STAGE).odb scripts/worst_paths.tcl
-	WORST_STAGE=$(WORST_STAGE) WORST_COUNT=$(WORST_COUNT) WORST_OUT=$(FLOW)/worst_$(WORST_STAGE).txt SDC=$(LAYOUT_SDC) \
+	WORST_STAGE=$(WORST_STAGE) WORST_COUNT=$(WORST_COUNT) WORST_OUT=$(FLOW)/worst_$(WORST_STAGE).txt \
+	    WORST_SPEF=$(WORST_SPEF) SDC=$(WORST_SDC) \
 	    $(call layout_stage,scripts/worst_paths.tcl,$(FLOW)/worst_$(WORST_STAGE).log)
 	tail -n 12 $(FLOW)/worst_$(WORST_STAGE).txt
 

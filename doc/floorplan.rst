@@ -277,7 +277,11 @@ Skew bound (``-max_skew``)  25 ps                25 ps
 
 The figures are the tree builder's own for the base layout of release 1.2. In release 1.1 the
 pcie_clk tree had 228 to 231 ps of insertion delay. The tree now also reaches the six spare flops
-in the east strip, and its insertion delay rose by about 20 ps. The cause is not isolated.
+in the east strip, and its insertion delay rose by about 20 ps. The rise is one more buffer level
+above the clock gates: the tree builder adds a level when its root net's sinks cross a step near
+130 to 136, and the six spare flops took the sinks from 130 to 136. Taking six functional flops off
+instead gave the shorter tree too, and the spares add less than 2 fF to any leaf net. The 1 GHz
+grade's tree has five stages and 210 to 221 ps at SS (*Clock trees of the two grades*).
 
 * The tree is made of LVT buffers (``BUFx4``, ``BUFx8``, ``BUFx12``, with a ``BUFx12`` root) and
   clock wires are estimated on M5, where the trunks run. At about 315 ps of insertion, the 5%

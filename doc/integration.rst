@@ -46,6 +46,56 @@ Requirements on firmware
 * A punt of a chain of more than 19 descriptors carries the first 19. Firmware reads the rest
   from the descriptor table with the head index and the next fields.
 
+Changes in release 1.4
+======================
+
+Release 1.4 adds a 1 GHz grade of the block for the DPU's faster bin. It is a second layout of the
+same RTL (that of release 1.3), closed at core_clk 1.000 ns at SS. The 900 MHz grade stays release
+1.3 byte for byte, and firmware and the guest driver see no difference between the two. pcie_clk,
+the scan shift clock, every port budget in ps and the reset behaviour are the same in both.
+
+Each grade has views of its own, all with the macro name ``vblk_xlat``:
+
+===============================  ===============================  ===============================
+View                             900 MHz grade                    1 GHz grade
+===============================  ===============================  ===============================
+Hand-off folder                  ``build/handoff``                ``build/handoff_1ghz``
+Abstract and pin order           ``views/vblk_xlat.lef``,         ``views/1ghz/vblk_xlat.lef``,
+                                 ``views/vblk_xlat_pins.txt``     ``views/1ghz/vblk_xlat_pins.txt``
+Timing models, SS, TT, FF        ``views/vblk_xlat_{ss,tt,ff}``   ``views/1ghz/vblk_xlat_{ss,tt,``
+                                 ``.lib``                         ``ff}.lib``
+GDS, netlist, SPEF, SDC, DEF     in its hand-off folder           in its hand-off folder
+Mask list against release 1.2    ``vblk_xlat_masks.txt``          none (a new layout)
+===============================  ===============================  ===============================
+
+The chip must take every view of one grade from one folder. The two netlists, GDS and timing
+models differ, and a 1 GHz copy timed with the 900 MHz models would miss its real delays.
+
+The grades are pin-compatible, so either fits the same slot:
+
+* The die is 227.826 x 152.010 um in both, and the LEF's SIZE line is the same.
+* All 1,215 PIN sections of the 1 GHz abstract are identical to those of the 900 MHz abstract,
+  pin by pin, and the pin orders are byte-identical (SHA-256 19b1f0e7...). ``make handoff-check
+  GRADE=1ghz`` compares them with ``scripts/pin_compat.py``, which refuses a copy with one pin moved
+  by one M5 track.
+* The M7 stripes reserved for the chip are the same, and both abstracts leave them open. The
+  obstructions inside the block differ, since the cells and wires under them do.
+
+Timing and power differ:
+
+* The 1 GHz grade keeps +93.1 ps of setup at SS at 1.000 ns (the 900 MHz grade +111.0 ps at
+  1.111 ns), and +8.8 ps of hold at FF (+8.6 ps). Its timing models hold its own arcs, so a chip
+  that changes grade must read the grade's models again.
+* Its core_clk tree is longer (326 to 371 ps at SS, against 294 to 345 ps), and its pcie_clk tree
+  shorter (210 to 221 ps, against 245 to 251 ps). *Clock insertion delay* in *vblk_xlat
+  integration figures (1 GHz grade)* gives the figures that the chip balances to.
+* Power on the bench workload at TT is 58.2 mW, against 52.3 mW. The SRAMs take 50.7 mW of it, as
+  the targets scale their fixed power with the clock. The drop is 1.19% at most, against 1.07%.
+* The grade has more LVT cells (6,259 of 51,680, 12.1%) than the 900 MHz grade, so its leakage is
+  higher. *vblk_xlat 1 GHz grade record* gives the census and the leakage of both.
+* The grade has its own 51 spare clusters, none used, every functional cell within 30 um of a full
+  cluster. A metal-only change to it starts from its own routed database.
+
 Changes in release 1.3
 ======================
 

@@ -248,7 +248,29 @@ section Hand-off views, and ``make handoff-check-faults`` shows each one refusin
 * the abstract against the routed DEF, the pin order and the reserved M7 stripes;
 * each timing view against the block's own timing of every port on the routed netlist and SPEF;
 * the netlist and SPEF read together, every loaded net annotated, and no SLVT cell;
-* the chip's SDC read against the hand-off netlist without a message.
+* the chip's SDC read against the hand-off netlist without a message;
+* for the 1 GHz grade, its abstract's SIZE and every PIN section and its pin order against the
+  900 MHz grade's committed views (``scripts/pin_compat.py``). The fault moves one pin of the
+  grade's abstract by one M5 track.
+
+Both grades
+===========
+
+``make own-checks GRADE=1ghz`` runs every check above on the 1 GHz grade but the start check and
+the mask list, which judge the 900 MHz grade's ECO. The grade has used no spare, so the spare check
+reads no list of used spares, and ``fault-spare-unlisted`` does not apply.
+
+Reports beside the checks, none of them in ``make own-checks``:
+
+* ``make bench-ratio`` runs ``pcie_reset`` at exactly 1.000 ns, the 1 GHz grade's listed miss. It
+  passes only when the run ends at the bench's watchdog after the phase sweep has started, and
+  fails with ``BENCH_RATIO_PERIOD=0.998``, where the run passes.
+* ``make clock-delay`` splits each clock's insertion delay into the stages of its tree, one timer
+  run a clock and corner. It fails on a missing input and on a clock that reaches no register.
+* ``make clock-spacing`` measures the ECO's rerouted nets against the clocks' non-default spacing.
+  ``make clock-spacing-fault`` plants a wire inside the rule, which ``--require-clean`` refuses.
+* ``make vt-area`` counts the cells of each Vt in the final layout with their area.
+* ``make worst-paths`` lists the worst setup endpoints of a stage at SS with their units.
 
 Results
 =======

@@ -53,7 +53,7 @@ OWN_FAULTS := fault-scan-enable fault-scan-length fault-reset fault-vt-netlist f
     fault-spare-count fault-spare-distance fault-spare-untied fault-spare-loaded fault-spare-chain fault-spare-resized \
     fault-spare-listed $(if $(GRADE),,$(ECO_FAULTS))
 
-.PHONY: own-checks own-checks-faults $(OWN_CHECKS) $(OWN_FAULTS) reset-x-rtl reset-x-netlist
+.PHONY: vt-area own-checks own-checks-faults $(OWN_CHECKS) $(OWN_FAULTS) reset-x-rtl reset-x-netlist
 
 # Every check runs, and the target fails if any of them failed.
 own-checks:
@@ -111,6 +111,13 @@ reset-x-netlist: $(CHECKS)/lvt_models.v
 vt-census: | $(CHECKS)
 	$(CHECK_PYTHON) scripts/vt_census.py --netlist $(CHECK_NETLIST) --gds $(CHECK_GDS) --top $(DESIGN) \
 	    > $(CHECKS)/vt_census.log 2>&1; status=$$?; cat $(CHECKS)/vt_census.log; test $$status -eq 0
+
+# VT AREA
+# A report beside the census: count and area of each Vt in the final layout, logic and fill apart.
+vt-area: | $(CHECKS)
+	$(CHECK_PYTHON) scripts/vt_area.py --def $(FLOW)/$(FINAL_STAGE).def \
+	    --lef $(filter %_R_1x_220121a.lef %_L_1x_220121a.lef,$(KIT_LEFS)) > $(CHECKS)/vt_area.txt 2>&1; \
+	    status=$$?; cat $(CHECKS)/vt_area.txt; test $$status -eq 0
 
 # OUTLINE AND STARTING UTILIZATION
 outline-check: | $(CHECKS)

@@ -86,7 +86,8 @@ $(FIGURES_WORK)/timing_%.txt: $(FIGURES_WORK)/lib/libraries.sum $(FIGURES_WORK)/
 integration_figures = $(INTEGRATION_PYTHON) scripts/integration_figures.py --report $(FIGURES_REPORT) \
     --def $(FIGURES_DEF) --netlist $(FIGURES_NETLIST) --pins $(FIGURES_PINS) --chains $(2) --skew $(1) \
     --drc $(FIGURES_DRC) --func-sdc constraints/func$(GRADE_SUFFIX).sdc --shift-sdc constraints/shift$(GRADE_SUFFIX).sdc \
-    --timing $(foreach run,$(FIGURES_RUNS),$(subst _,:,$(run))=$(FIGURES_WORK)/timing_$(run).txt) --out $(3)
+    --timing $(foreach run,$(FIGURES_RUNS),$(subst _,:,$(run))=$(FIGURES_WORK)/timing_$(run).txt) --out $(3) \
+    $(if $(filter 1ghz,$(GRADE)),--grade '1 GHz')
 
 integration-figures: $(FIGURES_TIMING)
 	$(call integration_figures,$(FIGURES_SKEW),$(FIGURES_CHAINS),$(FIGURES_PAGE))

@@ -9,9 +9,10 @@ set out_file $::env(WORST_OUT)
 if {[regexp {^(7|8|9|10)_} $stage]} { set ::clock_tree_built 1 }
 load_stage $stage
 set spef $flow_dir/$stage.spef
+if {[info exists ::env(WORST_SPEF)] && $::env(WORST_SPEF) ne ""} { set spef $::env(WORST_SPEF) }
 if {[file exists $spef]} {
     read_spef $spef
-    set wires "extracted parasitics ($stage.spef)"
+    set wires "extracted parasitics ($spef)"
 } else {
     estimate_parasitics -placement
     set wires "placement estimate"
