@@ -373,8 +373,8 @@ Sign-off ran the deck on a sample of windows and judged no class beyond these. T
 The deck did not run on the rest of the block, which will show more markers of the same rules.
 
 * ``V7.M8.AUX.2`` lies on the supply grid alone, since no signal uses M8.
-* The rules on M1 and the layers below it (``M1``, ``LIG``, ``LISD``, ``V0``) fire inside and
-  between the kit's cell layouts.
+* The rules on M1 and the layers below it (``M1``, ``LIG``, ``LISD``, ``V0`` and, in the 1 GHz
+  grade's sample, ``GATE``) fire inside and between the kit's cell layouts.
 * The other rules fall on vias and wire ends between M2 and M7.
 
 The SRAMs have no layout in the kit. The block's GDS holds their abstracts, and DRC and LVS took

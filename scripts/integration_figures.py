@@ -21,6 +21,7 @@ SHIFT_GROUPS = ("scan_",)
 # What each stock DRC rule asks, in the deck's terms. A rule that is not listed here stops the script,
 # so that a new class of marker is described before the chip team sees it.
 DRC_RULES = {
+    "GATE.S.1": "horizontal gate pitch other than exactly 54 nm",
     "V0.S.1": "spacing between V0 cuts",
     "LIG.S.4-5": "spacing between short LIG edges",
     "LIG.LISD.S.7": "corner spacing between LISD and LIG on different nets",
