@@ -79,7 +79,8 @@ The grades are pin-compatible, so either fits the same slot:
   GRADE=1ghz`` compares them with ``scripts/pin_compat.py``, which refuses a copy with one pin moved
   by one M5 track.
 * The M7 stripes reserved for the chip are the same, and both abstracts leave them open. The
-  obstructions inside the block differ, since the cells and wires under them do.
+  abstracts block every other layer over the whole block, so the two LEF files are byte-identical
+  (SHA-256 d0efe46b...).
 
 Timing and power differ:
 
@@ -91,8 +92,8 @@ Timing and power differ:
   integration figures (1 GHz grade)* gives the figures that the chip balances to.
 * Power on the bench workload at TT is 58.2 mW, against 52.3 mW. The SRAMs take 50.7 mW of it, as
   the targets scale their fixed power with the clock. The drop is 1.19% at most, against 1.07%.
-* The grade has more LVT cells (6,259 of 51,680, 12.1%) than the 900 MHz grade, so its leakage is
-  higher. *vblk_xlat 1 GHz grade record* gives the census and the leakage of both.
+* The grade has twice the LVT cells (6,259 of 51,680, against 3,141), and its standard cells leak
+  238 uW at SS against 199 uW. The SRAMs' 0.9 mW of leakage is the same in both grades.
 * The grade has its own 51 spare clusters, none used, every functional cell within 30 um of a full
   cluster. A metal-only change to it starts from its own routed database.
 

@@ -173,8 +173,8 @@ compatibility with the 900 MHz views among them. The abstract, pin order and tim
 in ``views/1ghz``.
 
 The table sets the grade's figures beside those of release 1.3, the 900 MHz grade. The 1.3 column
-comes from its release run (r32) and, for the Vt census and the clock trees, from the rebuilt
-1.3 layout (``10_eco.def`` 9f7008ca...). Slacks, power, leakage and drop are
+comes from its release run (r32), which r35 repeated figure for figure, and, for the Vt census,
+the clock trees and the cell leakage, from the rebuilt 1.3 layout (``10_eco.def`` 9f7008ca...). Slacks, power, leakage and drop are
 sign-off's, the tree figures the own clock tree check's (latest less earliest register arrival),
 and the Vt census ``make vt-area``.
 
@@ -199,9 +199,12 @@ and the Vt census ``make vt-area``.
    * - power, bench workload at TT
      - 58.2 mW (SRAMs 50.7 mW)
      - 52.3 mW (SRAMs 45.0 mW)
-   * - leakage at TT
+   * - leakage at TT, sign-off (all cells and SRAMs)
      - 0.924 mW
-     - from the release run, in *Release 1.4*
+     - 0.920 mW
+   * - standard-cell leakage, TT / SS
+     - 19.9 / 238.4 uW
+     - 16.1 / 199.3 uW
    * - RVT cells, count and area
      - 45,421, 9,885.0 um2
      - 47,025, 10,095.9 um2
@@ -247,16 +250,36 @@ Speed and leakage
 
 The grade doubles the LVT cells (6,259 against 3,141) and takes 71% more LVT area. Synthesis chose
 them for the deeper cones at 1.000 ns, and the repairs after the tree and on the extracted routes
-swapped more. Leakage at TT is 0.924 mW in the grade, under 2% of its power, which the SRAMs and the clock tree
-set. The 900 MHz grade's leakage comes from the release run and is compared in *Release 1.4*. Sign-off's power figure counts leakage at TT,
+swapped more. Sign-off's leakage at TT rises only from 0.920 to 0.924 mW, because the SRAMs' typical views carry
+902.3 uW of it in both grades. The standard cells alone (``make leakage``, the hand-off netlist at
+TT and SS) leak 19.9 uW against 16.1 uW at TT (+24%) and 238.4 uW against 199.3 uW at SS (+20%).
+That is the speed's cost in leakage: about a fifth more cell leakage, 39 uW at SS, for 11% more
+clock. Leakage stays under 2% of the block's power at TT, which the SRAMs and the clock tree set.
+The 900 MHz column comes from the release run's report (r35) and from the 900 MHz hand-off netlist,
+which is release 1.3's. Sign-off's power figure counts leakage at TT,
 and leakage at SS is several times higher, so the chip's worst-case budget scales with it.
 The unit picture counts 2,016 clock tree cells against 1,426, which was not broken down further.
 
 DRC by window
 -------------
 
-The window-by-window comparison with the 900 MHz grade's sample is made on the two grades' runs of
-the release run and recorded in *Release 1.4*.
+Sign-off's deck ran on 74 of the 368 windows in each grade, drawn by layout, so 67 tiles were
+sampled in both grades' runs of the release run (r35). ``scripts/drc_windows.py`` compares their
+stock markers tile by tile (``--before`` the 900 MHz grade's drc folder, ``--after`` the grade's):
+
+::
+
+    drc windows: 23 x 16 tiles, 74 sampled before, 74 after, 67 in both
+    total       36324    36389      +65
+    by rule: LIG.LISD.S.7 -220, LIG.S.4-5 +104, M1.S.2 +112, M4.S.3 -8, M4.S.4 -4, M4.S.5 -108, M5.S.5 +14, V0.S.1 -41, V5.M6.AUX.2 +216
+    sampled before only: 7 tiles, 4020 markers
+    sampled after only: 7 tiles, 3716 markers
+
+The common tiles hold 0.2% more markers, all in the stock classes, and no tile moves by more than
+151 markers (tile 5,8) either way, which follows the new placement of cells and vias. The grade's sample also
+holds 11 markers of ``GATE.S.1`` (the exact gate pitch) in tiles that only its run drew. Sign-off
+counts it among the classes that stock blocks break, and it judged no marker beyond them in either
+grade.
 
 Worst setup paths at SS
 -----------------------

@@ -37,3 +37,5 @@ r30,release,41680,9_final,98.7,0,10.1,0,0,0,10700.8,0.551,50166,release 1.2: mak
 r31,eco_1_3,41703,10_eco,98.7,0,10.1,0,0,0,10700.8,0.551,50166,metal-only ECO of two status map rows on the rebuilt 1.2 base (start check passed): 22 spares used and 44 nets routed with every other net held; SIGNOFF PASS with frozen equiv rtl and rebuilt; all own and hand-off checks pass; recorded in runs/signoff.csv
 r32,release,41703,10_eco,98.7,0,10.1,0,0,0,10700.8,0.551,50166,release 1.3: make signoff --release from a clean checkout of 0c239ff; 9_final DEF equal to release 1.2 and 10_eco DEF and GDS equal to r31; SIGNOFF PASS with lock frozen equiv rtl and rebuilt; spare check mask list and every own and hand-off check pass
 r33,grade_1ghz,42321,9_final,89.9,0,10.3,0,1,0,10813.6,0.555,51680,1 GHz grade: the 900 MHz flow and floorplan on rtl/ synthesized at 1.000 ns; placed trial +76.4 ps with ideal clocks (30 worst paths in runs/grade_1ghz_trial_paths.txt); routed without change; SIGNOFF PASS with setup +93.1 ps and hold +8.8 ps; recorded in runs/signoff.csv
+r35,release,41703,10_eco,98.7,0,10.1,0,0,0,10700.8,0.551,50166,release 1.4 (900 MHz grade): make signoff --release from a clean checkout of 099cd64; DEF and GDS equal to release 1.3; SIGNOFF PASS with lock frozen equiv rtl and rebuilt; every own spare and hand-off check passes
+r35,release_1ghz,42321,9_final,89.9,0,10.3,0,1,0,10813.6,0.555,51680,release 1.4 (1 GHz grade): the same run; DEF and GDS equal to r33; SIGNOFF PASS with lock equiv rtl rebuilt and record; every own spare and hand-off check passes and the LEF equals the 900 MHz LEF

@@ -53,7 +53,7 @@ OWN_FAULTS := fault-scan-enable fault-scan-length fault-reset fault-vt-netlist f
     fault-spare-count fault-spare-distance fault-spare-untied fault-spare-loaded fault-spare-chain fault-spare-resized \
     fault-spare-listed $(if $(GRADE),,$(ECO_FAULTS))
 
-.PHONY: vt-area own-checks own-checks-faults $(OWN_CHECKS) $(OWN_FAULTS) reset-x-rtl reset-x-netlist
+.PHONY: vt-area leakage own-checks own-checks-faults $(OWN_CHECKS) $(OWN_FAULTS) reset-x-rtl reset-x-netlist
 
 # Every check runs, and the target fails if any of them failed.
 own-checks:
@@ -118,6 +118,14 @@ vt-area: | $(CHECKS)
 	$(CHECK_PYTHON) scripts/vt_area.py --def $(FLOW)/$(FINAL_STAGE).def \
 	    --lef $(filter %_R_1x_220121a.lef %_L_1x_220121a.lef,$(KIT_LEFS)) > $(CHECKS)/vt_area.txt 2>&1; \
 	    status=$$?; cat $(CHECKS)/vt_area.txt; test $$status -eq 0
+
+# LEAKAGE
+# Leakage of the hand-off netlist by group at TT and SS, one timer run a corner.
+leakage: | $(CHECKS)
+	@failed=0; for corner in TT SS; do LIB_DIR=$(LIB_DIR) LEAKAGE_CORNER=$$corner LEAKAGE_NETLIST=$(CHECK_NETLIST) \
+	    LEAKAGE_DESIGN=$(DESIGN) timeout 600 sta -no_init -no_splash -exit scripts/leakage.tcl \
+	    > $(CHECKS)/leakage_$$corner.log 2>&1 || failed=1; grep -E '^(TT|SS|FAIL) ' $(CHECKS)/leakage_$$corner.log; done; \
+	    test $$failed -eq 0
 
 # OUTLINE AND STARTING UTILIZATION
 outline-check: | $(CHECKS)
