@@ -324,9 +324,10 @@ latency.
 The 1 GHz grade of release 1.4 times the same RTL at 1,000 ps with 30 ps of setup uncertainty, so
 the same cones have about 108 ps less, about 760 ps, or about 17 RVT or 22 LVT levels. Synthesis
 maps the deeper cones to LVT. On its layout (r33) the four risks measured: one overflowing track at
-global route and no router violation in the final routes, M4 33.4% in the channel and no wire inside the M7 stripes;
-+763.1 ps from the context SRAM's read pins, +577.1 ps from their register and +325.8 ps into the
-address pins; +94.1 ps and 21 levels on the tag search; and 7 cycles to the used-ring write.
+global route and no router violation in the final routes, M4 33.4% in the channel and no wire inside
+the M7 stripes; +763.1 ps from the context SRAM's read pins, +577.1 ps from their register and
++325.8 ps into the address pins; +94.1 ps and 21 levels on the tag search; and 7 cycles to the
+used-ring write.
 
 Unit notes
 ==========
