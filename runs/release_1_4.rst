@@ -50,6 +50,11 @@ the grade's final netlist equal to its synthesis and to the RTL. Each manifest n
 commit 099cd64 on a clean working tree and its grade's run. Nothing was open: the pending lists are
 empty and neither report lists an item that is not run.
 
+After the release run, ``make own-checks-faults`` and ``make handoff-check-faults`` ran for each
+grade in the project's own build folder, on the same layouts. Every planted fault was refused: 21
+own-check faults and 7 hand-off faults of the 900 MHz grade, and 17 own-check faults and 8 hand-off
+faults of the 1 GHz grade, whose new pin compatibility check refused an abstract with one pin moved.
+
 Figures
 =======
 
