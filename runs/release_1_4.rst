@@ -45,7 +45,7 @@ The 900 MHz grade is release 1.3 byte for byte: the rebuilt base (``216dc678...`
 the simulator's run time. The 1 GHz grade's final DEF (``cab6a68d...``) and GDS (``83f5c929...``)
 are byte-identical to those of r33, though every stage ran from an empty folder. Its LEF is
 byte-identical to the 900 MHz grade's (``d0efe46b...``), and so is its pin order (``19b1f0e7...``).
-The lock check read the grade's limits file from the shared copy, and ``equiv`` and ``rtl`` proved
+The lock check compared the grade's limits file with its locked copy and found it equal, and ``equiv`` and ``rtl`` proved
 the grade's final netlist equal to its synthesis and to the RTL. Each manifest names release 1.4,
 commit 099cd64 on a clean working tree and its grade's run. Nothing was open: the pending lists are
 empty and neither report lists an item that is not run.
