@@ -91,3 +91,34 @@ Third round
 10  The IR-drop share of the block has no number                low       goal of 1.5% per rail for the block;         ``signoff`` ir figure and goal (1.025%)
                                                                           the M8 mesh was made denser to meet it
 ==  ==========================================================  ========  ===========================================  ==========================================
+
+Compact derivative
+==================
+
+The floorplan of the compact derivative (section Compact derivative of *vblk_xlat floorplan, grid
+and timing*) changes the arrangement, so it was reviewed before layout by a reading of the
+requirements, the derivative's targets and that section alone, with the kit's LEF files for
+pitches and macro pins. No finding was rated high. Each fix is in the section, and the runs that
+cover the rows are recorded in *Compact derivative of the 900 MHz block*.
+
+==  ==========================================================  ========  ===========================================  ==========================================
+#   Failing case                                                Severity  Fix                                          Covered by
+==  ==========================================================  ========  ===========================================  ==========================================
+1   The drop was expected at the full layout's 1.07%, but the   medium    estimate restated at up to 1.42%; measured   ``signoff`` ir figure and goal of the
+    same current in a die 1.32 times smaller scales it to                 on the first routed trial, with more M7      derivative
+    about 1.42%, near the goal of 1.5%                                    and M9 straps if it exceeds 1.3%
+2   The final density of about 70% counted the soft-blocked     medium    quoted over the open rows (about 74%);       density map and ``check-floorplan``
+    channels; over the open rows it is 74%, and 85% with the              padding kept for global placement only;      utilization of each trial
+    placement padding, at the target density                              the east strip watched in the density map
+3   M2 has six tracks a row between the rails, so the band      low       track count corrected (1,631 after the       global-route usage per layer of each
+    has 864 M2 tracks, not 1,080                                          router's reserve); the buses take 55%        trial
+4   The clock entry was said to cross the SQ banks, but         low       text corrected                               pin order check of the derivative
+    core_clk enters 1.2 um west of them and pcie_clk over
+    the strip
+5   The pin channels lie 37 to 52 um from the lattice           low       stated: the stage adds clusters in the       ``spare-check`` of the derivative
+    clusters, so the stage adds clusters there, which the                 channels as in the full outline; the
+    outline did not count                                                 outline counts 51 clusters' area
+6   A third of the 70-track part period of M7 is 23.3 tracks,   low       24 tracks are blocked (rounded up), as the   ``m7-check`` of the derivative
+    and 23 would leave less than a third free                             grid script already does
+7   Each SQ bank has 521 pins with its clock, not 520           low       figure corrected; the channel is unchanged   none needed
+==  ==========================================================  ========  ===========================================  ==========================================

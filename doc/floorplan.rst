@@ -476,3 +476,186 @@ macro rows and orientations, the band, the halos, the pin edges and layers, the 
 M7 reservation, every scan chain from ``scan_in`` to ``scan_out`` with one clock and no crossing
 register at its end, and the ``scan_en`` tree. ``make check-floorplan-fault`` runs the same check on
 a copy of the DEF with the context SRAM turned by 180 degrees and passes only if the check refuses it.
+
+Compact derivative
+==================
+
+The compact derivative (``GRADE=compact``, level ``vblk_xlat_compact``) is the same netlist as the
+900 MHz grade, with the same constraints and the same ports on the same edges in the same order, in
+a die about a quarter smaller. The arrangement keeps what the full outline was built around:
+requests enter on the west edge and leave on the east edge, the SRAMs stand along the north and
+south edges with their pins facing the logic that uses them, and a strip along the east edge holds
+the pcie_clk logic and the crossings. The settings that differ are kept in ``flow/outlines.tcl``
+and chosen by ``FLOORPLAN``, which the Makefile sets from ``GRADE``.
+
+Outline
+-------
+
+The core is sized as the full one, at 70% instead of 52%, and this time it counts the spare
+cells with their ties (131.6 um2) as well:
+
+* core area = (9,654 + 131.6 + 7,325.6) / 0.70 = 24,445 um2
+* core width = sqrt(1.5 x 24,445) = 191.49 um, rounded up to 3,547 sites (191.538 um)
+* core height = width / 1.5 = 127.66 um, rounded up to 473 rows (127.710 um)
+* die = core plus the same margins (3.24 um west and east, 2.16 um north and south):
+  198.018 x 132.030 um = 26,144 um2, against 34,632 um2 for the full die
+
+The netlist at the head synthesizes to 9,657 um2 of cells after the scan swap, so the floorplan
+stage reports 69.4% without the spares and 69.9% with them.
+
+=============================  ===================  ===================
+Item                           Full outline         Compact
+=============================  ===================  ===================
+Core, um                       221.346 x 147.690    191.538 x 127.710
+Die, um                        227.826 x 152.010    198.018 x 132.030
+Die area, um2                  34,632               26,144
+Starting utilization           52% (no spares)      70% (with spares)
+Row area after halos, um2      23,774               15,544
+East strip                     40 um                32 um
+=============================  ===================  ===================
+
+Macros and the corridor
+-----------------------
+
+The macro rows keep their widths. The PRP row ends at the east strip as in the full outline. The
+SQ row stands 8 um back from the strip, and its east bank is mirrored to face the strip. The
+context SRAM moves west of the PRP row by a corridor.
+
+=================  ===============================  =====================  ==============
+Macro              x, um (die)                      y, um (die)            Orientation
+=================  ===============================  =====================  ==============
+PRP banks 0 to 3   75.87, 102.59, 119.31, 146.03    2.16 to 44.16          MY, R0, MY, R0
+SQ banks 0 and 1   76.25, 121.50                    83.04 to 129.84        MY, MY
+Context SRAM       47.14                            45.84 to 129.84        R0
+=================  ===============================  =====================  ==============
+
+The context SRAM is 84 um tall, two thirds of the compact core. Under it remain 41.7 um of rows,
+less than the PRP row's 42 um plus its halo. Placed straight beside the PRP row, as in the full
+outline, it would leave the region under it and the band between the rows touching only at a
+corner, with no row through which cells or M2 and M4 wires could pass from the west half into the
+band. It therefore stands 12 um west of the PRP row (``context_gap``). The corridor between them
+has 8 um of rows after the halos over the full core height. North of the band it continues as the
+12.4 um between the context SRAM and the SQ row.
+
+The context SRAM keeps its pins on its west side, toward the completion pipeline and the NoC
+port in the north-west. Its centre lies 52.3 um from the west core edge, inside the middle half of
+the core that the floorplan check asks for.
+
+The east strip is 32 um wide instead of 40. At the tree stage of the full layout the cells east of
+the macro rows' halo take 2,585 um2, 44% of that strip's rows. The same cells fill 67% of the
+compact strip's 3,835 um2, as much as the rest of the compact core.
+
+The SQ egress crossing holds 2,048 flops, and all 512 bits of an entry come out of the SQ banks
+toward it. In the full outline both banks face the channel between them, and the read data of
+both crosses the east bank on M6 or runs around it through the band. The compact band is 20 um
+lower, and the first trials (*Compact derivative of the 900 MHz block*) left the only global-route
+overflow at the east bank's pin column and in the band below it, with read nets of both banks
+among the sources. The east bank is therefore mirrored (``MY``) to face the strip, so that its own
+read data goes straight to the egress flops and only bank 0's crosses it. The row also stands
+8 um back from the strip, which gives the egress flops 40 um of strip (1,761 um2 of rows) beside
+the east bank, as in the full outline.
+
+The resulting regions and their rows are:
+
+==============================  ============================  ===========
+Region                          x, um (die)                   Rows, um2
+==============================  ============================  ===========
+West, full height               3.24 to 45.14                 5,347
+Under the context SRAM          45.14 to 65.86                862
+Corridor                        65.86 to 73.87                1,019
+Band, channels, beside macros   73.87 to 164.75               4,483
+East strip                      164.75 to 194.78              3,835
+==============================  ============================  ===========
+
+Band and channels
+-----------------
+
+The band between the rows falls from 58.9 um to 38.9 um (y = 44.16 to 83.04 um), 34.9 um of rows
+after the halos. It still carries the 512-bit SQ entry toward the SQ channel, the 256-bit list
+write toward the PRP channels and the completion fields from the east edge to the completion unit.
+Across its 144 rows it has 864 M2 tracks (six a row between the rails), 810 M4 and 607 M6
+tracks. The M6 straps take about 14% of M6, and the global router keeps half of M2 and a tenth of
+M4 and M6 for pin access, which leaves about 432 M2, 729 M4 and 470 M6 tracks, 1,631 in all. The
+three buses need about 900 (55%), and M6 also crosses both macro rows (656 tracks over the PRP row
+and 731 over the SQ row), since the macros block M1 to M4 only.
+
+The pin channels keep their widths, because the macros and their pins are unchanged: each PRP
+channel holds 2 x 139 pins in 10 um, the SQ channel 2 x 521 pins in 12 um (the clock pins
+included), with the soft placement blockages of the full outline.
+
+Pins
+----
+
+Every port keeps its edge, its layer pattern and its place in the order along the edge. Pins are
+spread over the core span of their edge as in the full outline, so the pitch shrinks with the edge:
+
+=====  =====  ============  ==========================================
+Edge   Pins   Edge length   Pitch per layer
+=====  =====  ============  ==========================================
+West   415    127.7 um      0.62 um (12.8 M4 or 9.6 M6 tracks)
+East   761    127.7 um      0.34 um (7.0 M4 or 5.2 M6 tracks)
+North  4      191.5 um
+South  33     191.5 um
+=====  =====  ============  ==========================================
+
+``core_clk`` enters the north edge at x = 83.0 um, above the middle of the core_clk region and
+over the west SQ bank, and ``pcie_clk`` at x = 178.8 um, above the middle of the strip. The
+core_clk net runs down over the bank on M5, which the macro leaves free.
+
+Placement
+---------
+
+The rows hold 15,544 um2, of which about 870 um2 lie in the soft-blocked pin channels, so 14,674 um2
+are open to placement. The netlist with its port buffers and spares takes about 9,800 um2 at global
+placement, 67% of the open rows, and the one-site padding on both sides of each cell (an average
+cell is 13.5 sites wide) raises that to about 77%. Global placement therefore runs at a target
+density of 0.85 instead of 0.55. The padding applies to global placement only. The legalization
+after the tree and after each repair packs without it, because the tree, repair and hold buffers
+add about 1,050 um2 in the full layout, which brings the open rows to about 74% at the end. The
+east strip starts at 67% of its rows and is the region to watch in the density map.
+
+Power grid, drop and M7
+-----------------------
+
+The grid keeps its layers, widths and pitches. M7 is reserved in the same way from the west die
+edge, so the compact die has 9 whole periods of 21.504 um and a part period of 4.482 um (70 tracks)
+at the east end, of which 24 tracks are blocked, the third rounded up. The M9 straps, the block's
+supply pins, follow the M7 straps, 9 pairs instead of 10.
+
+The block draws the same current in a die a quarter smaller, so the current per unit area and per
+M7 to M8 via stack rises by 34,632 / 26,144 = 1.32, and each M9 pair carries 1.11 times as much.
+Scaled with the area, the full layout's 1.07% becomes about 1.42%, against the block's goal of
+1.5%. The SRAMs draw about half of the power through the same local grid as before, so the real
+figure should lie below that. The drop is measured on the first routed trial, and if it exceeds
+1.3% the grid gets more M7 and M9 straps in the block's own two thirds of M7 before any further
+layout.
+
+Clock trees
+-----------
+
+The breakdown in *Clock trees of the two grades* shows that cells carry 85% of the full layout's
+core_clk insertion, and that every gated register sits two buffer levels below an ``ICGx1`` gate
+that drives one ``BUFx12``. The compact tree therefore aims below the full layout's 294 to 345 ps
+at SS by two changes, which scratch rebuilds of the full layout's tree showed to take about 30 ps
+off the latest register and 36 ps off the mean:
+
+* the 96 core_clk gates that clock 64 or more registers become ``ICGx8DC`` (LVT), which drive their
+  leaves with one level less;
+* the builder's skew bound is 30 ps instead of 25, which lets it balance with fewer levels.
+
+The wider gates are 2.59 um wide instead of 0.97 um, and the looser bound applies to pcie_clk too.
+The smaller core also shortens the net from the port to the root.
+
+Spares and scan
+---------------
+
+The spare stage runs unchanged. Its lattice at a pitch of at most 24.6 um gives 8 by 6 points at
+23.9 x 21.3 um in the compact core. Of them 28 lie in open rows, 10 move to a free place within
+half a pitch and 10 fall under a macro and are dropped, so about 38 lattice clusters remain before
+the stage adds its own for the points still farther than a pitch, as in the full outline. The pin
+channels lie 37 to 52 um from the nearest lattice cluster, so these extra clusters fall in the
+channels, one in each PRP channel and one or two in the SQ channel, where the full outline put
+four as well. The spare area of the compact layout is therefore about 42 clusters' worth, less than
+the 51 clusters (131.6 um2) that the outline counts. The 16
+scan chains keep their ports and their slicing from west to east, with chains 14 and 15 in the
+narrower strip.
