@@ -1,12 +1,15 @@
 DESIGN := vblk_xlat
 BUILD := build
 
-# SPEED GRADES
+# GRADES AND THE COMPACT DERIVATIVE
 # The 900 MHz grade is the default. GRADE=1ghz builds the 1 GHz grade of the same RTL, with its own
-# constraints, sign-off file and folders, which all carry the grade's name.
+# constraints, and GRADE=compact the compact derivative, which keeps the 900 MHz constraints in a
+# smaller outline. Each has its own sign-off file and folders, which all carry its name.
 GRADE ?=
-GRADES := 1ghz
+GRADES := 1ghz compact
 GRADE_SUFFIX := $(if $(GRADE),_$(GRADE))
+TIMING_SUFFIX := $(if $(filter 1ghz,$(GRADE)),_1ghz)
+export FLOORPLAN := $(if $(filter compact,$(GRADE)),compact,full)
 SIGNOFF_NAME := $(DESIGN)$(GRADE_SUFFIX)
 SIGNOFF_CONFIG := signoff/$(SIGNOFF_NAME).toml
 SIGNOFF_LIMITS := signoff/$(SIGNOFF_NAME).limits.toml
@@ -18,8 +21,8 @@ SYNTH := $(BUILD)/synth$(QUEUE_SUFFIX)$(GRADE_SUFFIX)
 FLOW := $(BUILD)/flow$(QUEUE_SUFFIX)$(GRADE_SUFFIX)
 KIT_DIR ?= $(FLOW_HOME)/platforms/asap7
 LIB_DIR := $(BUILD)/flow/lib
-SDC := constraints/func$(GRADE_SUFFIX).sdc
-LAYOUT_SDC := constraints/layout$(GRADE_SUFFIX).sdc
+SDC := constraints/func$(TIMING_SUFFIX).sdc
+LAYOUT_SDC := constraints/layout$(TIMING_SUFFIX).sdc
 NETLIST := $(SYNTH)/$(DESIGN).v
 SRAM_MASTERS := fakeram_256x64 fakeram_256x128 fakeram7_64x256
 SYNTH_THREADS := 4
@@ -54,7 +57,7 @@ export KIT_DIR LIB_DIR SDC LAYOUT_NETLIST ECO_SCRIPTS FINAL_STAGE
 export ECO_NETLIST := $(NETLIST)
 export FLOW_DIR := $(FLOW)
 
-.PHONY: all synth signoff-grade ci-grades bench-ratio worst-paths eco-timing status-run floorplan place cts global-route route finish gds layout handoff eco picture check-floorplan check-floorplan-fault equivalence early ci-flow ci bench model signoff mutant-proofs mutant-proofs-fault FORCE
+.PHONY: all synth signoff-grade ci-grades bench-ratio worst-paths congestion-map wire-lengths eco-timing status-run floorplan place cts global-route route finish gds layout handoff eco picture check-floorplan check-floorplan-fault equivalence early ci-flow ci bench model signoff mutant-proofs mutant-proofs-fault FORCE
 all: place
 
 include tools/tools.mk
@@ -124,8 +127,12 @@ $(addprefix $(BASE_RTL_DIR)/,$(RTL)): $(BASE_RTL_DIR)/files.txt ;
 # LAYOUT
 # The layout stages read their own constraints, the functional ones with scan_en free.
 # $(call stage_rule,NAME,SCRIPT,INPUTS)
+$(FLOW)/floorplan.txt: FORCE | $(FLOW)
+	@echo "FLOORPLAN=$(FLOORPLAN)" > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
 define stage_rule
-$(eval $(call sum_rule,$(FLOW)/$(1).sum,flow/common.tcl $(2) $(3) $(LAYOUT_SDC)))
+$(eval $(call sum_rule,$(FLOW)/$(1).sum,flow/common.tcl flow/outlines.tcl $(FLOW)/floorplan.txt $(2) $(3) $(LAYOUT_SDC)))
 $(FLOW)/$(1).odb: $(FLOW)/$(1).sum
 	SDC=$(LAYOUT_SDC) $$(call layout_stage,$(2),$(FLOW)/$(1).log)
 endef
@@ -165,7 +172,7 @@ ECO_STEPS := flow/eco.tcl flow/eco_route.tcl flow/eco_splice.py flow/eco_finish.
 $(FLOW)/10_eco_parameters.txt: FORCE | $(FLOW)
 	@echo "ECO_CLOCK_SPACING=$(ECO_CLOCK_SPACING)" > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-$(eval $(call sum_rule,$(FLOW)/10_eco.sum,flow/common.tcl $(ECO_STEPS) $(FLOW)/9_final.start $(FLOW)/9_final.odb \
+$(eval $(call sum_rule,$(FLOW)/10_eco.sum,flow/common.tcl flow/outlines.tcl $(FLOW)/floorplan.txt $(ECO_STEPS) $(FLOW)/9_final.start $(FLOW)/9_final.odb \
     $(ECO_SCRIPTS) $(ECO)/status_cone_spares.v $(ECO)/status_cone_ports.txt $(LAYOUT_SDC) $(FLOW)/10_eco_parameters.txt))
 $(FLOW)/10_eco.odb: $(FLOW)/10_eco.sum
 	SDC=$(LAYOUT_SDC) $(call layout_stage,flow/eco.tcl,$(FLOW)/10_eco.log)
@@ -198,6 +205,22 @@ worst-paths: $(FLOW)/$(WORST_STAGE).odb scripts/worst_paths.tcl
 	    WORST_SPEF=$(WORST_SPEF) SDC=$(WORST_SDC) \
 	    $(call layout_stage,scripts/worst_paths.tcl,$(FLOW)/worst_$(WORST_STAGE).log)
 	tail -n 12 $(FLOW)/worst_$(WORST_STAGE).txt
+
+# A map of the global routes' use of each gcell, from the guides of a routed stage, with the use
+# of each layer. The guides count wires only roughly, so the map shows where, not how much.
+CONGESTION_STAGE ?= 8_1_global_route
+congestion-map: $(FLOW)/$(CONGESTION_STAGE).odb scripts/write_guides.tcl scripts/congestion_map.py
+	GUIDE_STAGE=$(CONGESTION_STAGE) GUIDE_FILE=$(FLOW)/$(CONGESTION_STAGE).guide \
+	    $(call layout_stage,scripts/write_guides.tcl,$(FLOW)/$(CONGESTION_STAGE)_guides.log)
+	python3 scripts/congestion_map.py --guides $(FLOW)/$(CONGESTION_STAGE).guide --def $(FLOW)/$(CONGESTION_STAGE).def \
+	    --tech-lef $(KIT_DIR)/lef/asap7_tech_1x_201209.lef --macro-lef $(addprefix $(KIT_DIR)/lef/,$(addsuffix .lef,$(SRAM_MASTERS))) \
+	    --adjust-from flow/global_route.tcl --out $(FLOW)/$(CONGESTION_STAGE)_congestion.png \
+	    > $(FLOW)/$(CONGESTION_STAGE)_congestion.txt
+	cat $(FLOW)/$(CONGESTION_STAGE)_congestion.txt
+
+# Routed wire of the signal and clock nets per layer in the final layout.
+wire-lengths: $(FLOW)/$(FINAL_STAGE).odb scripts/wire_lengths.py
+	python3 scripts/wire_lengths.py $(DESIGN)$(GRADE_SUFFIX)=$(FLOW)/$(FINAL_STAGE).def | tee $(FLOW)/wire_lengths.txt
 
 floorplan: $(FLOW)/4_power.odb
 place: $(FLOW)/6_scan_stitch.odb
@@ -266,7 +289,7 @@ $(HANDOFF)/$(DESIGN).spef: $(FLOW)/$(FINAL_STAGE).odb flow/handoff.tcl $(SDC)
 $(HANDOFF)/views.sdc: $(SDC) constraints/func.sdc
 	mkdir -p $(HANDOFF)
 	{ grep -v -e 'set_driving_cell' -e '^source \[file join' $(SDC); \
-	    $(if $(GRADE),grep -v 'set_driving_cell' constraints/func.sdc;) } > $@
+	    $(if $(TIMING_SUFFIX),grep -v 'set_driving_cell' constraints/func.sdc;) } > $@
 
 $(HANDOFF)/$(DESIGN)_%.lib: $(HANDOFF)/$(DESIGN).spef $(HANDOFF)/views.sdc flow/timing_view.tcl
 	VIEW_CORNER=$(shell echo $* | tr a-z A-Z) $(call layout_stage,flow/timing_view.tcl,$(HANDOFF)/view_$*.log)
@@ -329,7 +352,7 @@ model:
 # CONTINUOUS INTEGRATION
 # The bench, its coverage and its mutants on the RTL, then the flow through placement with its checks, proof
 # and early sign-off, and the proofs of the mutants that change no output. Each grade runs the bench
-# at its own core period and places its own layout.
+# at its own core period and places its own layout, and the compact derivative places its own.
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
 
@@ -378,13 +401,16 @@ $(STATUS_RUN):
 
 ci: bench status-run ci-flow mutant-proofs $(if $(GRADE),,ci-grades)
 
+# The compact derivative runs the 900 MHz bench, so only its own flow runs here.
 ci-grades: bench-ratio
-	for grade in $(GRADES); do $(MAKE) --no-print-directory GRADE=$$grade bench ci-flow || exit 1; done
+	$(MAKE) --no-print-directory GRADE=1ghz bench ci-flow
+	$(MAKE) --no-print-directory GRADE=compact ci-flow
 
 # SIGN-OFF
 # Outside CI: the layout to GDS, the hand-off views, the whole sign-off run and the own checks.
 # SIGNOFF_FLAGS passes --release or --record to the run.
-# Without GRADE, both grades run, one after the other, and the target fails if either failed.
+# Without GRADE, both grades and the compact derivative run, one after the other, and the target fails
+# if any of them failed.
 SIGNOFF_FLAGS ?=
 signoff-grade: layout handoff $(NETLIST)
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
@@ -396,7 +422,7 @@ ifeq ($(GRADE),)
 signoff:
 	@failed=""; $(MAKE) --no-print-directory signoff-grade || failed=" 900mhz"; \
 	for grade in $(GRADES); do $(MAKE) --no-print-directory GRADE=$$grade signoff-grade || failed="$$failed $$grade"; done; \
-	if [ -n "$$failed" ]; then echo "sign-off failed for the grades:$$failed"; exit 1; fi; echo "sign-off: both grades done"
+	if [ -n "$$failed" ]; then echo "sign-off failed for:$$failed"; exit 1; fi; echo "sign-off: every configuration done"
 else
 signoff: signoff-grade
 endif

@@ -3,6 +3,7 @@ set kit $::env(KIT_DIR)
 set lib_dir $::env(LIB_DIR)
 set flow_dir $::env(FLOW_DIR)
 set sram_masters {fakeram_256x64 fakeram_256x128 fakeram7_64x256}
+source [file dirname [info script]]/outlines.tcl
 
 # Options that only the installed router takes come from its own hook file, if the make include names one.
 set hold_repair_options {}

@@ -28,20 +28,32 @@ foreach inst [$block getInsts] {
 # from synthesis in RVT, which speeds up more than LVT at the fast corner, so they are swapped to
 # their LVT twins and the whole clock path has one threshold voltage.
 set lvt_gates 0
+set wide_gates 0
+set wide_gate [dict get $outline wide_gate]
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {![regexp {^(ICG\w+_ASAP7_75t)_R$} [$master getName] -> stem]} continue
-    $inst swapMaster [[ord::get_db] findMaster ${stem}_L]
+    set twin ${stem}_L
+    # In the compact layout a core_clk gate of many registers drives its leaves with one buffer level
+    # less when it is wider, which takes about 30 ps off the tree at SS.
+    if {$wide_gate ne "" && [[$inst findITerm CLK] getNet] ne "NULL"
+        && [[[$inst findITerm CLK] getNet] getName] eq "core_clk"
+        && [[[$inst findITerm GCLK] getNet] getITermCount] - 1 >= [dict get $outline wide_gate_registers]} {
+        set twin $wide_gate
+        incr wide_gates
+    }
+    $inst swapMaster [[ord::get_db] findMaster $twin]
     incr lvt_gates
 }
-puts "clock gates in LVT: $lvt_gates"
+puts "clock gates in LVT: $lvt_gates, $wide_gates of them as $wide_gate"
+if {$wide_gates} { detailed_placement }
 
 # TREES
 # Clock wires are estimated as M5, where the trunks run, and the tree is built of LVT buffers, which
 # keep the insertion delay and with it the 5% derate on unshared clock paths small.
 set_wire_rc -clock -layer M5
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
-    -max_skew 25 -apply_ndr root_only
+    -max_skew [dict get $outline tree_max_skew] -apply_ndr root_only
 
 # Once they are sinks of the tree, the spare flops are kept from repair like the other spares.
 set_dont_touch [get_cells spare_*_flop_*]

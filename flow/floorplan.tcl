@@ -30,13 +30,14 @@ foreach inst [$block getInsts] {
 }
 
 # OUTLINE
-# A 3:2 core, wide west to east, at 52% utilization by cells and macros. The outline is fixed at
-# RTL freeze: the frozen netlist (22 queues, 9,654 um2 of scan cells and 7,326 um2 of macros)
-# gave 4,099 sites by 547 rows, and the die stays so while the netlist moves under later repair.
+# A 3:2 core, wide west to east. The full outline is fixed at RTL freeze at 52% utilization by cells
+# and macros: the frozen netlist (22 queues, 9,654 um2 of scan cells and 7,326 um2 of macros) gave
+# 4,099 sites by 547 rows, and the die stays so while the netlist moves under later repair. The
+# compact outline counts the spares too (131.6 um2) at 70%, which gives 3,547 sites by 473 rows.
 set site_width 0.054
 set row_height 0.270
-set sites 4099
-set rows 547
+set sites [dict get $outline sites]
+set rows [dict get $outline rows]
 if {[info exists ::env(CORE_SITES)]} {
     set sites $::env(CORE_SITES)
     set rows $::env(CORE_ROWS)
@@ -55,14 +56,14 @@ initialize_floorplan -site asap7sc7p5t \
     -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
 source $kit/openRoad/make_tracks.tcl
 
-set outline [open $flow_dir/outline.txt w]
-puts $outline [format "cell_area_um2 %.1f" $cell_area]
-puts $outline [format "macro_area_um2 %.1f" $macro_area]
-puts $outline [format "core_um %.3f %.3f" $core_width $core_height]
-puts $outline [format "die_um %.3f %.3f" $die_width $die_height]
-puts $outline "core_sites_rows $sites $rows"
-puts $outline [format "utilization %.3f" [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]]
-close $outline
+set report [open $flow_dir/outline.txt w]
+puts $report [format "cell_area_um2 %.1f" $cell_area]
+puts $report [format "macro_area_um2 %.1f" $macro_area]
+puts $report [format "core_um %.3f %.3f" $core_width $core_height]
+puts $report [format "die_um %.3f %.3f" $die_width $die_height]
+puts $report "core_sites_rows $sites $rows"
+puts $report [format "utilization %.3f" [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]]
+close $report
 
 # MACROS
 # Each memory is found by its master and its unit's instance path, banks in name order.
@@ -89,7 +90,7 @@ set core_north [expr {$margin_y + $core_height}]
 
 # Macro pins face a shared channel in pairs: the west macro of a pair is mirrored (MY) so that its
 # pins look east. The channels are wide enough for each pair's pins to leave on M3 and M5.
-set strip_width 40.0
+set strip_width [dict get $outline strip_width]
 set prp_channel 10.0
 set sq_channel 12.0
 set small_width 16.72
@@ -116,16 +117,24 @@ foreach bank $prp_banks orient {MY R0 MY R0} gap [list $prp_channel 0 $prp_chann
 }
 
 # SQ buffer, north edge: [bank 0 MY] channel [bank 1 R0]
-set sq_west [snap_down [expr {$macro_east - 2 * $sq_width - $sq_channel}] $site_width]
+# In the compact core the band is too low to carry the read data of both banks around the east
+# bank, so the east bank is mirrored to face the strip and only bank 0's data crosses it. The row
+# also stands back from the strip, so the 2,048 flops of the SQ egress crossing keep the full strip
+# width beside it.
+set sq_west [snap_down [expr {$macro_east - [dict get $outline sq_setback] - 2 * $sq_width - $sq_channel}] $site_width]
 set y [snap [expr {$core_north - $sq_height}] 0.048]
 if {$y + $sq_height > $core_north} { set y [expr {$y - 0.048}] }
 place_macro -macro_name [lindex $sq_banks 0] -location [list $sq_west $y] -orientation MY -exact
 set x [expr {$sq_west + $sq_width + $sq_channel}]
-place_macro -macro_name [lindex $sq_banks 1] -location [list $x $y] -orientation R0 -exact
+place_macro -macro_name [lindex $sq_banks 1] -location [list $x $y] -orientation [dict get $outline sq_east_orient] -exact
 
 # Context SRAM, north edge near the middle, pins facing west to the completion pipeline. It stays
-# west of both macro rows, so the west-to-east band is not narrowed below it.
-set context_east [expr {min(($core_west + $core_east) / 2 + $context_width / 2, $prp_west, $sq_west)}]
+# west of both macro rows, so the west-to-east band is not narrowed below it. In the compact core
+# the rows beneath it are lower than the PRP row, so a corridor between the two keeps the west
+# half joined to the band.
+set context_gap [dict get $outline context_gap]
+set context_east [expr {min(($core_west + $core_east) / 2 + $context_width / 2, $prp_west - $context_gap,
+    $sq_west - $context_gap)}]
 set x [snap [expr {$context_east - $context_width}] $site_width]
 if {$x + $context_width > $context_east} { set x [expr {$x - $site_width}] }
 set y [snap [expr {$core_north - $context_height}] 0.048]

@@ -66,7 +66,7 @@ spread $sqe east {M4 M6} $second $core_north
 # NORTH EDGE, CLOCKS AND RESETS
 # Each clock enters above the middle of its registers: core_clk over the west and centre,
 # pcie_clk over the east strip.
-set strip_west [expr {$core_east - 40.0}]
+set strip_west [expr {$core_east - [dict get $outline strip_width]}]
 set core_middle [expr {($core_west + $strip_west) / 2}]
 set strip_middle [expr {($strip_west + $core_east) / 2}]
 place_pin -pin_name core_clk -layer M5 -location [list $core_middle $die_north] -force_to_die_boundary

@@ -14,6 +14,6 @@ buffer_ports -buffer_cell BUFx4_ASAP7_75t_R
 # GLOBAL PLACEMENT
 # Cells fill a little over half of the room between the macros, which keeps each unit close to its
 # edge pins and leaves the band between the macro rows free for the buses.
-global_placement -timing_driven -density 0.55 -pad_left 1 -pad_right 1 -random_seed 1
+global_placement -timing_driven -density [dict get $outline place_density] -pad_left 1 -pad_right 1 -random_seed 1
 
 save_stage 5_global_place

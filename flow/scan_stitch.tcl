@@ -247,7 +247,7 @@ set_dont_touch [get_cells [lmap buffer $port_buffers { $buffer getName }]]
 
 # PLACEMENT OF THE NEW CELLS
 global_connect
-global_placement -incremental -timing_driven -density 0.55 -pad_left 1 -pad_right 1 -random_seed 1
+global_placement -incremental -timing_driven -density [dict get $outline place_density] -pad_left 1 -pad_right 1 -random_seed 1
 
 # A legal placement lets the keep-out and tap checks read the real cell positions.
 detailed_placement

@@ -3,6 +3,7 @@ set flow_dir $::env(FLOW_DIR)
 set def_file $flow_dir/6_scan_stitch.def
 if {[info exists ::env(CHECK_DEF)]} { set def_file $::env(CHECK_DEF) }
 source [file dirname [info script]]/../flow/netlist_queries.tcl
+source [file dirname [info script]]/../flow/outlines.tcl
 
 read_lef $kit/lef/asap7_tech_1x_201209.lef
 read_lef $kit/lef/asap7sc7p5t_28_R_1x_220121a.lef
@@ -48,14 +49,17 @@ foreach inst [$block getInsts] {
     }
 }
 set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
-# The outline is set at 52% for the scan netlist; placement buffers may add a few points.
-if {$utilization < 0.50 || $utilization > 0.60} { fail [format "utilization %.1f%% outside 50 to 60%%" [expr {100 * $utilization}]] } else {
+# The outline is set at 52% (compact 70%) for the scan netlist; placement buffers may add a few points.
+lassign [dict get $outline utilization] low high
+if {$utilization < $low || $utilization > $high} {
+    fail [format "utilization %.1f%% outside %.0f to %.0f%%" [expr {100 * $utilization}] [expr {100 * $low}] [expr {100 * $high}]]
+} else {
     pass [format "utilization %.1f%% (cells %.0f um2, macros %.0f um2)" [expr {100 * $utilization}] $cell_area $macro_area]
 }
 
 # MACROS
 # Expected place of each memory: edge, orientation in pin order west to east.
-set strip_west [expr {$core_east - 40.0}]
+set strip_west [expr {$core_east - [dict get $outline strip_width]}]
 proc macros_of {master unit} {
     set found {}
     foreach inst [[ord::get_db_block] getInsts] {
@@ -83,7 +87,7 @@ set context [macros_of fakeram_256x128 u_request]
 set sq [macros_of fakeram7_64x256 u_sq_buffer]
 set prp [macros_of fakeram_256x64 u_prp_pool]
 check_row "context SRAM" $context {R0} north
-check_row "SQ buffer" $sq {MY R0} north
+check_row "SQ buffer" $sq [list MY [dict get $outline sq_east_orient]] north
 check_row "PRP pool" $prp {MY R0 MY R0} south
 if {[llength $macros] != 7} { fail "[llength $macros] macros in the layout, expected 7" }
 
@@ -93,13 +97,19 @@ set band_high $core_north
 foreach inst $prp { set band_low [expr {max($band_low, [um [[$inst getBBox] yMax]])}] }
 foreach inst $sq { set band_high [expr {min($band_high, [um [[$inst getBBox] yMin]])}] }
 set band [expr {$band_high - $band_low}]
-if {$band < 40.0} { fail [format "band between the macro rows is %.1f um" $band] } else { pass [format "band between the macro rows %.1f um" $band] }
+if {$band < [dict get $outline band_min]} { fail [format "band between the macro rows is %.1f um" $band] } else { pass [format "band between the macro rows %.1f um" $band] }
 if {[llength $context] == 1} {
     set box [[lindex $context 0] getBBox]
     set middle [expr {([um [$box xMin]] + [um [$box xMax]]) / 2 - $core_west}]
     if {$middle < $core_width / 4 || $middle > 3 * $core_width / 4} { fail [format "context SRAM centre %.1f um from the west edge" $middle] }
     foreach inst $prp {
         if {[um [[$inst getBBox] xMin]] < [um [$box xMax]] - 0.01} { fail "context SRAM stands over the PRP row" }
+    }
+    set gap [expr {[um [[[lindex $prp 0] getBBox] xMin]] - [um [$box xMax]]}]
+    if {$gap < [dict get $outline context_gap] - 0.01} {
+        fail [format "corridor between the context SRAM and the PRP row is %.1f um" $gap]
+    } elseif {[dict get $outline context_gap] > 0} {
+        pass [format "corridor between the context SRAM and the PRP row %.1f um" $gap]
     }
 }
 

@@ -128,9 +128,11 @@ leakage: | $(CHECKS)
 	    test $$failed -eq 0
 
 # OUTLINE AND STARTING UTILIZATION
+# The compact derivative's outline counts the spare cells and their ties at 70%.
+OUTLINE_OPTIONS := $(if $(filter compact,$(GRADE)),--utilization 70 --spares-def $(SPARE_STAGE_DEF))
 outline-check: | $(CHECKS)
 	python3 scripts/outline_check.py --start-def $(CHECK_START_DEF) --final-def $(CHECK_DEF) --lef $(KIT_LEFS) \
-	    > $(CHECKS)/outline.log 2>&1; status=$$?; cat $(CHECKS)/outline.log; test $$status -eq 0
+	    $(OUTLINE_OPTIONS) > $(CHECKS)/outline.log 2>&1; status=$$?; cat $(CHECKS)/outline.log; test $$status -eq 0
 
 # M7 RESERVATION
 m7-check: | $(CHECKS)
@@ -231,7 +233,7 @@ fault-outline: | $(CHECKS)/faults
 	awk '/^DIEAREA/ { print "DIEAREA ( " $$3 " " $$4 " ) ( " $$8 " " $$7 " ) ;"; next } { print }' \
 	    $(CHECK_DEF) > $(CHECKS)/faults/outline.def
 	python3 scripts/outline_check.py --start-def $(CHECK_START_DEF) --final-def $(CHECKS)/faults/outline.def \
-	    --lef $(KIT_LEFS) > $(CHECKS)/faults/$@.log 2>&1; status=$$?; \
+	    --lef $(KIT_LEFS) $(OUTLINE_OPTIONS) > $(CHECKS)/faults/$@.log 2>&1; status=$$?; \
 	    $(call refused,$@,final die is not wider west to east)
 
 # The core of the starting layout loses its top 20 rows.
@@ -241,7 +243,7 @@ fault-start-utilization: | $(CHECKS)/faults
 	    > $(CHECKS)/faults/start.def
 	! cmp -s $(CHECK_START_DEF) $(CHECKS)/faults/start.def
 	python3 scripts/outline_check.py --start-def $(CHECKS)/faults/start.def --final-def $(CHECK_DEF) \
-	    --lef $(KIT_LEFS) > $(CHECKS)/faults/$@.log 2>&1; status=$$?; $(call refused,$@,starting utilization)
+	    --lef $(KIT_LEFS) $(OUTLINE_OPTIONS) > $(CHECKS)/faults/$@.log 2>&1; status=$$?; $(call refused,$@,starting utilization)
 
 # One signal net gets an M7 wire in the first reserved stripe, ahead of its own routing if it has any.
 fault-m7: | $(CHECKS)/faults

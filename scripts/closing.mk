@@ -28,13 +28,13 @@ CLOSING_RST_CHECK := import docutils.core, sys; \
 .PHONY: closing-figures closing-figures-fault
 
 # The own timer runs must read the layout, constraints and libraries that sign-off read.
-CLOSING_SDC := $(addprefix constraints/,$(addsuffix $(GRADE_SUFFIX).sdc,$(CLOSING_MODES)))
+CLOSING_SDC := $(addprefix constraints/,$(addsuffix $(TIMING_SUFFIX).sdc,$(CLOSING_MODES)))
 CLOSING_SCRIPTS = $(foreach mode,$(CLOSING_MODES),$(foreach corner,$(CLOSING_CORNERS),\
     $(CLOSING_SIGNOFF)/timing/$(mode)/$(corner)/sta.tcl))
 $(CLOSING_OUT)/inputs.ok: $(CLOSING_REPORT) $(CLOSING_DEF) $(CLOSING_SDC) $(CLOSING_SCRIPTS)
 	mkdir -p $(CLOSING_OUT)/timing
 	$(CLOSING_PYTHON) scripts/closing_paths.py inputs --report $(CLOSING_REPORT) --def $(CLOSING_DEF) \
-	    --config $(SIGNOFF_CONFIG) --suffix=$(GRADE_SUFFIX) \
+	    --config $(SIGNOFF_CONFIG) --suffix=$(TIMING_SUFFIX) \
 	    --sdc $(CLOSING_SDC) --signoff $(CLOSING_SIGNOFF) --corners $(CLOSING_CORNERS) --out $(CLOSING_OUT)/timing
 	touch $@
 
@@ -43,9 +43,9 @@ $(CLOSING_OUT)/inputs.ok: $(CLOSING_REPORT) $(CLOSING_DEF) $(CLOSING_SDC) $(CLOS
 # $(call closing_run,MODE,CORNER)
 define closing_run
 $(CLOSING_OUT)/timing/$(1)_$(2)/figures.txt: $(CLOSING_OUT)/inputs.ok $(CLOSING_SIGNOFF)/parasitics/$(2).spef \
-    constraints/$(1)$(GRADE_SUFFIX).sdc scripts/closing_timing.tcl
+    constraints/$(1)$(TIMING_SUFFIX).sdc scripts/closing_timing.tcl
 	KIT_DIR=$(KIT_DIR) CLOSING_DEF=$(CLOSING_DEF) CLOSING_SPEF=$(CLOSING_SIGNOFF)/parasitics/$(2).spef \
-	    CLOSING_SDC=constraints/$(1)$(GRADE_SUFFIX).sdc CLOSING_LIBS=$(CLOSING_OUT)/timing/$(1)_$(2).libs \
+	    CLOSING_SDC=constraints/$(1)$(TIMING_SUFFIX).sdc CLOSING_LIBS=$(CLOSING_OUT)/timing/$(1)_$(2).libs \
 	    CLOSING_RUN=$(CLOSING_OUT)/timing/$(1)_$(2) \
 	    timeout 1800 $(CLOSING_OPENROAD) scripts/closing_timing.tcl > $(CLOSING_OUT)/timing/$(1)_$(2).log 2>&1 \
 	    || (grep -h -e FAIL -e Error $(CLOSING_OUT)/timing/$(1)_$(2).log | tail -5; exit 1)

@@ -67,15 +67,15 @@ $(FIGURES_WORK)/lib/libraries.sum: $(LIB_DIR)/libraries.sum
 # The sum file changes only when an input does.
 $(FIGURES_WORK)/inputs.sum: integration-inputs
 	@mkdir -p $(FIGURES_WORK)
-	@sha256sum $(FIGURES_NETLIST) $(FIGURES_SPEF) scripts/integration_timing.tcl constraints/func$(GRADE_SUFFIX).sdc \
-	    constraints/shift$(GRADE_SUFFIX).sdc > $@.new || (rm -f $@.new; exit 1)
+	@sha256sum $(FIGURES_NETLIST) $(FIGURES_SPEF) scripts/integration_timing.tcl constraints/func$(TIMING_SUFFIX).sdc \
+	    constraints/shift$(TIMING_SUFFIX).sdc > $@.new || (rm -f $@.new; exit 1)
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # One timer run a mode and corner, on the hand-off netlist and parasitics. Only the functional runs
 # measure the clock arrival.
 $(FIGURES_WORK)/timing_%.txt: $(FIGURES_WORK)/lib/libraries.sum $(FIGURES_WORK)/inputs.sum
 	LIB_DIR=$(FIGURES_WORK)/lib FIGURES_NETLIST=$(FIGURES_NETLIST) FIGURES_SPEF=$(FIGURES_SPEF) DESIGN=$(DESIGN) \
-	    FIGURES_SDC=constraints/$(word 1,$(subst _, ,$*))$(GRADE_SUFFIX).sdc FIGURES_CORNER=$(word 2,$(subst _, ,$*)) \
+	    FIGURES_SDC=constraints/$(word 1,$(subst _, ,$*))$(TIMING_SUFFIX).sdc FIGURES_CORNER=$(word 2,$(subst _, ,$*)) \
 	    FIGURES_CLOCKS=$(if $(filter func_%,$*),1,0) \
 	    timeout 1200 sta -no_init -no_splash -threads 1 -exit scripts/integration_timing.tcl > $@.log 2>&1; \
 	    status=$$?; grep -E '^(corner|FAIL|Error|timing figures)' $@.log; \
@@ -85,9 +85,9 @@ $(FIGURES_WORK)/timing_%.txt: $(FIGURES_WORK)/lib/libraries.sum $(FIGURES_WORK)/
 # $(call integration_figures,SKEW,CHAINS,PAGE)
 integration_figures = $(INTEGRATION_PYTHON) scripts/integration_figures.py --report $(FIGURES_REPORT) \
     --def $(FIGURES_DEF) --netlist $(FIGURES_NETLIST) --pins $(FIGURES_PINS) --chains $(2) --skew $(1) \
-    --drc $(FIGURES_DRC) --func-sdc constraints/func$(GRADE_SUFFIX).sdc --shift-sdc constraints/shift$(GRADE_SUFFIX).sdc \
+    --drc $(FIGURES_DRC) --func-sdc constraints/func$(TIMING_SUFFIX).sdc --shift-sdc constraints/shift$(TIMING_SUFFIX).sdc \
     --timing $(foreach run,$(FIGURES_RUNS),$(subst _,:,$(run))=$(FIGURES_WORK)/timing_$(run).txt) --out $(3) \
-    $(if $(filter 1ghz,$(GRADE)),--grade '1 GHz')
+    $(if $(filter 1ghz,$(GRADE)),--grade '1 GHz') $(if $(filter compact,$(GRADE)),--derivative compact)
 
 integration-figures: $(FIGURES_TIMING)
 	$(call integration_figures,$(FIGURES_SKEW),$(FIGURES_CHAINS),$(FIGURES_PAGE))

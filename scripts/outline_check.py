@@ -54,7 +54,8 @@ def read_def(path):
             elif line.startswith("END COMPONENTS"):
                 in_components = False
             elif in_components and line.lstrip().startswith("- "):
-                components.append(line.split()[2])
+                words = line.split()
+                components.append((words[1], words[2]))
     if units is None or die is None or not rows:
         raise SystemExit("outline check: %s lacks units, die area or rows" % path)
     return units, die, rows, components
@@ -81,9 +82,11 @@ def main():
     parser.add_argument("--ratio-tolerance", type=float, default=0.005)
     parser.add_argument("--utilization", type=float, default=52.0)
     parser.add_argument("--utilization-tolerance", type=float, default=0.5)
+    parser.add_argument("--spares-def", help="count the spare cells and ties of this layout into the start")
     options = parser.parse_args()
     failures = []
-    for path in [options.start_def, options.final_def] + options.lef:
+    for path in [options.start_def, options.final_def] + options.lef + \
+            ([options.spares_def] if options.spares_def else []):
         if not os.path.isfile(path):
             failures.append("%s is missing" % path)
     if failures:
@@ -106,7 +109,13 @@ def main():
     cell_area = macro_area = 0.0
     taps = 0
     unknown = set()
-    for master in components:
+    spares = []
+    if options.spares_def:
+        spares = [(name, master) for name, master in read_def(options.spares_def)[3] if name.startswith("spare_")]
+        if not spares:
+            failures.append("%s holds no spare cell" % options.spares_def)
+    spare_area = 0.0
+    for name, master in components + spares:
         if master not in sizes:
             unknown.add(master)
             continue
@@ -117,12 +126,14 @@ def main():
             taps += 1
         else:
             cell_area += width * height
+            if name.startswith("spare_"):
+                spare_area += width * height
     if unknown:
         failures.append("no LEF size for %s" % ", ".join(sorted(unknown)[:5]))
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     utilization = 100.0 * (cell_area + macro_area) / core_area
-    print("start: cells %.1f um2, macros %.1f um2, core %.1f um2, %d physical-only cells left out"
-          % (cell_area, macro_area, core_area, taps))
+    print("start: cells %.1f um2 (%d spare cells and ties, %.1f um2), macros %.1f um2, core %.1f um2, "
+          "%d physical-only cells left out" % (cell_area, len(spares), spare_area, macro_area, core_area, taps))
     print("start: utilization %.2f%% (limit %.1f +- %.1f)"
           % (utilization, options.utilization, options.utilization_tolerance))
     if abs(utilization - options.utilization) > options.utilization_tolerance:
