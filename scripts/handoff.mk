@@ -2,16 +2,18 @@ HANDOFF_CHECKS = $(CHECKS)/handoff
 VIEWS_DIR ?= views$(if $(GRADE),/$(GRADE))
 SIGNOFF_CONFIG ?= signoff/$(DESIGN).toml
 SIGNOFF_NAME ?= $(DESIGN)
-RELEASE ?= 1.4
+RELEASE ?= 1.5
 SIGNOFF_REPORT ?= $(BUILD)/signoff/$(SIGNOFF_NAME)/report.json
 COMMITTED_VIEWS := $(DESIGN).lef $(DESIGN)_pins.txt $(foreach corner,$(VIEW_CORNERS),$(DESIGN)_$(call view_suffix,$(corner)).lib)
 HANDOFF_CLOCKS := core_clk $(if $(filter 1ghz,$(GRADE)),1000,1111) pcie_clk 2000
 HANDOFF_THREADS := 4
 
-HANDOFF_CHECK_LIST := handoff-lef-check handoff-liberty-check handoff-netlist-check handoff-sdc-check \
-    $(if $(GRADE),handoff-pin-compat-check)
+# The 1 GHz grade takes the 900 MHz grade's slot, the compact derivative its pin order in a smaller die.
+SLOT_CHECK := $(if $(filter 1ghz,$(GRADE)),handoff-pin-compat-check,$(if $(filter compact,$(GRADE)),handoff-pin-order-check))
+SLOT_FAULT := $(if $(filter 1ghz,$(GRADE)),fault-handoff-pin-compat,$(if $(filter compact,$(GRADE)),fault-handoff-pin-order-compat))
+HANDOFF_CHECK_LIST := handoff-lef-check handoff-liberty-check handoff-netlist-check handoff-sdc-check $(SLOT_CHECK)
 HANDOFF_FAULTS := fault-handoff-m7 fault-handoff-pin fault-handoff-pin-order fault-handoff-liberty \
-    fault-handoff-parasitics fault-handoff-slvt fault-handoff-sdc $(if $(GRADE),fault-handoff-pin-compat)
+    fault-handoff-parasitics fault-handoff-slvt fault-handoff-sdc $(SLOT_FAULT)
 
 .PHONY: views handoff-check handoff-check-faults $(HANDOFF_CHECK_LIST) $(HANDOFF_FAULTS)
 
@@ -89,6 +91,16 @@ handoff-pin-compat-check: | $(HANDOFF_CHECKS)
 	$(call pin_compat,$(HANDOFF)/$(DESIGN).lef,$(HANDOFF)/$(DESIGN)_pins.txt,$(HANDOFF_CHECKS)/pin_compat.log); \
 	    status=$$?; cat $(HANDOFF_CHECKS)/pin_compat.log; test $$status -eq 0
 
+# The compact derivative keeps every port on the same edge and layer, in the same order along it, with
+# its pins spread over its own smaller die.
+# $(call pin_order_compat,PIN_ORDER,LOG)
+pin_order_compat = python3 scripts/pin_order_compat.py --reference-pins $(PIN_REFERENCE_ORDER) \
+    --reference-lef $(PIN_REFERENCE_LEF) --pins $(1) --lef $(HANDOFF)/$(DESIGN).lef --macro $(DESIGN) > $(2) 2>&1
+
+handoff-pin-order-check: | $(HANDOFF_CHECKS)
+	$(call pin_order_compat,$(HANDOFF)/$(DESIGN)_pins.txt,$(HANDOFF_CHECKS)/pin_order_compat.log); \
+	    status=$$?; cat $(HANDOFF_CHECKS)/pin_order_compat.log; test $$status -eq 0
+
 handoff-sdc-check: | $(HANDOFF_CHECKS)
 	$(call handoff_sdc,$(HANDOFF)/$(DESIGN).sdc,$(HANDOFF_CHECKS)/sdc.log); \
 	    status=$$?; grep -v '^Warning 1212' $(HANDOFF_CHECKS)/sdc.log; test $$status -eq 0
@@ -145,3 +157,9 @@ fault-handoff-pin-compat: | $(CHECKS)/faults
 	$(CHECK_PYTHON) scripts/handoff_faults.py moved-pin $(HANDOFF)/$(DESIGN).lef $(CHECKS)/faults/grade_moved_pin.lef
 	$(call pin_compat,$(CHECKS)/faults/grade_moved_pin.lef,$(HANDOFF)/$(DESIGN)_pins.txt,$(CHECKS)/faults/$@.log); \
 	    status=$$?; $(call refused,$@,FAIL 1 PIN sections changed)
+
+# Two east pins of one layer trade places in the derivative's pin order.
+fault-handoff-pin-order-compat: | $(CHECKS)/faults
+	$(CHECK_PYTHON) scripts/handoff_faults.py swapped-names $(HANDOFF)/$(DESIGN)_pins.txt $(CHECKS)/faults/swapped_names.txt
+	$(call pin_order_compat,$(CHECKS)/faults/swapped_names.txt,$(CHECKS)/faults/$@.log); \
+	    status=$$?; $(call refused,$@,FAIL east edge out of order)

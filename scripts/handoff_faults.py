@@ -51,6 +51,18 @@ def swapped_layer(lines):
     return result, done
 
 
+def swapped_names(lines):
+    """Two east pins of one layer, next to each other on it, trade places in the pin order."""
+    result = list(lines)
+    for index in range(len(result) - 2):
+        first, second = result[index].split(), result[index + 2].split()
+        if first[:1] == ["east"] and second[:1] == ["east"] and first[1] == second[1]:
+            result[index] = result[index].rsplit(" ", 1)[0] + " " + second[4] + "\n"
+            result[index + 2] = result[index + 2].rsplit(" ", 1)[0] + " " + first[4] + "\n"
+            return result, True
+    return result, False
+
+
 def earlier_setup(lines, port="desc_tdata[0]", shift=6.0):
     """The setup tables of one input ask 2 ps less than the block needs. The views carry a 4 ps guard
     band on setup, so the tables are lowered by 6 ps."""
@@ -91,6 +103,7 @@ def dropped_net(lines):
 
 
 FAULTS = {"whole-m7": whole_m7, "moved-pin": moved_pin, "swapped-layer": swapped_layer,
+          "swapped-names": swapped_names,
           "earlier-setup": earlier_setup, "dropped-net": dropped_net}
 
 
