@@ -29,3 +29,18 @@ vblk_xlat_1ghz,setup_slack_ns,0.093131
 vblk_xlat_1ghz,synth_cells,42314
 vblk_xlat_1ghz,timed_endpoints,83594
 vblk_xlat_1ghz,wire_length_um,586455
+vblk_xlat_compact,bench_cycles_per_request,3.405
+vblk_xlat_compact,bench_used_ring_latency_cycles,7
+vblk_xlat_compact,cell_area_um2,10557.8
+vblk_xlat_compact,core_area_um2,24461.3
+vblk_xlat_compact,die_area_um2,26144.3
+vblk_xlat_compact,excepted_endpoints,2764
+vblk_xlat_compact,exceptions,18
+vblk_xlat_compact,hold_slack_ns,0.009698
+vblk_xlat_compact,max_delays_ns,1.111
+vblk_xlat_compact,period_ns,1.111
+vblk_xlat_compact,power_mw,52.5433
+vblk_xlat_compact,setup_slack_ns,0.100789
+vblk_xlat_compact,synth_cells,41703
+vblk_xlat_compact,timed_endpoints,83594
+vblk_xlat_compact,wire_length_um,521490
