@@ -39,3 +39,10 @@ r32,release,41703,10_eco,98.7,0,10.1,0,0,0,10700.8,0.551,50166,release 1.3: make
 r33,grade_1ghz,42321,9_final,89.9,0,10.3,0,1,0,10813.6,0.555,51680,1 GHz grade: the 900 MHz flow and floorplan on rtl/ synthesized at 1.000 ns; placed trial +76.4 ps with ideal clocks (30 worst paths in runs/grade_1ghz_trial_paths.txt); routed without change; SIGNOFF PASS with setup +93.1 ps and hold +8.8 ps; recorded in runs/signoff.csv
 r35,release,41703,10_eco,98.7,0,10.1,0,0,0,10700.8,0.551,50166,release 1.4 (900 MHz grade): make signoff --release from a clean checkout of 099cd64; DEF and GDS equal to release 1.3; SIGNOFF PASS with lock frozen equiv rtl and rebuilt; every own spare and hand-off check passes
 r35,release_1ghz,42321,9_final,89.9,0,10.3,0,1,0,10813.6,0.555,51680,release 1.4 (1 GHz grade): the same run; DEF and GDS equal to r33; SIGNOFF PASS with lock equiv rtl rebuilt and record; every own spare and hand-off check passes and the LEF equals the 900 MHz LEF
+r36,compact,41710,8_1_global_route,41.5,0,-6.5,-6.5,2,,10723.7,0.738,50359,compact derivative trial 1: the reviewed plan (70% outline; strip 32 um; SQ row at the strip; corridor 12 um; tree as full); 2 edges over by a track after repair at the east SQ bank and below it; tree 317-337 ps
+r37,compact,41710,8_1_global_route,49.9,0,9.8,0,1,,10718.5,0.738,50398,compact trial 2: SQ row 8 um back from the strip for the egress flops; ICGx8DC on the 96 core_clk gates of 64+ registers and skew bound 30 ps; band edge gone; one edge left at the east SQ bank's pin column; tree 259-283 ps
+r38,compact,41710,8_1_global_route,51.1,0,10.3,0,0,,10685.8,0.736,50086,compact trial 3: east SQ bank mirrored to face the strip; first route one edge over by a track under the context SRAM corner; route after repair clean; tree 254-278 ps; taken on
+r39,compact,41710,8_1_global_route,27.2,0,8.0,0,1,,10677.7,0.736,50032,compact side run of r37: SQ channel 14 um with the row 6 um back instead of turning the bank; one edge left at the east SQ bank's pin column
+r40,compact,41710,8_1_global_route,49.0,0,8.4,0,1,,10637.6,0.734,49804,compact side run of r38: context SRAM mirrored to face the corridor; corner edge stays; tree 267-294 ps
+r41,compact,41710,8_1_global_route,39.1,0,6.7,0,1,,10656.1,0.735,49913,compact side run of r38: corridor 16 um; corner cleared but one edge at the context SRAM's pin column
+r42,compact,41710,9_final,91.2,0,10.5,0,0,0,10686.3,0.736,50093,compact derivative: r38 routed without change; detailed route clean; SIGNOFF PASS with --record (setup +100.8 ps at SS; hold +9.7 ps; drop 1.076%; die 26144 um2); every own and hand-off check passes; recorded in runs/signoff.csv
