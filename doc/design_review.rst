@@ -105,7 +105,7 @@ cover the rows are recorded in *Compact derivative of the 900 MHz block*.
 #   Failing case                                                Severity  Fix                                          Covered by
 ==  ==========================================================  ========  ===========================================  ==========================================
 1   The drop was expected at the full layout's 1.07%, but the   medium    estimate restated at up to 1.42%; measured   ``signoff`` ir figure and goal of the
-    same current in a die 1.32 times smaller scales it to                 on the first routed trial, with more M7      derivative
+    same current in a die 1.32 times smaller scales it to                 on the first routed trial, with more M7      derivative (1.076%, so no strap added)
     about 1.42%, near the goal of 1.5%                                    and M9 straps if it exceeds 1.3%
 2   The final density of about 70% counted the soft-blocked     medium    quoted over the open rows (about 74%);       density map and ``check-floorplan``
     channels; over the open rows it is 74%, and 85% with the              padding kept for global placement only;      utilization of each trial

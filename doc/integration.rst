@@ -46,6 +46,57 @@ Requirements on firmware
 * A punt of a chain of more than 19 descriptors carries the first 19. Firmware reads the rest
   from the descriptor table with the head index and the next fields.
 
+Changes in release 1.5
+======================
+
+Release 1.5 adds a compact derivative of the 900 MHz block for a smaller slot. It is the same RTL
+(that of releases 1.3 and 1.4), the same constraints at core_clk 1.111 ns and pcie_clk 2.000 ns, and
+the same ports on the same edges in the same order, laid out in a 3:2 die sized for 70% starting
+utilization: 198.018 x 132.030 um (26,144 um2) against 227.826 x 152.010 um (34,632 um2), a
+quarter less in each of the four tiles. Firmware and the guest driver see no difference, and the
+900 MHz and 1 GHz grades stay releases 1.3 and 1.4 byte for byte.
+
+The derivative's views are its own, with the macro name ``vblk_xlat``:
+
+===============================  ======================================
+View                             Compact derivative
+===============================  ======================================
+Hand-off folder                  ``build/handoff_compact``
+Abstract and pin order           ``views/compact/vblk_xlat.lef``,
+                                 ``views/compact/vblk_xlat_pins.txt``
+Timing models, SS, TT, FF        ``views/compact/vblk_xlat_{ss,tt,ff}.lib``
+GDS, netlist, SPEF, SDC, DEF     in its hand-off folder
+===============================  ======================================
+
+The chip must take every view of the derivative from its folder. Its abstract differs from the
+900 MHz abstract in these ways only:
+
+* SIZE is 198.018 x 132.030 um. Each of the 1,215 pins keeps its name, its edge and its layer (M4
+  and M6 alternating on the west and east edges, M5 on the north and south edges, M9 for the
+  supplies), and the pins of each edge come in the same order. Their positions are spread over the
+  shorter edges: 0.34 um a pin on each layer of the east edge and 0.62 um on the west edge, against
+  0.39 and 0.71 um. ``make handoff-check GRADE=compact`` holds the pin order to the 900 MHz pin
+  order with ``scripts/pin_order_compat.py``.
+* The M7 stripes reserved for the chip start at the west die edge with the same period of
+  21.504 um, so there are 9 whole stripes and a part stripe of 24 tracks at the east end (1,032 of
+  the die's 3,094 M7 tracks). The abstract leaves them open and blocks every other layer.
+* The supplies come in on 9 pairs of M9 straps instead of 10.
+
+Timing, power and drop, from the derivative's sign-off run against release 1.4's 900 MHz grade:
+
+* Setup at SS is +100.8 ps (+111.0 ps), and hold at FF +9.7 ps (+8.6 ps). The timing models hold
+  the derivative's own arcs.
+* The core_clk tree is shorter: 268 to 317 ps at SS (294 to 345 ps), because the large clock gates
+  are ``ICGx8DC`` and drive their leaves with one level less (section Compact derivative of
+  *vblk_xlat floorplan, grid and timing*). The pcie_clk tree inserts 194 to 212 ps (245 to 251 ps),
+  with 17 ps of skew instead of 5 ps. These figures count the port's driver and the 5% derate, as
+  in *Clock trees of the two grades*. *Clock insertion delay* in *vblk_xlat integration figures
+  (compact derivative)* gives the figures that the chip balances to.
+* Power on the bench workload at TT is 52.5 mW (52.3 mW), of which the SRAMs take 45.3 mW, and
+  leakage is 0.920 mW in both. The drop is 1.08% at most (1.07%), within the block's goal of 1.5%.
+* The derivative has 42 spare clusters of its own, none used, and every functional cell lies within
+  30 um of a full cluster. A metal-only change to it starts from its own routed database.
+
 Changes in release 1.4
 ======================
 

@@ -252,13 +252,19 @@ section Hand-off views, and ``make handoff-check-faults`` shows each one refusin
 * for the 1 GHz grade, its abstract's SIZE and every PIN section and its pin order against the
   900 MHz grade's committed views (``scripts/pin_compat.py``). The fault moves one pin of the
   grade's abstract by one M5 track.
+* for the compact derivative, its pin order against the 900 MHz grade's (``scripts/pin_order_compat.py``):
+  the same ports, each on the same edge and layer, in the same order along its edge, the same
+  header, and every pin inside the derivative's own die (read from its abstract's SIZE) as far from
+  its edge as in the reference. The fault swaps two east pins of one layer.
 
-Both grades
-===========
+Both grades and the compact derivative
+======================================
 
-``make own-checks GRADE=1ghz`` runs every check above on the 1 GHz grade but the start check and
-the mask list, which judge the 900 MHz grade's ECO. The grade has used no spare, so the spare check
-reads no list of used spares, and ``fault-spare-unlisted`` does not apply.
+``make own-checks GRADE=1ghz`` and ``GRADE=compact`` run every check above but the start check and
+the mask list, which judge the 900 MHz grade's ECO. Neither has used a spare, so the spare check
+reads no list of used spares, and ``fault-spare-unlisted`` does not apply. The outline check holds
+the compact derivative to 70% starting utilization, counting its spare cells and their ties from
+the spare stage's DEF with the scan netlist and the macros.
 
 Reports beside the checks, none of them in ``make own-checks``:
 
@@ -271,6 +277,8 @@ Reports beside the checks, none of them in ``make own-checks``:
   ``make clock-spacing-fault`` plants a wire inside the rule, which ``--require-clean`` refuses.
 * ``make vt-area`` counts the cells of each Vt in the final layout with their area.
 * ``make worst-paths`` lists the worst setup endpoints of a stage at SS with their units.
+* ``make congestion-map`` draws the use of each gcell by the global routes of a stage, from the
+  router's guides, and ``make wire-lengths`` sums the routed wire of each layer.
 
 Results
 =======
