@@ -45,6 +45,35 @@ def main():
             continue
         used[min(rows - 1, int((y + height / 2) / step))][min(columns - 1, int((x + width / 2) / step))] += width * height
 
+    # FIGURES
+    # Cell area over the row area of bins of 10 um, each bin with at least 20 um2 of rows.
+    coarse = 10.0
+    free = {}
+    filled = {}
+    row_height = min(height for width, height in sizes.values() if height > 0.2)
+    for match in re.finditer(r"^ROW \S+ \S+ (-?\d+) (-?\d+) \S+ DO (\d+) BY 1 STEP (\d+) \d+", text, re.M):
+        x, y = float(match.group(1)) / units, float(match.group(2)) / units
+        end = x + int(match.group(3)) * float(match.group(4)) / units
+        while x < end - 1e-9:
+            step_end = min(end, (int(x / coarse) + 1) * coarse)
+            key = (int(x / coarse), int(y / coarse))
+            free[key] = free.get(key, 0.0) + (step_end - x) * row_height
+            x = step_end
+    for match in re.finditer(r"- (\S+) (\S+) .*?\+ (?:PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \) (\w+)", components):
+        if match.group(2) not in sizes or match.group(2).startswith("FILLER"):
+            continue
+        width, height = sizes[match.group(2)]
+        if width > 10:
+            continue
+        key = (int((float(match.group(3)) / units + width / 2) / coarse), int(float(match.group(4)) / units / coarse))
+        filled[key] = filled.get(key, 0.0) + width * height
+    shares = sorted(filled.get(key, 0.0) / area for key, area in free.items() if area >= 20.0)
+    if not shares:
+        raise SystemExit("density map: %s has no rows" % def_path)
+    print("density: %d bins of %.0f um, median %.2f, 90th percentile %.2f, largest %.2f, %d over 0.85"
+          % (len(shares), coarse, shares[len(shares) // 2], shares[int(len(shares) * 0.9)], shares[-1],
+             sum(1 for share in shares if share > 0.85)))
+
     # Cells in grey by the share of their bin that they fill, macros in blue.
     scale = 5
     raw = bytearray()

@@ -44,6 +44,37 @@ r41    side run of r38: corridor 16 um            +39.1       +6.7      1 edge  
                                                                                      284 ps        (73.5%)
 =====  =========================================  ==========  ========  ===========  ============  ============
 
+Placement density (``flow/density_map.py`` on ``6_scan_stitch.def``: cell area over the row area of
+bins of 10 um) and the 30 worst setup endpoints at SS at ``8_1_global_route`` (``make worst-paths``,
+placement estimate), where the trial's databases were still there to read. r37's and r39's were
+overwritten by the next trial in the same folder before these were taken:
+
+=====  ====================================  ========  ====================================================
+Run    Density: median, 90th percentile,     Worst     The 30 worst endpoints by start and end unit
+       largest                               ps
+=====  ====================================  ========  ====================================================
+r36    not kept                              +44.1     completion unit 23, CQE crossing 5, tag search 2
+r38    0.73, 0.77, 0.79                      +63.7     translator to PRP builder 9, descriptor ingress to
+                                                       chain parser 8, NoC transmitter 7, completion unit
+                                                       5, translator to NoC transmitter 1
+r40    0.73, 0.77, 0.81                      +54.5     completion unit 13, NoC transmitter 7, translator to
+                                                       tag search 4, translator to PRP builder 3, CQE
+                                                       crossing 2, tag search to completion unit 1
+r41    0.73, 0.77, 0.79                      +41.2     completion unit 15, NoC transmitter 7, translator to
+                                                       PRP builder 3, chain parser 2, translator to tag
+                                                       search 2, descriptor ingress 1
+=====  ====================================  ========  ====================================================
+
+No bin in any of them is fuller than 0.85, against 0.47, 0.51 and 0.53 in the full layout, and
+the east strip is no fuller than the rest. The worst endpoints are logic-deep cones in every trial,
+none at an SRAM or a port, and the most wire on any of them is 27 ps (r36), 62 ps (r38), 48 ps
+(r40) and 38 ps (r41). r40's worst path runs from the tag search
+to the completion unit, across the context SRAM that it turned. The worst-paths run times the slow corner
+alone on the placement estimate of the wires, while the stage's summary in the first table uses the
+global routes, so the two differ by 3 to 13 ps. The estimates moved by up to 25 ps between trials
+with the placement, so the trials were judged by the routes, and timing only had to stay well
+inside 5% of the period (55 ps) of zero, which every trial did.
+
 Every edge over capacity was over the router's adjusted capacity by one track with free tracks left
 (``GRT-9010``), never a shortage of real tracks. r38 is the layout that went on. Its first route
 left one edge over by one track at the south-east corner of the context SRAM, and the route after
@@ -82,7 +113,7 @@ Global placement reached a minimum feasible density of 0.786 against its target 
 44 spare clusters came out as the plan counted (38 from the lattice and 6 in the pin channels and
 by the macros). The 30 worst setup endpoints at SS are the logic-deep cones of the full layout: 23
 in the completion unit's cycle, 5 in the CQE crossing's read side and 2 in the tag search, with
-wire at most 27 ps of any of them and none at an SRAM or a port (``runs/compact_trial_paths.txt``).
+wire at most 27 ps of any of them and none at an SRAM or a port (``runs/compact_r36_paths.txt``).
 
 The router left two edges over after repair, both by one track. One lies at the west edge of the
 east SQ bank (x = 129.4 um, y = 99.2 um), the other in the band just below that bank
