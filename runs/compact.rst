@@ -211,6 +211,7 @@ Setup, shift, SS                                 +571 ps                       +
 Hold, worst of both modes (FF)                   +8.6 ps                       +9.7 ps
 Power on the bench workload, TT                  52.3 mW, 45.0 mW in SRAMs     52.5 mW, 45.3 mW in SRAMs
 Leakage, TT                                      0.920 mW                      0.920 mW
+Standard-cell leakage, TT and SS                 16.1 and 199.3 uW             16.6 and 203.9 uW
 Static drop, worst rail                          1.065%                        1.076% (7.5 mV)
 RVT cells and area                               47,025, 10,095.9 um2          46,670, 10,051.4 um2
 LVT cells and area                               3,141, 453.3 um2              3,423, 506.4 um2
@@ -222,7 +223,8 @@ The 900 MHz cell areas after the tree and routing are those of its 1.2 base, who
 metal-only change of 1.3 kept. Its wire lengths come from ``make wire-lengths`` on ``10_eco.def``
 and its tree figures from *Clock trees of the two grades*. The compact tree figures are those of
 ``make clock-delay GRADE=compact``, its cell census that of ``make vt-area GRADE=compact``, and
-its spare figures those of its spare check.
+its spare figures those of its spare check. The standard-cell leakage comes from ``make leakage``
+on each hand-off netlist, without the SRAMs' 902.3 uW.
 
 What the area cost and gained:
 
@@ -237,8 +239,9 @@ What the area cost and gained:
   as in the full layout. The worst input setup into the SRAMs stays positive.
 * The drop barely moved, against the design review's estimate of up to 1.42%. The worst rail is
   still set by the SRAMs' current rising through M7 to M8, which the compact grid keeps as it was.
-* Power is the same within 0.2 mW. The compact layout has 282 more LVT cells and 45 fewer RVT
-  cells, and sign-off's leakage is the same in both.
+* Power is the same within 0.2 mW. The compact layout has 282 more LVT cells and 355 fewer RVT
+  cells, and its standard cells leak 3% more at TT and 2% more at SS. Sign-off's leakage, which the
+  SRAMs' typical views dominate, is the same in both.
 * The die needs 42 spare clusters instead of 51 for the same 30 um reach.
 
 The ten worst setup endpoints at SS, on sign-off's extracted parasitics with the functional
