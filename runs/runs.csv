@@ -46,3 +46,6 @@ r39,compact,41710,8_1_global_route,27.2,0,8.0,0,1,,10677.7,0.736,50032,compact s
 r40,compact,41710,8_1_global_route,49.0,0,8.4,0,1,,10637.6,0.734,49804,compact side run of r38: context SRAM mirrored to face the corridor; corner edge stays; tree 267-294 ps
 r41,compact,41710,8_1_global_route,39.1,0,6.7,0,1,,10656.1,0.735,49913,compact side run of r38: corridor 16 um; corner cleared but one edge at the context SRAM's pin column
 r42,compact,41710,9_final,91.2,0,10.5,0,0,0,10686.3,0.736,50093,compact derivative: r38 routed without change; detailed route clean; SIGNOFF PASS with --record (setup +100.8 ps at SS; hold +9.7 ps; drop 1.076%; die 26144 um2); every own and hand-off check passes; recorded in runs/signoff.csv
+r43,release,41703,10_eco,98.7,0,10.1,0,0,0,10700.8,0.551,50166,release 1.5 (900 MHz grade): make signoff --release from a clean checkout of 6b9cb43; DEF and GDS equal to release 1.3; SIGNOFF PASS with lock frozen equiv rtl and rebuilt; every own spare and hand-off check passes
+r43,release_1ghz,42321,9_final,89.9,0,10.3,0,1,0,10813.6,0.555,51680,release 1.5 (1 GHz grade): the same run; DEF and GDS equal to release 1.4; SIGNOFF PASS with lock equiv rtl rebuilt and record; every own spare and hand-off check passes
+r43,release_compact,41710,9_final,91.2,0,10.5,0,0,0,10686.3,0.736,50093,release 1.5 (compact derivative): the same run; DEF GDS and LEF equal to r42; SIGNOFF PASS with lock equiv rtl rebuilt and record (setup +100.8 ps; hold +9.7 ps; drop 1.076%; die 26144 um2); every own spare and hand-off check passes
