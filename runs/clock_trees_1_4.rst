@@ -194,7 +194,7 @@ by clock gate. The gates' masters and loads were counted in the two DEF files.
 Levers for a shorter core_clk tree
 ----------------------------------
 
-We rebuilt the tree stage on a copy of the 900 MHz placed database (``6_scan_stitch.odb``,
+The tree stage was rebuilt on a copy of the 900 MHz placed database (``6_scan_stitch.odb``,
 ``78eba7dd...``) in a scratch folder outside ``build``. A scratch script
 (``rebuild_core_tree.tcl``, not in the repository), run by the router at 4 threads with the flow's
 environment and layout constraints, repeats the steps of ``flow/cts.tcl`` up to the tree
@@ -285,7 +285,7 @@ gates of 64 or more ``ICGx8DC``, ``-max_skew 30``   1,129    256.7 to 283.9  269
   help lists no option that places the root.
 
 Because the builder changes its number of levels in steps, one variant can gain on one placement
-and lose on another. We therefore ran the main variants on a copy of the 1 GHz placed database as
+and lose on another. The main variants were therefore run on a copy of the 1 GHz placed database as
 well (``6_scan_stitch.odb``, ``4afe1e0d...``, with the 1 GHz layout constraints), whose unchanged
 run gave the tree of its own flow log (1,829 buffers, 323.9 to 344.0 ps):
 
@@ -312,7 +312,7 @@ gates of 64 or more ``ICGx8DC``, ``-max_skew 30``   1,363    272.4 to 302.3  286
   ``-clk_nets`` does not avoid this, because the builder then leaves the nets behind the gates
   without a tree (insertion delays up to 2.5 ns on the estimate).
 
-For the compact derivative we would take ``-max_skew 30`` and ``ICGx8DC`` in LVT for the core_clk
+For the compact derivative the choice would be ``-max_skew 30`` and ``ICGx8DC`` in LVT for the core_clk
 gates of 64 registers or more. On the two placements that brought the latest register 31.1 and
 43.9 ps earlier and the mean 36.2 and 52.8 ps. The same pair of scratch runs, base against
 variant, should first be made on the derivative's own placement, because its smaller core shortens

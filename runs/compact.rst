@@ -18,7 +18,7 @@ scripts came out byte-identical to releases 1.3 and 1.4.
 Trials
 ======
 
-Each trial ran the flow from the floorplan to ``8_1_global_route``. At that stage we read the
+Each trial ran the flow from the floorplan to ``8_1_global_route``. At that stage the record reads the
 summary, the router's congestion reports, the map of ``make congestion-map`` (the guides' wires per
 gcell over the router's adjusted capacity, the fuller of the two directions in each pixel, macros
 framed in white; the guides count wire only roughly, so the map shows where and not how much), the
