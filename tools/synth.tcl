@@ -9,7 +9,8 @@ foreach vt {RVT LVT} {
         lappend cells {*}[glob [file join $lib_dir SS asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib]]
     }
 }
-set macros {fakeram_256x64 fakeram_256x128 fakeram7_64x256}
+# The make file names the configuration's SRAM masters.
+set macros $::env(SRAM_MASTERS)
 read_liberty {*}$cells
 foreach macro $macros { read_liberty [file join $lib_dir $macro.lib] }
 
