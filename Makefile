@@ -1,15 +1,17 @@
 DESIGN := vblk_xlat
 BUILD := build
 
-# GRADES AND THE COMPACT DERIVATIVE
+# GRADES AND DERIVATIVES
 # The 900 MHz grade is the default. GRADE=1ghz builds the 1 GHz grade of the same RTL, with its own
 # constraints, and GRADE=compact the compact derivative, which keeps the 900 MHz constraints in a
-# smaller outline. Each has its own sign-off file and folders, which all carry its name.
+# smaller outline. GRADE=prp256 builds the PRP pool derivative: the RTL with the PRP pool in one
+# 256x256 SRAM, with the 900 MHz constraints, die and pins. Each has its own sign-off file and
+# folders, which all carry its name.
 GRADE ?=
-GRADES := 1ghz compact
+GRADES := 1ghz compact prp256
 GRADE_SUFFIX := $(if $(GRADE),_$(GRADE))
 TIMING_SUFFIX := $(if $(filter 1ghz,$(GRADE)),_1ghz)
-export FLOORPLAN := $(if $(filter compact,$(GRADE)),compact,full)
+export FLOORPLAN := $(or $(filter compact prp256,$(GRADE)),full)
 SIGNOFF_NAME := $(DESIGN)$(GRADE_SUFFIX)
 SIGNOFF_CONFIG := signoff/$(SIGNOFF_NAME).toml
 SIGNOFF_LIMITS := signoff/$(SIGNOFF_NAME).limits.toml
@@ -24,7 +26,9 @@ LIB_DIR := $(BUILD)/flow/lib
 SDC := constraints/func$(TIMING_SUFFIX).sdc
 LAYOUT_SDC := constraints/layout$(TIMING_SUFFIX).sdc
 NETLIST := $(SYNTH)/$(DESIGN).v
-SRAM_MASTERS := fakeram_256x64 fakeram_256x128 fakeram7_64x256
+SRAM_MASTERS := $(if $(filter prp256,$(GRADE)),fakeram7_256x256,fakeram_256x64) fakeram_256x128 fakeram7_64x256
+SRAM_LEFS = $(addprefix $(KIT_DIR)/lef/,$(addsuffix .lef,$(SRAM_MASTERS)))
+export SRAM_MASTERS
 SYNTH_THREADS := 4
 PLACE_THREADS := 8
 LAYOUT_NETLIST := $(NETLIST)
@@ -57,7 +61,7 @@ export KIT_DIR LIB_DIR SDC LAYOUT_NETLIST ECO_SCRIPTS FINAL_STAGE
 export ECO_NETLIST := $(NETLIST)
 export FLOW_DIR := $(FLOW)
 
-.PHONY: all synth signoff-grade ci-grades bench-ratio worst-paths congestion-map wire-lengths eco-timing status-run floorplan place cts global-route route finish gds layout handoff eco picture check-floorplan check-floorplan-fault equivalence early ci-flow ci bench model signoff mutant-proofs mutant-proofs-fault FORCE
+.PHONY: all synth sram-accesses macro-paths pool-order-check signoff-grade ci-grades bench-ratio worst-paths congestion-map wire-lengths eco-timing status-run floorplan place cts global-route route finish gds layout handoff eco picture check-floorplan check-floorplan-fault equivalence early ci-flow ci bench model signoff mutant-proofs mutant-proofs-fault FORCE
 all: place
 
 include tools/tools.mk
@@ -85,7 +89,12 @@ $(LIB_DIR)/libraries.sum: flow/setup.tcl
 	cd $(LIB_DIR) && sha256sum */*.lib *.lib > libraries.sum
 
 # SYNTHESIS
+# The PRP pool derivative reads its own pool and SRAM wrapper from rtl/prp256/ in place of the
+# four-bank pool; every other file is shared.
 RTL := $(sort $(wildcard rtl/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+ifeq ($(GRADE),prp256)
+RTL := $(filter-out rtl/prp_pool.sv rtl/sram_256x64.sv,$(RTL)) $(sort $(wildcard rtl/prp256/*.sv))
+endif
 $(SYNTH)/files.txt: FORCE | $(SYNTH)
 	@printf '%s\n' $(abspath $(RTL)) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
@@ -206,6 +215,14 @@ worst-paths: $(FLOW)/$(WORST_STAGE).odb scripts/worst_paths.tcl
 	    $(call layout_stage,scripts/worst_paths.tcl,$(FLOW)/worst_$(WORST_STAGE).log)
 	tail -n 12 $(FLOW)/worst_$(WORST_STAGE).txt
 
+# The worst setup paths at SS into and out of each SRAM of the final layout, on the sign-off run's
+# extraction.
+MACRO_PATHS_SPEF ?= $(BUILD)/signoff/$(SIGNOFF_NAME)/parasitics/SS.spef
+macro-paths: $(FLOW)/$(FINAL_STAGE).odb scripts/macro_paths.tcl
+	MACRO_PATHS_STAGE=$(FINAL_STAGE) MACRO_PATHS_SPEF=$(MACRO_PATHS_SPEF) MACRO_PATHS_OUT=$(FLOW)/macro_paths.txt \
+	    SDC=$(SDC) $(call layout_stage,scripts/macro_paths.tcl,$(FLOW)/macro_paths.log)
+	cat $(FLOW)/macro_paths.txt
+
 # A map of the global routes' use of each gcell, from the guides of a routed stage, with the use
 # of each layer. The guides count wires only roughly, so the map shows where, not how much.
 CONGESTION_STAGE ?= 8_1_global_route
@@ -213,7 +230,7 @@ congestion-map: $(FLOW)/$(CONGESTION_STAGE).odb scripts/write_guides.tcl scripts
 	GUIDE_STAGE=$(CONGESTION_STAGE) GUIDE_FILE=$(FLOW)/$(CONGESTION_STAGE).guide \
 	    $(call layout_stage,scripts/write_guides.tcl,$(FLOW)/$(CONGESTION_STAGE)_guides.log)
 	python3 scripts/congestion_map.py --guides $(FLOW)/$(CONGESTION_STAGE).guide --def $(FLOW)/$(CONGESTION_STAGE).def \
-	    --tech-lef $(KIT_DIR)/lef/asap7_tech_1x_201209.lef --macro-lef $(addprefix $(KIT_DIR)/lef/,$(addsuffix .lef,$(SRAM_MASTERS))) \
+	    --tech-lef $(KIT_DIR)/lef/asap7_tech_1x_201209.lef --macro-lef $(SRAM_LEFS) \
 	    --adjust-from flow/global_route.tcl --out $(FLOW)/$(CONGESTION_STAGE)_congestion.png \
 	    > $(FLOW)/$(CONGESTION_STAGE)_congestion.txt
 	cat $(FLOW)/$(CONGESTION_STAGE)_congestion.txt
@@ -399,18 +416,50 @@ bench-ratio: | $(STATUS_RUN)
 $(STATUS_RUN):
 	mkdir -p $@
 
+# POOL WRITE ORDER
+# The single-macro pool asserts that a list's rows are written once each, in order. A directed run
+# of the pool alone must pass with the builder's order and fail on a row written again.
+POOL_ORDER_RUN := $(BUILD)/pool_order
+pool-order-check:
+	mkdir -p $(POOL_ORDER_RUN)
+	printf '%s\n' $(abspath rtl/clock_gate.sv rtl/prp256/prp_pool.sv rtl/prp256/sram_256x256.sv \
+	    sim/macros/ICGx1_ASAP7_75t_R.sv sim/macros/fakeram7_256x256.sv scripts/pool_order_tb.sv) > $(POOL_ORDER_RUN)/pool.f
+	$(call simulate,$(POOL_ORDER_RUN)/pool.f,pool_order_tb,$(POOL_ORDER_RUN)/order.log,)
+	grep -q '^POOL ORDER RUN DONE' $(POOL_ORDER_RUN)/order.log
+	if $(call simulate,$(POOL_ORDER_RUN)/pool.f,pool_order_tb,$(POOL_ORDER_RUN)/fault.log,+fault); then \
+	    echo "the write-order assertion passed a row written again"; exit 1; fi
+	grep -i 'assert' $(POOL_ORDER_RUN)/fault.log | head -3
+	@echo "pool write order: the builder's order passes, a row written again is refused"
+
+# SRAM ACCESSES
+# The workload run with a counter bound into every SRAM model, which prints each macro's reads and
+# writes at the end. The count is the architectural figure of the PRP pool derivative.
+ACCESS_RUN := $(BUILD)/sram_accesses$(GRADE_SUFFIX)
+ACCESS_MODELS := $(addprefix sim/macros/,fakeram_256x64.sv fakeram7_256x256.sv fakeram_256x128.sv fakeram7_64x256.sv)
+sram-accesses:
+	mkdir -p $(ACCESS_RUN)
+	printf '%s\n' $(abspath $(RTL) sim/macros/ICGx1_ASAP7_75t_R.sv $(ACCESS_MODELS) scripts/sram_access_count.sv \
+	    $(BENCH_FILES)) > $(ACCESS_RUN)/rtl.f
+	$(call simulate,$(ACCESS_RUN)/rtl.f,vblk_xlat_tb,$(ACCESS_RUN)/workload.log,+test=workload)
+	grep -q '^BENCH PASS' $(ACCESS_RUN)/workload.log
+	grep '^sram_access ' $(ACCESS_RUN)/workload.log | sort > $(ACCESS_RUN)/accesses.txt
+	test "$$(wc -l < $(ACCESS_RUN)/accesses.txt)" -eq $(if $(filter prp256,$(GRADE)),4,7)
+	cat $(ACCESS_RUN)/accesses.txt
+
 ci: bench status-run ci-flow mutant-proofs $(if $(GRADE),,ci-grades)
 
-# The compact derivative runs the 900 MHz bench, so only its own flow runs here.
+# The compact derivative runs the 900 MHz bench, so only its own flow runs here. The PRP pool
+# derivative has RTL of its own, so its bench runs too.
 ci-grades: bench-ratio
 	$(MAKE) --no-print-directory GRADE=1ghz bench ci-flow
 	$(MAKE) --no-print-directory GRADE=compact ci-flow
+	$(MAKE) --no-print-directory GRADE=prp256 bench pool-order-check ci-flow
 
 # SIGN-OFF
 # Outside CI: the layout to GDS, the hand-off views, the whole sign-off run and the own checks.
 # SIGNOFF_FLAGS passes --release or --record to the run.
-# Without GRADE, both grades and the compact derivative run, one after the other, and the target fails
-# if any of them failed.
+# Without GRADE, both grades and both derivatives run, one after the other, and the target fails if
+# any of them failed.
 SIGNOFF_FLAGS ?=
 signoff-grade: layout handoff $(NETLIST)
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)

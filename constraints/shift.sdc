@@ -27,7 +27,7 @@ set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
 # The SRAM views have a typical corner only, so their delays get twice the margin of the cells.
-set sram_cells [get_lib_cells {*/fakeram_256x64 */fakeram_256x128 */fakeram7_64x256}]
+set sram_cells [get_lib_cells {*/fakeram*}]
 set_timing_derate -early -cell_delay 0.90 $sram_cells
 set_timing_derate -late -cell_delay 1.10 $sram_cells
 

@@ -2,7 +2,8 @@ set design vblk_xlat
 set kit $::env(KIT_DIR)
 set lib_dir $::env(LIB_DIR)
 set flow_dir $::env(FLOW_DIR)
-set sram_masters {fakeram_256x64 fakeram_256x128 fakeram7_64x256}
+# The make file names the configuration's SRAM masters.
+set sram_masters $::env(SRAM_MASTERS)
 source [file dirname [info script]]/outlines.tcl
 
 # Options that only the installed router takes come from its own hook file, if the make include names one.
@@ -167,7 +168,8 @@ proc check_macros {} {
         }
         lappend macros $inst
     }
-    if {[llength $macros] != 7} { error "expected 7 macros, found [llength $macros]" }
+    set expected [expr {3 + [lindex [dict get $::outline pool] 1]}]
+    if {[llength $macros] != $expected} { error "expected $expected macros, found [llength $macros]" }
 }
 
 # REPORTS

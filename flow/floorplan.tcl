@@ -81,7 +81,8 @@ proc find_macros {master unit count} {
 }
 set context [find_macros fakeram_256x128 u_request 1]
 set sq_banks [find_macros fakeram7_64x256 u_sq_buffer 2]
-set prp_banks [find_macros fakeram_256x64 u_prp_pool 4]
+lassign [dict get $outline pool] pool_master pool_count pool_orients
+set prp_banks [find_macros $pool_master u_prp_pool $pool_count]
 
 set core_west $margin_x
 set core_south $margin_y
@@ -105,15 +106,25 @@ set macro_east [expr {$core_east - $strip_width}]
 proc snap {value step} { expr {round($value / $step) * $step} }
 proc snap_down {value step} { expr {floor($value / $step + 1e-6) * $step} }
 
-# PRP pool, south edge: [bank 0 MY] channel [bank 1 R0][bank 2 MY] channel [bank 3 R0]
-# Banks 1 and 2 stand back to back with no gap.
-set prp_west [snap_down [expr {$macro_east - 4 * $small_width - 2 * $prp_channel}] $site_width]
-set x $prp_west
 set y [snap $core_south 0.048]
 if {$y < $core_south} { set y [expr {$y + 0.048}] }
-foreach bank $prp_banks orient {MY R0 MY R0} gap [list $prp_channel 0 $prp_channel 0] {
-    place_macro -macro_name $bank -location [list $x $y] -orientation $orient -exact
-    set x [expr {$x + $small_width + $gap}]
+if {$pool_count == 4} {
+    # PRP pool, south edge: [bank 0 MY] channel [bank 1 R0][bank 2 MY] channel [bank 3 R0]
+    # Banks 1 and 2 stand back to back with no gap.
+    set prp_west [snap_down [expr {$macro_east - 4 * $small_width - 2 * $prp_channel}] $site_width]
+    set x $prp_west
+    foreach bank $prp_banks orient $pool_orients gap [list $prp_channel 0 $prp_channel 0] {
+        place_macro -macro_name $bank -location [list $x $y] -orientation $orient -exact
+        set x [expr {$x + $small_width + $gap}]
+    }
+} else {
+    # PRP pool in one 256x256 SRAM, south edge at the east end of the macro area, mirrored so that
+    # its pins face east to the strip, where the read data crossing stands. It stays east of the SQ
+    # channel, so the channel's wires come down into the band.
+    set pool_width 33.25
+    set pool_channel [dict get $outline pool_channel]
+    set prp_west [snap_down [expr {$macro_east - $pool_channel - $pool_width}] $site_width]
+    place_macro -macro_name [lindex $prp_banks 0] -location [list $prp_west $y] -orientation $pool_orients -exact
 }
 
 # SQ buffer, north edge: [bank 0 MY] channel [bank 1 R0]
@@ -157,12 +168,32 @@ proc soft_blockage {x1 y1 x2 y2} {
         [expr {round($x2 * $to_dbu)}] [expr {round($y2 * $to_dbu)}]]
     $blockage setSoft
 }
-foreach {west east} [list [lindex $prp_banks 0] [lindex $prp_banks 1] [lindex $prp_banks 2] [lindex $prp_banks 3] \
-        [lindex $sq_banks 0] [lindex $sq_banks 1]] {
+set channel_pairs [list [lindex $sq_banks 0] [lindex $sq_banks 1]]
+if {$pool_count == 4} {
+    set channel_pairs [concat [lrange $prp_banks 0 3] $channel_pairs]
+}
+foreach {west east} $channel_pairs {
     set west_box [[$block findInst $west] getBBox]
     set east_box [[$block findInst $east] getBBox]
     soft_blockage [microns [$west_box xMax]] [microns [$west_box yMin]] \
         [microns [$east_box xMin]] [microns [$west_box yMax]]
+}
+if {$pool_count == 1 && [dict get $outline pool_channel] > 0} {
+    set box [[$block findInst [lindex $prp_banks 0]] getBBox]
+    soft_blockage [microns [$box xMax]] [microns [$box yMin]] $macro_east [microns [$box yMax]]
+}
+
+# Macros mirrored to face the strip get a keep-out of their own in front of their pins, as the
+# channels have, so that placement leaves room there for the wires that leave the pins.
+set strip_keepout [dict get $outline strip_keepout]
+if {$strip_keepout > 0} {
+    foreach name [concat $prp_banks [lindex $sq_banks 1]] {
+        set inst [$block findInst $name]
+        set box [$inst getBBox]
+        if {[$inst getOrient] ne "MY" || [microns [$box xMax]] < $macro_east - 0.1} continue
+        soft_blockage [microns [$box xMax]] [microns [$box yMin]] [expr {[microns [$box xMax]] + $strip_keepout}] \
+            [microns [$box yMax]]
+    }
 }
 
 # TAPS

@@ -3,7 +3,7 @@ set flow_dir [file normalize $::env(FLOW_DIR)]
 read_lef $kit/lef/asap7_tech_1x_201209.lef
 read_lef $kit/lef/asap7sc7p5t_28_R_1x_220121a.lef
 read_lef $kit/lef/asap7sc7p5t_28_L_1x_220121a.lef
-foreach master {fakeram_256x64 fakeram_256x128 fakeram7_64x256} { read_lef $kit/lef/$master.lef }
+foreach master $::env(SRAM_MASTERS) { read_lef $kit/lef/$master.lef }
 set stage 6_scan_stitch
 if {[info exists ::env(PICTURE_STAGE)]} { set stage $::env(PICTURE_STAGE) }
 read_def $flow_dir/$stage.def

@@ -63,7 +63,7 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # SRAM GRID
 # The SRAMs' supply rails are on M4; the core's M5 straps cross them and drop vias onto them.
-define_pdn_grid -name sram -macro -cells {fakeram_256x64 fakeram_256x128 fakeram7_64x256} \
+define_pdn_grid -name sram -macro -cells $sram_masters \
     -voltage_domains CORE -grid_over_boundary -halo {2.0 2.0 2.0 2.0}
 add_pdn_connect -grid sram -layers {M4 M5}
 

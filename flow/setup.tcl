@@ -55,7 +55,7 @@ foreach corner {SS TT FF} {
 
 # MACROS
 # The SRAM views have a typical corner only and are used at every corner.
-foreach macro {fakeram_256x64 fakeram_256x128 fakeram7_64x256} {
+foreach macro {fakeram_256x64 fakeram7_256x256 fakeram_256x128 fakeram7_64x256} {
     file copy -force [file join $sources $macro.lib] [file join $out $macro.lib]
 }
 

@@ -8,7 +8,7 @@ source [file dirname [info script]]/../flow/outlines.tcl
 read_lef $kit/lef/asap7_tech_1x_201209.lef
 read_lef $kit/lef/asap7sc7p5t_28_R_1x_220121a.lef
 read_lef $kit/lef/asap7sc7p5t_28_L_1x_220121a.lef
-foreach master {fakeram_256x64 fakeram_256x128 fakeram7_64x256} { read_lef $kit/lef/$master.lef }
+foreach master $::env(SRAM_MASTERS) { read_lef $kit/lef/$master.lef }
 read_def $def_file
 
 set block [ord::get_db_block]
@@ -85,18 +85,24 @@ proc check_row {name insts orients edge} {
 }
 set context [macros_of fakeram_256x128 u_request]
 set sq [macros_of fakeram7_64x256 u_sq_buffer]
-set prp [macros_of fakeram_256x64 u_prp_pool]
+lassign [dict get $outline pool] pool_master pool_count pool_orients
+set prp [macros_of $pool_master u_prp_pool]
 check_row "context SRAM" $context {R0} north
 check_row "SQ buffer" $sq [list MY [dict get $outline sq_east_orient]] north
-check_row "PRP pool" $prp {MY R0 MY R0} south
-if {[llength $macros] != 7} { fail "[llength $macros] macros in the layout, expected 7" }
+check_row "PRP pool" $prp $pool_orients south
+if {[llength $macros] != 3 + $pool_count} { fail "[llength $macros] macros in the layout, expected [expr {3 + $pool_count}]" }
 
-# West-to-east band between the macro rows.
-set band_low 0.0
-set band_high $core_north
-foreach inst $prp { set band_low [expr {max($band_low, [um [[$inst getBBox] yMax]])}] }
-foreach inst $sq { set band_high [expr {min($band_high, [um [[$inst getBBox] yMin]])}] }
-set band [expr {$band_high - $band_low}]
+# West-to-east band between the macro rows: the narrowest gap between a PRP macro and an SQ bank
+# above it.
+set band $core_height
+foreach south $prp {
+    set south_box [$south getBBox]
+    foreach north $sq {
+        set north_box [$north getBBox]
+        if {[$south_box xMax] <= [$north_box xMin] || [$north_box xMax] <= [$south_box xMin]} continue
+        set band [expr {min($band, [um [$north_box yMin]] - [um [$south_box yMax]])}]
+    }
+}
 if {$band < [dict get $outline band_min]} { fail [format "band between the macro rows is %.1f um" $band] } else { pass [format "band between the macro rows %.1f um" $band] }
 if {[llength $context] == 1} {
     set box [[lindex $context 0] getBBox]
@@ -105,11 +111,11 @@ if {[llength $context] == 1} {
     foreach inst $prp {
         if {[um [[$inst getBBox] xMin]] < [um [$box xMax]] - 0.01} { fail "context SRAM stands over the PRP row" }
     }
-    set gap [expr {[um [[[lindex $prp 0] getBBox] xMin]] - [um [$box xMax]]}]
+    set gap [expr {min([um [[[lindex $prp 0] getBBox] xMin]], [um [[[lindex $sq 0] getBBox] xMin]]) - [um [$box xMax]]}]
     if {$gap < [dict get $outline context_gap] - 0.01} {
-        fail [format "corridor between the context SRAM and the PRP row is %.1f um" $gap]
+        fail [format "corridor between the context SRAM and the macro rows is %.1f um" $gap]
     } elseif {[dict get $outline context_gap] > 0} {
-        pass [format "corridor between the context SRAM and the PRP row %.1f um" $gap]
+        pass [format "corridor between the context SRAM and the macro rows %.1f um" $gap]
     }
 }
 

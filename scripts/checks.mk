@@ -39,9 +39,9 @@ CLOCK_CORNERS ?= SS FF
 
 KIT_LEFS = $(KIT_DIR)/lef/asap7_tech_1x_201209.lef $(KIT_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
     $(KIT_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
-    $(addprefix $(KIT_DIR)/lef/,fakeram_256x64.lef fakeram_256x128.lef fakeram7_64x256.lef)
+    $(SRAM_LEFS)
 RVT_MODELS = $(sort $(wildcard $(KIT_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_*.v))
-SRAM_MODELS := $(addprefix sim/macros/,fakeram_256x64.sv fakeram_256x128.sv fakeram7_64x256.sv)
+SRAM_MODELS := $(addprefix sim/macros/,$(addsuffix .sv,$(SRAM_MASTERS)))
 
 # The start check and the mask list judge the ECO of the 900 MHz grade only.
 ECO_CHECKS := start-check mask-list

@@ -25,7 +25,7 @@ if {![llength $libraries]} { give_up "no Liberty files for corner $corner in $li
 read_lef $kit/lef/asap7_tech_1x_201209.lef
 read_lef $kit/lef/asap7sc7p5t_28_R_1x_220121a.lef
 read_lef $kit/lef/asap7sc7p5t_28_L_1x_220121a.lef
-set sram_masters {fakeram_256x64 fakeram_256x128 fakeram7_64x256}
+set sram_masters $::env(SRAM_MASTERS)
 foreach master $sram_masters { read_lef $kit/lef/$master.lef }
 foreach file $libraries { read_liberty $file }
 foreach master $sram_masters { read_liberty $lib_dir/$master.lib }

@@ -20,7 +20,7 @@ file mkdir $out_dir
 read_lef $kit/lef/asap7_tech_1x_201209.lef
 read_lef $kit/lef/asap7sc7p5t_28_R_1x_220121a.lef
 read_lef $kit/lef/asap7sc7p5t_28_L_1x_220121a.lef
-foreach master {fakeram_256x64 fakeram_256x128 fakeram7_64x256} { read_lef $kit/lef/$master.lef }
+foreach master $::env(SRAM_MASTERS) { read_lef $kit/lef/$master.lef }
 
 set channel [open $library_list]
 set libraries [split [string trim [read $channel]] \n]

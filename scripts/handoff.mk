@@ -2,15 +2,16 @@ HANDOFF_CHECKS = $(CHECKS)/handoff
 VIEWS_DIR ?= views$(if $(GRADE),/$(GRADE))
 SIGNOFF_CONFIG ?= signoff/$(DESIGN).toml
 SIGNOFF_NAME ?= $(DESIGN)
-RELEASE ?= 1.5
+RELEASE ?= 1.6
 SIGNOFF_REPORT ?= $(BUILD)/signoff/$(SIGNOFF_NAME)/report.json
 COMMITTED_VIEWS := $(DESIGN).lef $(DESIGN)_pins.txt $(foreach corner,$(VIEW_CORNERS),$(DESIGN)_$(call view_suffix,$(corner)).lib)
 HANDOFF_CLOCKS := core_clk $(if $(filter 1ghz,$(GRADE)),1000,1111) pcie_clk 2000
 HANDOFF_THREADS := 4
 
-# The 1 GHz grade takes the 900 MHz grade's slot, the compact derivative its pin order in a smaller die.
-SLOT_CHECK := $(if $(filter 1ghz,$(GRADE)),handoff-pin-compat-check,$(if $(filter compact,$(GRADE)),handoff-pin-order-check))
-SLOT_FAULT := $(if $(filter 1ghz,$(GRADE)),fault-handoff-pin-compat,$(if $(filter compact,$(GRADE)),fault-handoff-pin-order-compat))
+# The 1 GHz grade and the PRP pool derivative take the 900 MHz grade's slot, the compact derivative
+# its pin order in a smaller die.
+SLOT_CHECK := $(if $(filter 1ghz prp256,$(GRADE)),handoff-pin-compat-check,$(if $(filter compact,$(GRADE)),handoff-pin-order-check))
+SLOT_FAULT := $(if $(filter 1ghz prp256,$(GRADE)),fault-handoff-pin-compat,$(if $(filter compact,$(GRADE)),fault-handoff-pin-order-compat))
 HANDOFF_CHECK_LIST := handoff-lef-check handoff-liberty-check handoff-netlist-check handoff-sdc-check $(SLOT_CHECK)
 HANDOFF_FAULTS := fault-handoff-m7 fault-handoff-pin fault-handoff-pin-order fault-handoff-liberty \
     fault-handoff-parasitics fault-handoff-slvt fault-handoff-sdc $(SLOT_FAULT)

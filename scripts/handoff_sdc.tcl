@@ -1,6 +1,6 @@
 set lib_dir $::env(LIB_DIR)
 foreach file [lsort [glob $lib_dir/SS/*.lib]] { read_liberty $file }
-foreach master {fakeram_256x64 fakeram_256x128 fakeram7_64x256} { read_liberty $lib_dir/$master.lib }
+foreach master $::env(SRAM_MASTERS) { read_liberty $lib_dir/$master.lib }
 read_verilog $::env(HANDOFF_NETLIST)
 link_design $::env(HANDOFF_DESIGN)
 

@@ -14,8 +14,8 @@ INTEGRATION_RST_CHECK := import docutils.core, sys; \
 FINAL_STAGE ?= 9_final
 UNITS_DEF ?= $(FLOW)/$(FINAL_STAGE).def
 UNITS_PICTURE ?= $(FLOW)/$(FINAL_STAGE)_units.png
-UNITS_LEFS = $(addprefix $(KIT_DIR)/lef/,asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_L_1x_220121a.lef \
-    fakeram_256x64.lef fakeram_256x128.lef fakeram7_64x256.lef)
+UNITS_LEFS = $(addprefix $(KIT_DIR)/lef/,asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_L_1x_220121a.lef) \
+    $(SRAM_LEFS)
 
 picture-units: $(UNITS_PICTURE)
 
@@ -87,7 +87,7 @@ integration_figures = $(INTEGRATION_PYTHON) scripts/integration_figures.py --rep
     --def $(FIGURES_DEF) --netlist $(FIGURES_NETLIST) --pins $(FIGURES_PINS) --chains $(2) --skew $(1) \
     --drc $(FIGURES_DRC) --func-sdc constraints/func$(TIMING_SUFFIX).sdc --shift-sdc constraints/shift$(TIMING_SUFFIX).sdc \
     --timing $(foreach run,$(FIGURES_RUNS),$(subst _,:,$(run))=$(FIGURES_WORK)/timing_$(run).txt) --out $(3) \
-    $(if $(filter 1ghz,$(GRADE)),--grade '1 GHz') $(if $(filter compact,$(GRADE)),--derivative compact)
+    $(if $(filter 1ghz,$(GRADE)),--grade '1 GHz') $(if $(filter compact,$(GRADE)),--derivative compact)$(if $(filter prp256,$(GRADE)),--derivative 'PRP pool')
 
 integration-figures: $(FIGURES_TIMING)
 	$(call integration_figures,$(FIGURES_SKEW),$(FIGURES_CHAINS),$(FIGURES_PAGE))

@@ -13,7 +13,7 @@ import vt_census  # noqa: E402
 
 EDGES = ("west", "east", "north", "south")
 CORNERS = ("SS", "FF")
-SRAM_MASTERS = ("fakeram_256x64", "fakeram_256x128", "fakeram7_64x256")
+SRAM_MASTERS = ("fakeram_256x64", "fakeram7_256x256", "fakeram_256x128", "fakeram7_64x256")
 
 # Port groups timed in shift mode. Every other group is timed in functional mode.
 SHIFT_GROUPS = ("scan_",)

@@ -4,7 +4,7 @@ set netlist $::env(FIGURES_NETLIST)
 set spef $::env(FIGURES_SPEF)
 set sdc $::env(FIGURES_SDC)
 set design $::env(DESIGN)
-set sram_masters {fakeram_256x64 fakeram_256x128 fakeram7_64x256}
+set sram_masters $::env(SRAM_MASTERS)
 
 proc give_up {message} {
     puts "FAIL $message"

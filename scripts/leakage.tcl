@@ -7,7 +7,7 @@ set corner $::env(LEAKAGE_CORNER)
 set libraries [lsort [glob -nocomplain $lib_dir/$corner/*.lib]]
 if {![llength $libraries]} { puts "FAIL no Liberty files for corner $corner in $lib_dir"; exit 1 }
 foreach file $libraries { read_liberty $file }
-foreach master {fakeram_256x64 fakeram_256x128 fakeram7_64x256} { read_liberty $lib_dir/$master.lib }
+foreach master $::env(SRAM_MASTERS) { read_liberty $lib_dir/$master.lib }
 if {![file exists $::env(LEAKAGE_NETLIST)]} { puts "FAIL $::env(LEAKAGE_NETLIST) is missing"; exit 1 }
 read_verilog $::env(LEAKAGE_NETLIST)
 link_design $::env(LEAKAGE_DESIGN)

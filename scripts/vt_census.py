@@ -102,7 +102,7 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--gds", required=True)
     parser.add_argument("--top", default="vblk_xlat")
-    parser.add_argument("--macros", default="fakeram_256x64,fakeram_256x128,fakeram7_64x256")
+    parser.add_argument("--macros", default="fakeram_256x64,fakeram7_256x256,fakeram_256x128,fakeram7_64x256")
     parser.add_argument("--slvt-layer", default="97/0")
     options = parser.parse_args()
     macros = set(options.macros.split(","))
