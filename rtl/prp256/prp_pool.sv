@@ -57,6 +57,14 @@ module prp_pool (
 
   assign rd_grant = rd_req && !write_valid;
 
+  // A list's rows are written once each, in order and in consecutive cycles, so a row write never
+  // has to keep the lanes of an earlier write to the same row.
+  always_ff @(posedge clk) begin
+    if (!rst && pool_wr_en && pool_wr_row != 2'd0) begin
+      assert (write_valid && write_addr == {pool_wr_list, pool_wr_row - 2'd1});
+    end
+  end
+
   // MACRO
   // Entry e of list L is in lane e mod 4 of row 4L + e div 4, so one row read gives a whole
   // 32-byte beat, as in the four banks.
