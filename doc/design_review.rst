@@ -122,3 +122,46 @@ cover the rows are recorded in *Compact derivative of the 900 MHz block*.
     and 23 would leave less than a third free                             grid script already does
 7   Each SQ bank has 521 pins with its clock, not 520           low       figure corrected; the channel is unchanged   none needed
 ==  ==========================================================  ========  ===========================================  ==========================================
+
+PRP pool derivative
+===================
+
+The PRP pool derivative changes the memory architecture and the floorplan (section PRP pool
+derivative of *vblk_xlat specification* and of *vblk_xlat floorplan, grid and timing*). Both
+sections were reviewed by a reading of the requirements, the derivative's targets and those
+sections alone, with the kit's LEF and Liberty files of the macros for pitches, pins and timing.
+The review came after the first floorplan trials had been taken to global route and one to a
+routed layout, and before the layout that is signed off. No finding was rated high. Each fix is in
+the two sections, and the runs that cover the rows are recorded in *PRP pool derivative of the
+900 MHz block*.
+
+==  ==========================================================  ========  ===========================================  ==========================================
+#   Failing case                                                Severity  Fix                                          Covered by
+==  ==========================================================  ========  ===========================================  ==========================================
+1   The pool's column was said to carry about 400 west-to-      medium    every bus counted; the list write and the    global-route overflow (none) and the
+    east wires, but the list write (265) and the east SQ                  completion fields routed over the pool on    congestion map over the column in each
+    bank's write side (264) cross it too, about 820 to 910                M6, the SQ buses over the east bank and      trial; M6 use per layer
+    wires, 41 to 46% of its M6; M5 cannot carry them east                 through the gap
+2   The drop argument said only the last step into the macro    medium    argument replaced; the drop of the first     ``signoff`` ir figure and goal of the
+    rails doubles, but the load per area is unchanged and the             routed layout decides, with an M7 pair       derivative
+    current per M7 and M9 strap doubles; 3.0 mV were left to              over the pool if it exceeds 1.5%; no M9
+    the goal and no figure was given                                      strap, since those are the supply pins
+3   The pool and the east SQ bank face the strip with only      medium    a soft placement blockage of 10 um in        global route of trial 7 against trial 3,
+    their 2 um halo, while each pin channel has a keep-out;               front of each (``strip_keepout``)            routed DRC, ``check-floorplan``
+    1,044 wires leave those edges
+4   Each row was said to be written once, but not shown; a      medium    stated from the request path (a list is      ``pool-order-check`` (the assertion
+    row written in two parts would lose its first lanes                   built from a complete slot, rows in order    passes the builder's order and refuses a
+    without bit write                                                     in consecutive cycles); the pool asserts     row written again); the bench with the
+                                                                          the order                                    assertion in the derivative's pool
+5   Lanes past a list's count take the builder's lane           low       stated in the specification (undefined       specification statement; the bench does
+    registers, unknown in a four-state simulation where the               at the ports, as before; unknown in a        not read those entries (*vblk_xlat
+    banks returned an earlier list's entries                              four-state simulation)                       verification*)
+6   The budget gave the pool 25% of its port and left the       low       budget row corrected to one row write and    specification statement
+    read out; one write and one read per request is 50%                   one row read, 50%
+7   A read of a list still being written has no stated          low       stated in *vblk_xlat ports and packet        specification statement
+    outcome (old row before the write lands, new row after)               formats*: any mix of old and new entries,
+                                                                          OKAY
+8   The pool's clock pin was said to be about 92 um from the    low       distance (156.8 um) and wording corrected    the pool's clock latency and lead in the
+    clock entry, which is its x distance only, and R0 was                                                              clock tree report
+    said to face the SQ channel
+==  ==========================================================  ========  ===========================================  ==========================================

@@ -659,3 +659,158 @@ four as well. The spare area of the compact layout is therefore about 42 cluster
 the 51 clusters (131.6 um2) that the outline counts. The 16
 scan chains keep their ports and their slicing from west to east, with chains 14 and 15 in the
 narrower strip.
+
+PRP pool derivative
+===================
+
+The PRP pool derivative (``GRADE=prp256``, level ``vblk_xlat_prp256``) has the PRP pool in one
+``fakeram7_256x256`` in place of the four ``fakeram_256x64`` banks (*vblk_xlat specification*,
+section PRP pool derivative), with the 900 MHz constraints, the full die and the 900 MHz pins, so
+that the chip can put it into the 900 MHz grade's slot. Its settings are the ``prp256`` entry of
+``flow/outlines.tcl``.
+
+Outline and macros
+------------------
+
+The die and core are those of the full outline (227.826 x 152.010 um, core 221.346 x 147.690 um,
+32,691 um2). The macro area falls by 16 um2:
+
+=====================  ==========================  ==========================
+Item                   Four-bank pool              PRP pool derivative
+=====================  ==========================  ==========================
+Pool macros            4 x 16.72 x 42.0 um         1 x 33.25 x 84.0 um
+Pool area, um2         2,809.0                     2,793.0
+All macros, um2        7,325.6 (7 macros)          7,309.7 (4 macros)
+Pool signal pins       4 x 139 = 556 on 168 um     523 on 84 um
+Pool data pins         512 (64 + 64 per bank)      512 (256 + 256)
+Pin pitch on the edge  0.288 um (6 M4 tracks)      0.144 um (3 M4 tracks)
+=====================  ==========================  ==========================
+
+The scan netlist of the derivative has 9,647 um2 of cells (the pool has three registers fewer
+than the four-bank pool), so cells and macros take (9,647 + 7,310) / 32,691 = 51.9% of the core,
+as in the full outline. The SQ banks' 521 signal pins stand at 0.048 um, one on every M4 track, so
+the pool's edge is three times looser than an SQ bank's and needs no more room in front of it
+than a bank's pins do.
+
+Arrangement
+-----------
+
+The pool and the context SRAM are both 84 um tall. Stacked in one column they would need 168 um
+plus halos in a 147.7 um core, so they stand in different columns: the context SRAM keeps its
+place on the north edge at x = 80.89 to 97.61 um, and the pool stands on the south edge at the east
+end of the macro area, x = 151.31 to 184.56 um, y = 2.16 to 86.16 um, under the east SQ bank.
+Between them the core is free from the south edge up to the SQ row (100.8 um of core height) or to
+the context SRAM (63.6 um).
+
+=================  ===================  =====================  ============  ==================
+Macro              x, um (die)          y, um (die)            Orientation   Pins face
+=================  ===================  =====================  ============  ==================
+PRP pool           151.31 to 184.56     2.16 to 86.16          MY            east, the strip
+SQ bank 0          106.06 to 139.31     103.01 to 149.81       MY            east, SQ channel
+SQ bank 1          151.31 to 184.56     103.01 to 149.81       MY            east, the strip
+Context SRAM       80.89 to 97.61       65.81 to 149.81        R0            west
+=================  ===================  =====================  ============  ==================
+
+* **Pool.** All 523 pins are on one edge in M4. ``MY`` turns them east, straight at the strip,
+  where ``rd_out`` writes the 4 x 257 flops of the read data crossing. ``R0`` would turn them west,
+  toward the band. The M4 pin stubs run east, so each pin has three M4 tracks of its own out of the
+  edge and the read data reaches the strip without a turn. The 256 write-data registers of the pool
+  stand beside the same edge, and the list write reaches them from the PRP builder on M6 over the
+  pool (the macro blocks M1 to M4 only, and M5 runs north to south) or through the band. The pool
+  stands east of the SQ channel, so that channel's wires come down into the band and not onto the
+  macro.
+* **SQ banks.** With the pool under the east bank, the band there is 103.01 - 86.16 = 16.85 um
+  (12.85 um of rows after the halos). The east bank is therefore mirrored to face the strip, as
+  in the compact derivative, so that its own read data goes straight to the 2,048 egress flops and
+  its pins are not in that narrow band. Only bank 0's read data crosses it, on M6 over the bank or
+  through the band. The east bank's write side (bytes 32 to 63 of the entry) now also sits on the
+  strip side and comes from the translator in the west across the same column.
+* **Keep-out at the strip.** The pool and the east bank have no pin channel in front of their
+  east edges, only the strip. A soft placement blockage of 10 um (``strip_keepout``) stands in
+  front of each, as in front of the channel pins, so that global placement leaves room for the
+  1,044 wires that leave those pins and for the buffers that repair puts there. It takes 1,308 um2
+  (10 x 130.8 um) of the strip's rows from global placement only.
+* **Context SRAM.** It stands 8.44 um west of SQ bank 0 (``context_gap`` 8.4), its place in the
+  900 MHz grade, with its pins toward the completion pipeline.
+
+Band and over-macro routing
+---------------------------
+
+West of the pool the band is the whole core below the SQ row, 100.8 um, and 63.6 um under the
+context SRAM, instead of the 58.9 um between the PRP and SQ rows of the full outline. It carries
+bytes 0 to 31 of the SQ entry to the SQ channel, bytes 32 to 63 and the 256-bit list write toward
+the east edge, and the completion fields from the east edge to the completion unit.
+
+Across the pool's column the west-to-east capacity is the 16.85 um gap plus M6 over the pool and
+the east SQ bank:
+
+================================  ==========  ==========  ==========
+Part of the pool's column         M2 tracks   M4 tracks   M6 tracks
+================================  ==========  ==========  ==========
+Gap, 16.85 um (12.85 um of rows)  about 280   351         263
+Over the pool, 84 um              0           0           1,312
+Over the east SQ bank, 46.8 um    0           0           731
+================================  ==========  ==========  ==========
+
+The M6 straps take about 14% of M6, which leaves about 1,980 M6 tracks. Four buses cross the whole
+column to the strip side:
+
+========================================  ================
+Bus across x = 151.31 to 184.56 um        Wires
+========================================  ================
+List write to the pool's registers        265
+SQ bank 1 write side                      264
+SQ bank 0 read data                       256
+Completion fields                         32 to 128
+Total                                     about 820 to 910
+========================================  ================
+
+That is 41 to 46% of the column's M6, twice the 20.6% of M6 that the full layout uses in its band,
+and M6 over the east bank alone (about 630 tracks after straps) would be 83% full if bank 0's read
+data and bank 1's write side both took it. The list write and the completion fields are expected
+over the pool (about 1,130 M6 tracks after straps) and the SQ buses over the east bank and through
+the gap (351 M4 and about 280 M2 tracks). All east-bound wires come down to M4 within a few
+micrometres of x = 184.56 um, where the pool's 523 and the bank's 521 stubs also leave, which is
+why the keep-out above stands there. Global-route overflow and the congestion map over the column
+judge the count.
+
+Pins, M7 and clock entry
+------------------------
+
+Every pin is the 900 MHz grade's, with the same edge, layer, place and order (the pin
+compatibility hand-off check holds them to the committed 900 MHz views). The M7 reservation is the
+full outline's, 10 periods of 21.504 um with 112 of each 336 tracks blocked, and the M9 pairs follow
+the M7 straps as before. ``core_clk`` enters the north edge at x = 93.9 um, over the context SRAM's
+east edge and above the middle of the core_clk region. The pool's clock pin is at the top of its
+east edge (184.56, 85.87 um), 156.8 um from the entry along x and y, the farthest SRAM clock pin.
+
+SRAM clock lead
+---------------
+
+The tree stage taps each SRAM's clock from the register tree by the hold slack at its own inputs
+at FF (the latest tap that leaves 25 ps), as for the other macros. The pool's inputs are driven by
+its own write registers and by the read slave's address register, both beside its edge, so the
+lead that the rule picks should lie within the 110 ps that the 900 MHz grade's SRAMs take.
+
+Power grid and drop
+-------------------
+
+The grid keeps its layers, widths and pitches, and the macro grid drops M5 vias onto the M4 rails
+of every macro listed for the configuration. The sign-off counts 12 mW in the pool's footprint,
+where the four banks had 4 x 3 mW in four footprints of the same total area, so the load per unit
+area is unchanged (4.30 against 4.27 uW/um2). Each M5 pair over the pool is twice as long and
+crosses twice as many M6 straps as one over a bank, so the current per M4 rail, per V4 and V5 cut
+and per M5 span stays as it was. What changes is the current per M7 and M9 strap. Over the
+four-bank row each net had four strap pairs, and over the pool it has two (x = 161.7 and 164.7 um in
+period 7, 183.2 and 186.2 um in period 8), so each carries about 6 mW of the macro instead of 3 mW.
+The full layout's drop is 1.065% (7.46 mV), which leaves 3.0 mV to the block's goal of 1.5%. The
+sign-off's drop of the first routed layout decides. Above 1.5%, an M7 pair would be added over the
+pool in the free part of period 7. No M9 strap can be added, because the M9 straps are the supply
+pins, which the 900 MHz views fix.
+
+Spares
+------
+
+The spare stage runs unchanged on the new macro outline. Lattice points under the pool move or are
+dropped, and the stage adds clusters where a point is still farther than a pitch, as for the other
+outlines; every functional cell stays within 30 um of a full cluster (own spare check).

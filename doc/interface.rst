@@ -219,7 +219,8 @@ The port serves reads of the lists. Writes are not part of the port.
 * A beat's address decodes as byte 6:0 within list 12:7, epoch 20:13. Bits 63:21 are not decoded.
   A beat is OKAY when its epoch is the current epoch and the list is allocated; otherwise it is
   SLVERR with zero data. Entries of an allocated list past those that its request wrote read as
-  undefined data.
+  undefined data. A read of a list before its submission entry has left the block can return any
+  mix of the list's old and new entries, with OKAY.
 * Each read returns ``prp_arlen`` + 1 beats with ``prp_rid`` equal to its ``prp_arid`` and
   ``prp_rlast`` on the last beat. Reads are answered in the order in which they were accepted,
   whatever their IDs. Up to eight reads may be accepted ahead of their data.

@@ -251,6 +251,51 @@ after a read. The simulation models are the project's own, because the kit's mod
 into the old contents and the kit ships none for the 64x256. The macros have a typical timing
 view only, so every figure that rests on them is an estimate, and sign-off derates them by 10%.
 
+PRP pool derivative
+===================
+
+The PRP pool derivative (level ``vblk_xlat_prp256``) keeps every port, register and timing seen at
+the ports, and builds the pool on one ``fakeram7_256x256`` (33.25 x 84.0 um, 256 words of 256 bits,
+single port, no bit write) through the wrapper ``sram_256x256``. Its pool is the module
+``prp_pool`` of ``rtl/prp256/prp_pool.sv``, with the same ports as the four-bank pool, and its file
+list (``design_prp256.json``) takes it and the wrapper in place of ``rtl/prp_pool.sv`` and
+``rtl/sram_256x64.sv``. No file that the other configurations read differs.
+
+=====================  =====  ===================  ========================================
+Macro                  Count  Size (um)            Use
+=====================  =====  ===================  ========================================
+``fakeram7_256x256``   1      33.3 x 84.0          PRP pool
+``fakeram_256x128``    1      16.7 x 84.0          context per tag
+``fakeram7_64x256``    2      33.3 x 46.8          SQ buffer, bytes 0 to 31 and 32 to 63
+=====================  =====  ===================  ========================================
+
+* **Layout of the lists.** Entry e of list L is lane ``e mod 4`` of row ``4L + e div 4``, as in
+  the four banks, so one 32-byte beat is one row of the macro: one access where the four banks
+  took four macros in one cycle. The 64 lists of 16 entries fill the 256 rows (65,536 bits).
+* **Writes.** The translator asks for a list only once its chain slot is complete (section Request
+  path), and the builder then writes the list's rows from that slot in consecutive cycles, row 0
+  first and each row once, with a lane mask of the entries that belong to the list. A row is
+  therefore never written in two parts, which a macro without bit write could not merge. The
+  derivative's pool asserts this order: a write of row r > 0 must follow the write of row r - 1 of
+  the same list in the cycle before.
+* **Lanes past the count.** A row write writes all four lanes, so the lanes past the list's count
+  take the builder's lane registers of that cycle (entries of the same chain slot, or of an earlier
+  chain in that slot) instead of keeping the row's older contents. Both are entries that *vblk_xlat
+  ports and packet formats* (PRP-list read slave) leaves undefined. In a four-state simulation they
+  can read as unknown where the four banks returned an earlier list's entries. A row whose mask is
+  empty is not written, and the builder never issues one, because it writes only rows up to the
+  list's last entry.
+* **Port.** The write is registered beside the macro and takes the port in the next cycle, before
+  any read, and a read is granted only in a cycle without a write, exactly as in the four-bank
+  pool: ``rd_grant = rd_req && !write_valid``, with the data in the cycle after the grant. A read
+  of a row in the cycle after its write therefore returns the new row. The one port carries one
+  row write and one row read per request at one request every four cycles, 50% of its cycles, the
+  same share as the four banks, which also shared one address and one grant.
+* **Timing.** The macro's Liberty gives the same clock-to-output (218 ps) and input constraints as
+  the other fakeram views, so the pool's paths keep their budget: the write data, address and
+  enables are registered next to the macro and the read data goes straight into the read data
+  crossing, as before.
+
 Budgets
 =======
 
@@ -267,7 +312,7 @@ Descriptor ingress             3 beats in 4 cycles                   75%
 Context SRAM                   one write and one read in 4 cycles    50%
 SQ SRAMs                       one write and one read in 4 cycles    50%
 SQE port, 500 MHz              2 beats in 4.44 ns                    90%
-PRP pool                       one write cycle for up to 4 entries   25%
+PRP pool                       one row write and one row read        50%
 PRP read data, 500 MHz         one beat for a 16 KiB list            45%
 NoC port                       3 flits in 4 cycles                   75%
 Completion pipeline            one issue in 4 cycles, 3.5 at most    86%
