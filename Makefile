@@ -226,13 +226,15 @@ macro-paths: $(FLOW)/$(FINAL_STAGE).odb scripts/macro_paths.tcl
 # A map of the global routes' use of each gcell, from the guides of a routed stage, with the use
 # of each layer. The guides count wires only roughly, so the map shows where, not how much.
 CONGESTION_STAGE ?= 8_1_global_route
+# Named boxes (NAME=X1,Y1,X2,Y2 in um) whose use per layer is printed as well.
+CONGESTION_WINDOWS ?=
 congestion-map: $(FLOW)/$(CONGESTION_STAGE).odb scripts/write_guides.tcl scripts/congestion_map.py
 	GUIDE_STAGE=$(CONGESTION_STAGE) GUIDE_FILE=$(FLOW)/$(CONGESTION_STAGE).guide \
 	    $(call layout_stage,scripts/write_guides.tcl,$(FLOW)/$(CONGESTION_STAGE)_guides.log)
 	python3 scripts/congestion_map.py --guides $(FLOW)/$(CONGESTION_STAGE).guide --def $(FLOW)/$(CONGESTION_STAGE).def \
 	    --tech-lef $(KIT_DIR)/lef/asap7_tech_1x_201209.lef --macro-lef $(SRAM_LEFS) \
 	    --adjust-from flow/global_route.tcl --out $(FLOW)/$(CONGESTION_STAGE)_congestion.png \
-	    > $(FLOW)/$(CONGESTION_STAGE)_congestion.txt
+	    $(addprefix --window ,$(CONGESTION_WINDOWS)) > $(FLOW)/$(CONGESTION_STAGE)_congestion.txt
 	cat $(FLOW)/$(CONGESTION_STAGE)_congestion.txt
 
 # Routed wire of the signal and clock nets per layer in the final layout.

@@ -27,7 +27,7 @@ set outline_settings {
         sites 4099 rows 547 strip_width 40.0 sq_setback 0.0 sq_east_orient MY context_gap 8.4 place_density 0.55
         utilization {0.50 0.60} band_min 15.0
         tree_max_skew 25 wide_gate {} wide_gate_registers 0
-        pool {fakeram7_256x256 1 MY} pool_channel 0.0 strip_keepout 10.0
+        pool {fakeram7_256x256 1 MY} pool_channel 0.0 strip_keepout 0.0
     }
 }
 if {![dict exists $outline_settings $outline_name]} { error "unknown floorplan $outline_name" }

@@ -129,6 +129,8 @@ def main():
     parser.add_argument("--gcell", type=float, default=0.57, help="gcell size in um")
     parser.add_argument("--scale", type=int, default=3, help="pixels per gcell")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--window", action="append", default=[],
+                        help="NAME=X1,Y1,X2,Y2 in um: also print each layer's use inside this box")
     options = parser.parse_args()
 
     tech = read_tech(options.tech_lef)
@@ -194,6 +196,25 @@ def main():
                 if capacity[layer][r][c] > 0.5]
         print("%-5s  %-4s %14.1f%% %16d %17d" % (layer, tech[layer]["direction"][0], 100.0 * total_demand / total_capacity,
                                                sum(1 for ratio in over if ratio > 0.9), sum(1 for ratio in over if ratio > 1.0)))
+
+    # WINDOWS
+    for window in options.window:
+        name, _, box = window.partition("=")
+        try:
+            x1, y1, x2, y2 = (int(round(float(value) * units)) for value in box.split(","))
+        except ValueError:
+            raise SystemExit("congestion map: window %r is not NAME=X1,Y1,X2,Y2" % window)
+        cells = [(r, c) for r in range(max(0, y1 // gcell), min(rows, (y2 - 1) // gcell + 1))
+                 for c in range(max(0, x1 // gcell), min(columns, (x2 - 1) // gcell + 1))]
+        if not cells:
+            raise SystemExit("congestion map: window %s holds no gcell" % name)
+        uses = []
+        for layer in layers:
+            total_capacity = sum(capacity[layer][r][c] for r, c in cells)
+            total_demand = sum(demand[layer][r][c] for r, c in cells)
+            uses.append("%s %s" % (layer, "%.1f%%" % (100.0 * total_demand / total_capacity) if total_capacity > 0.5
+                                   else "blocked"))
+        print("window %s (%d gcells): %s" % (name, len(cells), ", ".join(uses)))
 
     # MAP
     # Each pixel shows the fuller direction of its gcell: demand over capacity summed over the
