@@ -44,3 +44,18 @@ vblk_xlat_compact,setup_slack_ns,0.100789
 vblk_xlat_compact,synth_cells,41703
 vblk_xlat_compact,timed_endpoints,83594
 vblk_xlat_compact,wire_length_um,521490
+vblk_xlat_prp256,bench_cycles_per_request,3.405
+vblk_xlat_prp256,bench_used_ring_latency_cycles,7
+vblk_xlat_prp256,cell_area_um2,10523
+vblk_xlat_prp256,core_area_um2,32690.6
+vblk_xlat_prp256,die_area_um2,34631.8
+vblk_xlat_prp256,excepted_endpoints,2764
+vblk_xlat_prp256,exceptions,18
+vblk_xlat_prp256,hold_slack_ns,0.009081
+vblk_xlat_prp256,max_delays_ns,1.111
+vblk_xlat_prp256,period_ns,1.111
+vblk_xlat_prp256,power_mw,44.5254
+vblk_xlat_prp256,setup_slack_ns,0.118431
+vblk_xlat_prp256,synth_cells,41654
+vblk_xlat_prp256,timed_endpoints,83522
+vblk_xlat_prp256,wire_length_um,566821
