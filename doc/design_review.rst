@@ -146,9 +146,11 @@ the two sections, and the runs that cover the rows are recorded in *PRP pool der
     rails doubles, but the load per area is unchanged and the             routed layout decides, with an M7 pair       derivative
     current per M7 and M9 strap doubles; 3.0 mV were left to              over the pool if it exceeds 1.5%; no M9
     the goal and no figure was given                                      strap, since those are the supply pins
-3   The pool and the east SQ bank face the strip with only      medium    a soft placement blockage of 10 um in        global route of trial 7 against trial 3,
-    their 2 um halo, while each pin channel has a keep-out;               front of each (``strip_keepout``)            routed DRC, ``check-floorplan``
-    1,044 wires leave those edges
+3   The pool and the east SQ bank face the strip with only      medium    a soft placement blockage of 10 um in        global route of trial 7 against trial 3;
+    their 2 um halo, while each pin channel has a keep-out;               front of each (``strip_keepout``) tried:     routed DRC (0) and sign-off of both
+    1,044 wires leave those edges                                         6 ps better at global route, but the         layouts
+                                                                          scan_en tree broke its slew limit at
+                                                                          sign-off, so not taken
 4   Each row was said to be written once, but not shown; a      medium    stated from the request path (a list is      ``pool-order-check`` (the assertion
     row written in two parts would lose its first lanes                   built from a complete slot, rows in order    passes the builder's order and refuses a
     without bit write                                                     in consecutive cycles); the pool asserts     row written again); the bench with the

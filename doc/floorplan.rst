@@ -725,11 +725,12 @@ Context SRAM       80.89 to 97.61       65.81 to 149.81        R0            wes
   its pins are not in that narrow band. Only bank 0's read data crosses it, on M6 over the bank or
   through the band. The east bank's write side (bytes 32 to 63 of the entry) now also sits on the
   strip side and comes from the translator in the west across the same column.
-* **Keep-out at the strip.** The pool and the east bank have no pin channel in front of their
-  east edges, only the strip. A soft placement blockage of 10 um (``strip_keepout``) stands in
-  front of each, as in front of the channel pins, so that global placement leaves room for the
-  1,044 wires that leave those pins and for the buffers that repair puts there. It takes 1,308 um2
-  (10 x 130.8 um) of the strip's rows from global placement only.
+* **No keep-out at the strip.** The pool and the east bank have no pin channel in front of their
+  east edges, only the strip, and 1,044 wires leave those pins. A soft placement blockage of 10 um
+  in front of each (``strip_keepout``, 1,308 um2 of the strip's rows) was tried. It gained 6 ps at
+  global route, but its routed layout broke the slew limit on the top of the scan_en tree at
+  sign-off (0.345 ns against 0.32 ns), because the tree's groups moved apart. Without it the
+  layout routes with no router violation, so the setting stays at 0.
 * **Context SRAM.** It stands 8.44 um west of SQ bank 0 (``context_gap`` 8.4), its place in the
   900 MHz grade, with its pins toward the completion pipeline.
 
@@ -770,9 +771,8 @@ and M6 over the east bank alone (about 630 tracks after straps) would be 83% ful
 data and bank 1's write side both took it. The list write and the completion fields are expected
 over the pool (about 1,130 M6 tracks after straps) and the SQ buses over the east bank and through
 the gap (351 M4 and about 280 M2 tracks). All east-bound wires come down to M4 within a few
-micrometres of x = 184.56 um, where the pool's 523 and the bank's 521 stubs also leave, which is
-why the keep-out above stands there. Global-route overflow and the congestion map over the column
-judge the count.
+micrometres of x = 184.56 um, where the pool's 523 and the bank's 521 stubs also leave. Global-route
+overflow and the congestion map over the column judge the count.
 
 Pins, M7 and clock entry
 ------------------------

@@ -46,6 +46,63 @@ Requirements on firmware
 * A punt of a chain of more than 19 descriptors carries the first 19. Firmware reads the rest
   from the descriptor table with the head index and the next fields.
 
+Changes in release 1.6
+======================
+
+Release 1.6 adds the PRP pool derivative, an answer to the chip's question whether the translator
+can use fewer, wider SRAMs. It builds the PRP pool on one ``fakeram7_256x256`` instead of four
+``fakeram_256x64`` banks, so it has four SRAM macros instead of seven, with the 900 MHz
+constraints, the 900 MHz grade's die (227.826 x 152.010 um) and the same pins. Its abstract has the
+same SIZE, PIN sections and pin order as the 900 MHz abstract (``make handoff-check GRADE=prp256``
+compares them), so the chip can put either into the same slot. Firmware, the guest driver and the
+drive see no difference: every port, register and timing at the ports is as *vblk_xlat ports and
+packet formats* states. The 900 MHz grade, the 1 GHz grade and the compact derivative stay releases
+1.3, 1.4 and 1.5 byte for byte.
+
+The derivative's views are its own, with the macro name ``vblk_xlat``:
+
+===============================  ======================================
+View                             PRP pool derivative
+===============================  ======================================
+Hand-off folder                  ``build/handoff_prp256``
+Abstract and pin order           ``views/prp256/vblk_xlat.lef``,
+                                 ``views/prp256/vblk_xlat_pins.txt``
+Timing models, SS, TT, FF        ``views/prp256/vblk_xlat_{ss,tt,ff}.lib``
+GDS, netlist, SPEF, SDC, DEF     in its hand-off folder
+===============================  ======================================
+
+Its SRAMs, whose layouts the chip merges:
+
+=====================  =====  =================  ====================================
+Macro                  Count  Size (um)          Instance
+=====================  =====  =================  ====================================
+``fakeram7_256x256``   1      33.25 x 84.0       ``u_prp_pool.u_pool.u_macro``
+``fakeram_256x128``    1      16.72 x 84.0       ``u_request.u_context_store.u_memory.u_macro``
+``fakeram7_64x256``    2      33.25 x 46.8       ``u_sq_buffer.u_high_bank.u_macro``,
+                                                 ``u_sq_buffer.u_low_bank.u_macro``
+=====================  =====  =================  ====================================
+
+Timing, power and drop, from the derivative's sign-off run against release 1.5's 900 MHz grade:
+
+* Setup at SS is +118.4 ps (+111.0 ps), and hold at FF +9.1 ps (+8.6 ps). pcie_clk keeps +275 ps of
+  setup at SS (+435 ps), set by the ``prp_rready`` input path. The timing models hold the
+  derivative's own arcs.
+* The core_clk tree inserts 330 to 371 ps at SS (294 to 345 ps) and the pcie_clk tree 248 to 257 ps
+  (245 to 251 ps). *Clock insertion delay* in *vblk_xlat integration figures (PRP pool derivative)*
+  gives the figures that the chip balances to.
+* Power on the bench workload at TT is 44.5 mW (52.3 mW), of which the SRAMs take 37.5 mW. Both
+  figures count the 27 mW that the locked limits give the macros for the drop (12 mW for the pool,
+  5 mW for each of the others, and 4 x 3 mW for the banks in the 900 MHz grade), which is the same
+  in both. The rest comes from the kit's SRAM views, which charge every macro the same clock energy
+  (2.4 mW at 900 MHz) and leakage (0.129 mW) whatever its size, so three macros fewer save about
+  7.8 mW there. Leakage is 0.534 mW (0.920 mW).
+* The workload run reads and writes the pool 240 times each, one row per list beat, where the four
+  banks took 960 reads and 720 writes.
+* The drop is 0.888% at most (1.065%), with its worst place on the pool, within the block's goal of
+  1.5%.
+* The derivative has 49 spare clusters of its own, none used, and every functional cell lies within
+  30 um of a full cluster.
+
 Changes in release 1.5
 ======================
 

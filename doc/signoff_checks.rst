@@ -257,14 +257,21 @@ section Hand-off views, and ``make handoff-check-faults`` shows each one refusin
   header, and every pin inside the derivative's own die (read from its abstract's SIZE) as far from
   its edge as in the reference. The fault swaps two east pins of one layer.
 
-Both grades and the compact derivative
-======================================
+Both grades and the derivatives
+===============================
 
-``make own-checks GRADE=1ghz`` and ``GRADE=compact`` run every check above but the start check and
-the mask list, which judge the 900 MHz grade's ECO. Neither has used a spare, so the spare check
-reads no list of used spares, and ``fault-spare-unlisted`` does not apply. The outline check holds
-the compact derivative to 70% starting utilization, counting its spare cells and their ties from
-the spare stage's DEF with the scan netlist and the macros.
+``make own-checks GRADE=1ghz``, ``GRADE=compact`` and ``GRADE=prp256`` run every check above but
+the start check and the mask list, which judge the 900 MHz grade's ECO. None has used a spare, so
+the spare check reads no list of used spares, and ``fault-spare-unlisted`` does not apply. The
+outline check holds the compact derivative to 70% starting utilization, counting its spare cells
+and their ties from the spare stage's DEF with the scan netlist and the macros. The PRP pool
+derivative takes the 900 MHz grade's slot, so its hand-off checks compare its abstract and pin
+order with the 900 MHz views, as for the 1 GHz grade.
+
+The PRP pool derivative's pool asserts that a list's rows are written once each, in order, in
+consecutive cycles, because its macro has no bit write. The bench runs with that assertion, and
+``make pool-order-check`` (in CI) runs the pool alone with the simulator: the builder's row order
+must pass, and a row written again after an idle cycle must fail at the assertion.
 
 Reports beside the checks, none of them in ``make own-checks``:
 
@@ -278,7 +285,13 @@ Reports beside the checks, none of them in ``make own-checks``:
 * ``make vt-area`` counts the cells of each Vt in the final layout with their area.
 * ``make worst-paths`` lists the worst setup endpoints of a stage at SS with their units.
 * ``make congestion-map`` draws the use of each gcell by the global routes of a stage, from the
-  router's guides, and ``make wire-lengths`` sums the routed wire of each layer.
+  router's guides, and prints the use of each layer in the boxes named by ``CONGESTION_WINDOWS``
+  (a malformed box stops it). ``make wire-lengths`` sums the routed wire of each layer.
+* ``make sram-accesses`` counts each SRAM's reads and writes in the workload run, with a counter
+  bound into every SRAM model. It fails unless the run passes and every macro of the
+  configuration reports.
+* ``make macro-paths`` gives the worst setup path into and out of each SRAM of the final layout on
+  the sign-off run's extraction.
 
 Results
 =======

@@ -370,6 +370,12 @@ catch. The draw is the same in every run. The bench catches 28 and 19 of them. F
 first runs. One of them is now caught, one is proved equal to the RTL, and two still survive. No
 design or draw was changed for them.
 
+The PRP pool derivative runs the same bench on its own RTL, so its draw covers its pool and
+wrapper too. Two of its mutants lie there (the read address of the macro inverted, the macro's
+chip enable inverted), and ``translate`` catches both. The rest of its draw gives the same
+survivors, 6, 29 and 93, and the same rates (28 of 30 and 19 of 20). Its pool also asserts the
+builder's row order, which the bench holds in every run.
+
 ======  ============================================  ======================================================
 Mutant  Change                                        Status
 ======  ============================================  ======================================================
