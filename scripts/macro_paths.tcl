@@ -20,7 +20,7 @@ puts $out "# worst setup paths at SS into and out of each SRAM, stage $stage, pa
 puts $out "# direction macro slack_ps start end"
 set srams [get_cells -quiet -filter "ref_name =~ fakeram*" *]
 if {![llength $srams]} { error "no SRAM in the netlist" }
-foreach inst [lsort [get_full_name $srams]] {
+foreach inst [lsort [lmap sram $srams { get_full_name $sram }]] {
     set inputs {}
     set outputs {}
     foreach pin [get_pins -of_objects [get_cells $inst]] {
