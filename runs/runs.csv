@@ -49,3 +49,13 @@ r42,compact,41710,9_final,91.2,0,10.5,0,0,0,10686.3,0.736,50093,compact derivati
 r43,release,41703,10_eco,98.7,0,10.1,0,0,0,10700.8,0.551,50166,release 1.5 (900 MHz grade): make signoff --release from a clean checkout of 6b9cb43; DEF and GDS equal to release 1.3; SIGNOFF PASS with lock frozen equiv rtl and rebuilt; every own spare and hand-off check passes
 r43,release_1ghz,42321,9_final,89.9,0,10.3,0,1,0,10813.6,0.555,51680,release 1.5 (1 GHz grade): the same run; DEF and GDS equal to release 1.4; SIGNOFF PASS with lock equiv rtl rebuilt and record; every own spare and hand-off check passes
 r43,release_compact,41710,9_final,91.2,0,10.5,0,0,0,10686.3,0.736,50093,release 1.5 (compact derivative): the same run; DEF GDS and LEF equal to r42; SIGNOFF PASS with lock equiv rtl rebuilt and record (setup +100.8 ps; hold +9.7 ps; drop 1.076%; die 26144 um2); every own spare and hand-off check passes
+r44,prp256,41654,8_1_global_route,63.4,0,3.8,0,2,,10694.2,0.551,50073,PRP pool trial 1: pool mirrored with a 10 um channel to the strip under the east SQ bank; SQ row as in the 900 MHz grade; two edges over by two tracks at the foot of the east SQ bank's pin column
+r45,prp256,41654,8_1_global_route,59.7,0,9.3,0,0,,10800.6,0.554,50659,PRP pool trial 2: r44 with the east SQ bank mirrored to face the strip; no overflow; completion-unit paths worse
+r46,prp256,41654,8_1_global_route,84.1,0,6.2,0,0,,10664.1,0.550,50100,PRP pool trial 3: r45 with the pool against the strip out from under the SQ channel; no overflow; least M2 M4 M6 use; taken on
+r47,prp256,41654,8_1_global_route,35.6,0,6.4,0,1,,10753.5,0.553,50832,PRP pool trial 4: r44 with the SQ row 55 um west so no macro stands over the pool; completion unit split around the context SRAM; one edge over; not taken
+r48,prp256,41654,8_1_global_route,66.6,0,9.4,0,0,,11101.9,0.563,53466,PRP pool trial 5 (tree): each clock built in its own call on all its nets at 25 and 10 ps; registers 228 and 194 ps apart by the timer; not taken
+r49,prp256,41654,8_1_global_route,83.1,0,8.8,0,0,,10680.1,0.550,50143,PRP pool trial 6 (tree): pcie_clk top rebuilt at 10 ps after one call at 25 ps; pcie tree skew 4.1 to 15.4 ps; not taken
+r50,prp256,41654,9_final,104.3,0,10.2,0,0,0,10664.9,0.550,50114,PRP pool derivative: r46 routed without change; detailed route clean; sign-off passes every check but record (setup +118.4 ps at SS; hold +9.1 ps; drop 0.888%)
+r51,prp256,41654,8_1_global_route,90.0,0,6.2,0,0,,10747.6,0.552,50772,PRP pool trial 7: r46 with a 10 um soft keep-out in front of the pool and the east SQ bank (design review finding 3); 6 ps better; pin column unchanged
+r52,prp256,41654,9_final,123.4,0,10.1,0,0,0,10749.0,0.552,50797,PRP pool: r51 routed; detailed route clean; sign-off fails electrical (scan_en tree second level 0.345 ns slew against 0.32 ns); keep-out not taken
+r53,prp256,41654,9_final,104.3,0,10.2,0,0,0,10664.9,0.550,50114,PRP pool derivative: r50 rebuilt from the same settings (placed DEF 506dccd3); SIGNOFF PASS with --record (setup +118.4 ps; hold +9.1 ps; drop 0.888%; 44.5 mW); every own spare and hand-off check passes; 17 own and 8 hand-off faults refused
