@@ -209,7 +209,7 @@ pcie_clk insertion and skew, FF                  139.6 to 144.2 ps, 4.7 ps     1
 Setup, func, SS                                  +111.0 ps                     +100.8 ps
 Setup, shift, SS                                 +571 ps                       +576.9 ps
 Hold, worst of both modes (FF)                   +8.6 ps                       +9.7 ps
-Power on the bench workload, TT                  52.3 mW, 45.0 mW in SRAMs     52.5 mW, 45.3 mW in SRAMs
+Power on the bench workload, TT                  52.3 mW, 45.4 mW in SRAMs     52.5 mW, 45.3 mW in SRAMs
 Leakage, TT                                      0.920 mW                      0.920 mW
 Standard-cell leakage, TT and SS                 16.1 and 199.3 uW             16.6 and 203.9 uW
 Static drop, worst rail                          1.065%                        1.076% (7.5 mV)

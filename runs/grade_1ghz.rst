@@ -198,7 +198,7 @@ and the Vt census ``make vt-area``.
      - +35.7 / +20.0 / +8.6 ps
    * - power, bench workload at TT
      - 58.2 mW (SRAMs 50.7 mW)
-     - 52.3 mW (SRAMs 45.0 mW)
+     - 52.3 mW (SRAMs 45.4 mW)
    * - leakage at TT, sign-off (all cells and SRAMs)
      - 0.924 mW
      - 0.920 mW
