@@ -239,7 +239,8 @@ Hold, worst of both modes (FF)                   +8.6 ps                       +
 Power on the bench workload, TT                  52.3 mW, 45.4 mW in SRAMs     44.5 mW, 37.5 mW in SRAMs
 Leakage, TT                                      0.920 mW                      0.534 mW
 Standard-cell leakage, TT and SS                 16.1 and 199.3 uW             16.7 and 204.9 uW
-Static drop, worst rail and place                1.065% (7.45 mV)              0.888% (6.21 mV) on the pool
+Static drop, worst rail and place                1.065% (7.46 mV) on PRP       0.888% (6.21 mV) on the pool
+                                                 bank 1
 RVT cells and area                               47,025, 10,095.9 um2          45,973, 9,974.2 um2
 LVT cells and area                               3,141, 453.3 um2              4,141, 548.8 um2
 Spare clusters, farthest functional cell         51, 25.2 um                   49, 25.3 um
@@ -321,7 +322,9 @@ Other costs, each within its limit:
 * The derivative has 1,000 more LVT cells than the 900 MHz grade, and its standard cells leak 4%
   more at TT and 3% more at SS. No leakage recovery was tried.
 * The drop fell to 0.888%, with its worst place on the pool, against the review's concern that the
-  current per M7 and M9 strap over the pool doubles.
+  current per M7 and M9 strap over the pool doubles. The 900 MHz grade's worst place is on the PRP
+  row too (VSS at bank 1, VDD at bank 2, in the release 1.6 run), where four footprints of 3 mW
+  stand beside each other.
 
 The ten worst setup endpoints at SS, on sign-off's extracted parasitics with the functional
 constraints (``make worst-paths GRADE=prp256 WORST_STAGE=9_final WORST_COUNT=10

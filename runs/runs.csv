@@ -59,3 +59,7 @@ r50,prp256,41654,9_final,104.3,0,10.2,0,0,0,10664.9,0.550,50114,PRP pool derivat
 r51,prp256,41654,8_1_global_route,90.0,0,6.2,0,0,,10747.6,0.552,50772,PRP pool trial 7: r46 with a 10 um soft keep-out in front of the pool and the east SQ bank (design review finding 3); 6 ps better; pin column unchanged
 r52,prp256,41654,9_final,123.4,0,10.1,0,0,0,10749.0,0.552,50797,PRP pool: r51 routed; detailed route clean; sign-off fails electrical (scan_en tree second level 0.345 ns slew against 0.32 ns); keep-out not taken
 r53,prp256,41654,9_final,104.3,0,10.2,0,0,0,10664.9,0.550,50114,PRP pool derivative: r50 rebuilt from the same settings (placed DEF 506dccd3); SIGNOFF PASS with --record (setup +118.4 ps; hold +9.1 ps; drop 0.888%; 44.5 mW); every own spare and hand-off check passes; 17 own and 8 hand-off faults refused
+r54,release,41703,10_eco,98.7,0,10.1,0,0,0,10700.8,0.551,50166,release 1.6 (900 MHz grade): make signoff --release from a clean checkout of 58a0ba0; DEF and GDS equal to release 1.3; SIGNOFF PASS with lock frozen equiv rtl and rebuilt; every own spare and hand-off check passes
+r54,release_1ghz,42321,9_final,89.9,0,10.3,0,1,0,10813.6,0.555,51680,release 1.6 (1 GHz grade): the same run; DEF and GDS equal to release 1.4; SIGNOFF PASS with lock equiv rtl rebuilt and record; every own spare and hand-off check passes
+r54,release_compact,41710,9_final,91.2,0,10.5,0,0,0,10686.3,0.736,50093,release 1.6 (compact derivative): the same run; DEF GDS and LEF equal to release 1.5; SIGNOFF PASS with lock equiv rtl rebuilt and record; every own spare and hand-off check passes
+r54,release_prp256,41654,9_final,104.3,0,10.2,0,0,0,10664.9,0.550,50114,release 1.6 (PRP pool derivative): the same run; DEF equal to r53 and LEF equal to the 900 MHz grade's; SIGNOFF PASS with lock equiv rtl rebuilt and record (setup +118.4 ps; hold +9.1 ps; drop 0.888%; 44.5 mW); every own spare and hand-off check passes
