@@ -3,9 +3,11 @@ set stage $::env(MACRO_PATHS_STAGE)
 set out_file $::env(MACRO_PATHS_OUT)
 
 # STAGE
+# Read in sign-off's order (scripts/timed_stage.tcl), so that the port delays refer to the same
+# register as there.
+source [file dirname [info script]]/timed_stage.tcl
 set ::clock_tree_built 1
-load_stage $stage
-read_spef $::env(MACRO_PATHS_SPEF)
+load_timed_stage $stage $::env(MACRO_PATHS_SPEF)
 
 proc path_line {path} {
     set points [get_property $path points]
