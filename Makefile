@@ -61,7 +61,7 @@ export KIT_DIR LIB_DIR SDC LAYOUT_NETLIST ECO_SCRIPTS FINAL_STAGE
 export ECO_NETLIST := $(NETLIST)
 export FLOW_DIR := $(FLOW)
 
-.PHONY: all synth sram-accesses macro-paths pool-order-check signoff-grade ci-grades bench-ratio worst-paths congestion-map wire-lengths eco-timing status-run floorplan place cts global-route route finish gds layout handoff eco picture check-floorplan check-floorplan-fault equivalence early ci-flow ci bench model signoff mutant-proofs mutant-proofs-fault FORCE
+.PHONY: all synth sram-accesses macro-paths timer-paths pool-order-check signoff-grade ci-grades bench-ratio worst-paths congestion-map wire-lengths eco-timing status-run floorplan place cts global-route route finish gds layout handoff eco picture check-floorplan check-floorplan-fault equivalence early ci-flow ci bench model signoff mutant-proofs mutant-proofs-fault FORCE
 all: place
 
 include tools/tools.mk
@@ -214,6 +214,22 @@ worst-paths: $(FLOW)/$(WORST_STAGE).odb scripts/worst_paths.tcl
 	    WORST_SPEF=$(WORST_SPEF) SDC=$(WORST_SDC) \
 	    $(call layout_stage,scripts/worst_paths.tcl,$(FLOW)/worst_$(WORST_STAGE).log)
 	tail -n 12 $(FLOW)/worst_$(WORST_STAGE).txt
+
+# One endpoint's worst path, its worst path through chosen pins, and one output port's, at SS on the
+# sign-off run's extraction, as the router's timer reads them (its own reading and the tables') and as
+# OpenROAD, the timer of sign-off, reads them. The defaults are the PRP pool derivative's worst
+# endpoint and the pin where the two readings part (runs/prp256.rst).
+TIMER_PATHS_TO ?= u_completion.u_completion_unit.index_address[63]$$_DFF_P_/D
+TIMER_PATHS_THROUGH ?= _50001_/Y _50014_/Y
+TIMER_PATHS_PORT ?= noc_kind[2]
+TIMER_PATHS_SPEF ?= $(BUILD)/signoff/$(SIGNOFF_NAME)/parasitics/SS.spef
+TIMER_PATHS_ENV = TIMER_PATHS_STAGE=$(FINAL_STAGE) TIMER_PATHS_SPEF=$(TIMER_PATHS_SPEF) SDC=$(SDC) \
+    TIMER_PATHS_TO='$(TIMER_PATHS_TO)' TIMER_PATHS_THROUGH='$(TIMER_PATHS_THROUGH)' TIMER_PATHS_PORT='$(TIMER_PATHS_PORT)'
+timer-paths: $(FLOW)/$(FINAL_STAGE).odb scripts/timer_paths.tcl scripts/timed_stage.tcl
+	$(TIMER_PATHS_ENV) TIMER_PATHS_READER=router $(call layout_stage,scripts/timer_paths.tcl,$(FLOW)/timer_paths_router.log)
+	$(TIMER_PATHS_ENV) TIMER_PATHS_READER=openroad openroad -exit -no_init -no_splash scripts/timer_paths.tcl \
+	    > $(FLOW)/timer_paths_openroad.log 2>&1 || (tail -20 $(FLOW)/timer_paths_openroad.log; exit 1)
+	grep -h '^#####\|^===\|slack (' $(FLOW)/timer_paths_router.log $(FLOW)/timer_paths_openroad.log
 
 # The worst setup paths at SS into and out of each SRAM of the final layout, on the sign-off run's
 # extraction.
