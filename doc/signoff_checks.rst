@@ -283,7 +283,13 @@ Reports beside the checks, none of them in ``make own-checks``:
 * ``make clock-spacing`` measures the ECO's rerouted nets against the clocks' non-default spacing.
   ``make clock-spacing-fault`` plants a wire inside the rule, which ``--require-clean`` refuses.
 * ``make vt-area`` counts the cells of each Vt in the final layout with their area.
-* ``make worst-paths`` lists the worst setup endpoints of a stage at SS with their units.
+* ``make worst-paths`` lists the worst setup endpoints of a stage at SS with their units. Beside
+  each slack it gives the endpoint's slack with a gate's inputs read one by one from their tables,
+  as sign-off's timer reads them, and it names the worst endpoint of that reading. It reads a stage
+  as sign-off does: wires, constraints, wires again. ``make timer-paths`` times one endpoint, its
+  paths through chosen pins and one output port with the router's timer in both readings and with
+  OpenROAD, the timer that sign-off runs (*PRP pool derivative of the 900 MHz block*, section *Own
+  timing against sign-off's*).
 * ``make congestion-map`` draws the use of each gcell by the global routes of a stage, from the
   router's guides, and prints the use of each layer in the boxes named by ``CONGESTION_WINDOWS``
   (a malformed box stops it). ``make wire-lengths`` sums the routed wire of each layer.

@@ -350,6 +350,96 @@ Rank  Slack ps  Start                                         End               
 All ten are logic-deep cones of the completion unit, the completion crossing into the completion
 unit, the translator into the message formatter and the chain parser, none at an SRAM or a port.
 
+Own timing against sign-off's
+=============================
+
+The worst-path report above gave +111.4 ps at the worst endpoint against sign-off's +118.4 ps. The
+cause was taken apart on the final database and sign-off extraction of the release 1.6 run r54
+(whose slacks equal those of r53 above), with ``make timer-paths GRADE=prp256``. It times the worst
+endpoint, its paths through two chosen pins and one output port three times over the same
+extraction and constraints: with the router's timer in its own reading, with the router's timer
+reading a gate's inputs one by one from their tables, and with OpenROAD, the timer that sign-off
+runs. The kept stages are in ``runs/prp256_timer_paths.txt``.
+
+Both timers start from ``back_queue[0]`` at 442.5 ps and require 1,379.0 ps at
+``index_address[63]``: the same clock arrivals, the 5% derate, 33.4 ps of uncertainty, 15.4 ps of
+clock reconvergence pessimism and 17.5 ps of setup. Neither path passes an SRAM, so the pool's
+10% derate does not enter. They part at the first gate behind the 22-load inverter
+``rebuffer2053``:
+
+==================================  ==========================  ==========================  ======================
+Path to ``index_address[63]``       Router, own reading         Router, tables' reading     OpenROAD (sign-off's)
+==================================  ==========================  ==========================  ======================
+Through ``_50014_`` (OA332x1, L),   A2 to Y 62.6 ps; slack      A2 to Y 54.5 ps; slack      A2 to Y 54.5 ps; slack
+entering at A2                      +111.4, the worst           +119.8                      +120.0
+Through ``_50001_`` (OA332x1, R),   slack +117.9                slack +118.3, the worst     slack +118.4, the worst
+entering at A1
+==================================  ==========================  ==========================  ======================
+
+``rebuffer2053`` drives both A2 and A3 of ``_50014_``. The router's timer takes inputs of a gate
+that carry one signal as switching together, its default: A2 and A3 falling together turn off two
+devices of the same stack, and it gives that arc 62.6 ps after the 5% derate, where the largest
+of the kit's 19 tables for A2 to Y gives 51.9 ps before it and 54.5 ps after. That one arc costs
+the path 8.1 ps, and 8.6 ps with the slower edge that it passes on, so ``_50014_``'s path becomes
+the worst to the endpoint at +111.4 ps. OpenROAD reads the arc
+from its tables alone, so there the path through ``_50001_``, which enters at A1 on a net of its
+own, stays the worst at +118.4 ps. With the router's timer reading the tables the same way, the
+endpoint gives +118.25 ps against +118.43 ps. The 7 ps are therefore the router's timing of the
+joined inputs, a difference between the timers, not between their inputs: the same SPEF at the same
+corner, the same constraints and derates, the same SRAM view, and CRPR alike on both sides.
+
+The report was right to differ, and the flow closes on the more careful reading. It now prints
+both: ``make worst-paths`` adds a ``tables_ps`` column, the endpoint's slack with the inputs read
+one by one, and names the worst endpoint of that reading (the call is the layout hook
+``time_inputs_one_by_one``).
+
+The same comparison over every setup endpoint of sign-off's SS run found two more differences,
+both between the own scripts or the timers and neither at a failing or near endpoint:
+
+* **The script's order, fixed.** The worst-path and SRAM path scripts read the constraints before
+  the extraction. The constraints' port delays refer to the clock arrival at a register chosen
+  while they are read (``at_mean_arrival``), so over no wires they chose another register, and 282
+  register endpoints behind input ports came out up to 6.6 ps below sign-off's. Both scripts now
+  read a stage as sign-off does, wires, constraints and wires again (``scripts/timed_stage.tcl``).
+  After that, no register or SRAM endpoint of the derivative is more than 1.03 ps from sign-off's in
+  the tables' reading.
+* **Output ports, a difference between the timers, listed as open.** Every output port reads
+  30 to 36 ps lower in the router's timer than in sign-off's. At ``noc_kind[2]`` the router's timer
+  takes the capture time of the output delay from its reference register's early arrival, 306.0
+  ps, with 15.4 ps of reconvergence credit, and OpenROAD from its reference register's late
+  arrival, 351.6 ps, without; the two timers' versions of ``at_mean_arrival`` also pick different
+  registers, both within 0.2 ps of the 329.1 ps mean. The router's reading is the careful one for
+  setup. The worst output port meets by +227.5 ps there against +250.3 ps at sign-off, so no result
+  rests on it.
+
+Each configuration, on its r54 final database and sign-off extraction (``make worst-paths
+WORST_STAGE=`` its final stage, ``WORST_COUNT=10``, its functional constraints and sign-off's SS
+SPEF), against sign-off's SS run of r54. The endpoints are sign-off's 41,797 (41,761 in the
+derivative), all of which both timers time:
+
+==================  ===============  ===============  ===============  =====================  ==================
+Configuration       Sign-off worst   Router, own      Router, tables'  Register and SRAM      Output ports,
+                    setup, ps        reading, ps      reading, ps      endpoints, largest     router less
+                                                                       gap (tables'), ps      sign-off, ps
+==================  ===============  ===============  ===============  =====================  ==================
+900 MHz grade       +111.0           +110.2           +111.0           0.90                   -36.0 to 0
+1 GHz grade         +93.1            +92.8            +92.9            0.92                   -32.1 to 0
+Compact derivative  +100.8           +98.9            +100.7           0.95                   -33.2 to 0
+PRP pool            +118.4           +111.4           +118.3           1.03                   -30.1 to +0.1
+==================  ===============  ===============  ===============  =====================  ==================
+
+In each configuration the worst endpoint of the tables' reading is sign-off's worst endpoint, within
+0.2 ps of its slack, and each register and SRAM endpoint is within 1.03 ps, the largest gaps at SRAM
+inputs. The joined inputs make the whole gap between the own reading and the tables'. It is 0.8 ps in
+the 900 MHz grade, 0.3 ps in the 1 GHz grade and 1.9 ps in the compact derivative, where the worst
+endpoint of the own reading is a clock gate's enable (+98.9 ps, +104.3 ps in the tables' reading).
+The largest gap at an endpoint within 50 ps of the worst is 9.6, 14.0, 6.6 and 10.1 ps in the four.
+The worst output port of the router's reading meets by +218.0, +174.0, +230.9 and +227.5 ps. The
+four reports are ``runs/correlation_*_worst_paths.txt``.
+
+The endpoint-by-endpoint comparison was run once from a scratch script and is not part of the
+make flow; ``make worst-paths`` and ``make timer-paths`` give its figures at the worst endpoints.
+
 Not checked
 ===========
 
