@@ -539,6 +539,25 @@ Mask list            ``vblk_xlat_masks.txt``        ``make handoff``      ``mask
 The netlist, SPEF, constraints, abstract and pin order come from one run of ``flow/handoff.tcl``,
 and each timing view from a run of ``flow/timing_view.tcl`` with its corner alone.
 
+Each configuration writes its views into a folder of its own, and ``make views`` (with the same
+``GRADE=``) copies its abstract, pin order and three timing views into the repository. The routed
+database, DEF, GDS, netlist, SPEF, SDC, Vt census and mask list are built and not kept. The mask
+list against release 1.2 belongs to the 900 MHz grade alone. All four use the macro name
+``vblk_xlat``, so a chip takes every view of one configuration from its folder.
+
+====================  ==================  ===========================  ====================
+Configuration         Built with          Views folder                 Kept in
+====================  ==================  ===========================  ====================
+900 MHz grade         ``make handoff``    ``build/handoff``            ``views/``
+1 GHz grade           ``GRADE=1ghz``      ``build/handoff_1ghz``       ``views/1ghz/``
+Compact derivative    ``GRADE=compact``   ``build/handoff_compact``    ``views/compact/``
+PRP pool derivative   ``GRADE=prp256``    ``build/handoff_prp256``     ``views/prp256/``
+====================  ==================  ===========================  ====================
+
+``make handoff-check`` also compares the abstract and pin order of the 1 GHz grade and of the PRP
+pool derivative with the 900 MHz views, and the compact derivative's pin order with the 900 MHz
+grade's. Sign-off holds the committed views equal to the rebuilt ones.
+
 Abstract
 --------
 
@@ -616,6 +635,10 @@ The constraints are the functional mode's as the flow writes them after the cloc
 input and output budgets taken from a named register's clock pin. OpenSTA reads them against the
 hand-off netlist, and any warning or error fails the check. It also requires core_clk at 1111 ps,
 pcie_clk at 2000 ps and ``scan_en`` held at 0.
+
+The first lines of the SPEF and of the SDC name the layout tool that wrote them, since the flow
+keeps those files as written. The routed database is delivered unchanged and checked only by its
+sum in the manifest.
 
 Results on the final layout
 ---------------------------
