@@ -76,12 +76,13 @@ SRAMs, drop and views
 Timing and clock trees
 ----------------------
 
-* Sign-off's timer reads every output port 30 to 36 ps later than the router's timer. For the
-  capture time of an output delay, the router's timer takes its reference register's early
-  arrival with reconvergence credit, and sign-off's timer that register's late arrival without
-  it. The worst output port meets by at least +174.0 ps in the router's reading, so no result
-  rests on it (*PRP pool derivative of the 900 MHz block*, section *Own timing against
-  sign-off's*).
+* Sign-off's timer gives the output ports more setup slack than the router's timer, by up to 30
+  to 36 ps in the four configurations. For the capture time of an output delay, the router's timer
+  takes its reference register's early arrival with reconvergence credit, and sign-off's timer
+  that register's late arrival without it, and their versions of ``at_mean_arrival`` pick
+  different registers near the mean. The worst output port meets by at least +174.0 ps in the
+  router's reading, so no result rests on it (*PRP pool derivative of the 900 MHz block*, section
+  *Own timing against sign-off's*).
 * The SRAM clocks of the 900 MHz grade lead the registers by up to 110 ps at SS, for hold at their
   inputs, and the paths into the SRAM inputs pay that in setup. The worst of them keeps 301 ps at
   SS in the base layout of release 1.2 (*vblk_xlat floorplan, grid and timing*).

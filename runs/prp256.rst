@@ -381,14 +381,13 @@ that carry one signal as switching together, its default: A2 and A3 falling toge
 devices of the same stack, and it gives that arc 62.6 ps after the 5% derate, where the largest
 of the kit's 19 tables for A2 to Y gives 51.9 ps before it and 54.5 ps after. That one arc costs
 the path 8.1 ps, and 8.6 ps with the slower edge that it passes on, so ``_50014_``'s path becomes
-the worst to the endpoint at +111.4 ps. OpenROAD reads the arc
-from its tables alone, so there the path through ``_50001_``, which enters at A1 on a net of its
-own, stays the worst at +118.4 ps. With the router's timer reading the tables the same way, the
+the worst to the endpoint at +111.4 ps. OpenROAD reads the arc from its tables alone, so there the
+path through ``_50001_``, which enters at A1 on a net of its own, stays the worst at +118.4 ps. With the router's timer reading the tables the same way, the
 endpoint gives +118.25 ps against +118.43 ps. The 7 ps are therefore the router's timing of the
 joined inputs, a difference between the timers, not between their inputs: the same SPEF at the same
 corner, the same constraints and derates, the same SRAM view, and CRPR alike on both sides.
 
-The report was right to differ, and the flow closes on the more careful reading. It now prints
+The router's reading is the more careful one, and the flow closes on it. The report now prints
 both: ``make worst-paths`` adds a ``tables_ps`` column, the endpoint's slack with the inputs read
 one by one, and names the worst endpoint of that reading (the call is the layout hook
 ``time_inputs_one_by_one``).
@@ -403,8 +402,8 @@ both between the own scripts or the timers and neither at a failing or near endp
   read a stage as sign-off does, wires, constraints and wires again (``scripts/timed_stage.tcl``).
   After that, no register or SRAM endpoint of the derivative is more than 1.03 ps from sign-off's in
   the tables' reading.
-* **Output ports, a difference between the timers, listed as open.** Every output port reads
-  30 to 36 ps lower in the router's timer than in sign-off's. At ``noc_kind[2]`` the router's timer
+* **Output ports, a difference between the timers, listed as open.** The output ports read up to
+  30.1 ps lower in the router's timer than in sign-off's. At ``noc_kind[2]`` the router's timer
   takes the capture time of the output delay from its reference register's early arrival, 306.0
   ps, with 15.4 ps of reconvergence credit, and OpenROAD from its reference register's late
   arrival, 351.6 ps, without; the two timers' versions of ``at_mean_arrival`` also pick different
