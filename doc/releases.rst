@@ -34,7 +34,8 @@ release 1.3: two status map rows (r31)*, *The 1 GHz grade: a second implementati
 Building a release
 ==================
 
-The head builds four configurations, each with ``GRADE=`` in folders that carry its name:
+The head builds four configurations, the 900 MHz grade by default and the others with ``GRADE=``,
+each in folders that carry its name:
 
 * The 900 MHz grade is release 1.3 byte for byte (final DEF 9f7008ca..., GDS ba07a735...), with
   its LEF, pin order and timing models unchanged. ``make layout`` rebuilds the 1.2 base from
