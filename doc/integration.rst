@@ -15,9 +15,10 @@ Requirements on the tile
 * ``NOC_CREDITS`` must equal the depth of the router's input buffer for this port (8 by default).
 * The router must return the credit for a flit within six core_clk cycles of the flit for the
   throughput target to hold. A slower return is safe but lowers the completion rate.
-* The NoC must deliver this port's writes to one address in the order in which they were sent.
-  The block sends the status byte and the used element before the used index that publishes
-  them, and relies on that order reaching memory.
+* The NoC must make this port's writes visible in memory in the order in which they were sent,
+  whatever their addresses. The block sends the status byte and the used element before the used
+  index that publishes them and has no write acknowledgement, so only the NoC can keep that order
+  to memory.
 * The NVMe submission path must take the second beat of a submission entry whose first beat it
   has taken without waiting on the completion port. During a core reset the block finishes a
   started entry before it reopens ``cqe_tready``, so a receiver that waits for completions there
@@ -448,7 +449,7 @@ The reset and link requirements stand in the sections *Requirements on the tile*
   the two resets may be asserted and released in any order;
 * the NoC router's input port for this block must be reset with ``core_rst_n``, and its buffer depth
   must equal ``NOC_CREDITS``;
-* the NoC must deliver this port's writes to one address in the order in which they were sent.
+* the NoC must keep the order of this port's writes to memory, whatever their addresses.
 
 Scan
 ----

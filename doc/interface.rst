@@ -71,7 +71,8 @@ Descriptor ingress
 ==================
 
 A packet is one or more beats, the last with ``desc_tlast``. ``desc_tuser`` is held constant
-through a packet and read on its first beat.
+through a packet and read on its first beat. Bits that the tables do not name, and the reserved
+field of the request header, are ignored.
 
 ===============  ===========================================================
 ``desc_tuser``   Field
@@ -218,14 +219,16 @@ The port serves reads of the lists. Writes are not part of the port.
   holds its address, on all 32 byte lanes.
 * A beat's address decodes as byte 6:0 within list 12:7, epoch 20:13. Bits 63:21 are not decoded.
   A beat is OKAY when its epoch is the current epoch and the list is allocated; otherwise it is
-  SLVERR with zero data. Entries of an allocated list past those that its request wrote read as
+  SLVERR. Entries of an allocated list past those that its request wrote read as
   undefined data. A read of a list before its submission entry has left the block can return any
   mix of the list's old and new entries, with OKAY.
 * Each read returns ``prp_arlen`` + 1 beats with ``prp_rid`` equal to its ``prp_arid`` and
   ``prp_rlast`` on the last beat. Reads are answered in the order in which they were accepted,
-  whatever their IDs. Up to eight reads may be accepted ahead of their data.
+  whatever their IDs. ``prp_arready`` is high while fewer than eight accepted reads have not yet
+  presented their last beat.
 * A read that races with the free of its list (the request's completion) may get either the
   entries or SLVERR: the order is free.
+* Every SLVERR beat carries zero data.
 
 NVMe completion entries
 =======================
@@ -302,7 +305,7 @@ Head bits    Field
 7:0          type: 1 punt, 2 event
 15:8         reason: the punt reasons of the chain checks; for an event 1 stale epoch, 2 tag
              not outstanding, 3 malformed packet
-20:16        queue
+20:16        queue (zero in an event 1 or 2)
 31:24        number of body flits
 47:32        punt: head index; event 1 or 2: CID; event 3: head index field of the packet
 55:48        punt: descriptors carried (at most 19)
@@ -310,7 +313,7 @@ Head bits    Field
 127:64       event 1 or 2: bits 127:64 of the completion entry; otherwise zero
 ===========  ================================================================================
 
-A punt has 1 + ``n`` body flits: the request header (bits 255:128 of the first beat), then the
+Head bits that the table does not give for a message type are zero. A punt has 1 + ``n`` body flits: the request header (bits 255:128 of the first beat), then the
 ``n`` carried descriptors (bits 127:0 of each beat) in chain order. An event has no body.
 
 Credits
@@ -332,8 +335,9 @@ Ordering
   so firmware quiesces a queue before it moves its ring.
 * Submission entries leave in translation order. Punt messages leave in stream order among
   themselves.
-* The status byte and used element of a completion are on the port before its used index. In-order
-  delivery of the port's writes to one address is an integration requirement.
+* The status byte and used element of a completion are on the port before its used index. The
+  NoC must keep the order of the port's writes to memory, as *vblk_xlat integration notes*,
+  section Requirements on the tile, states.
 * Flits of different completions, punts and events interleave only at message boundaries.
 
 Resets
@@ -345,7 +349,9 @@ Counting the rising edges of the domain's own clock from the first one after the
 * a transfer on a ready port of the domain (``desc_tready``, ``cqe_tready``, ``prp_arready``) can
   be taken at edges 1 to 3, and none is taken from edge 4 on;
 * the logic behind the ports enters reset at edge 4, so a transfer taken at edges 1 to 3 is lost
-  with the reset, never taken by logic that is already in reset;
+  with the reset, never taken by logic that is already in reset. A completion taken at edges 1 to 3
+  of a pcie reset is the exception: it has one of the three outcomes of a completion taken before
+  the reset;
 * the domain's valid outputs (``noc_valid``, ``sqe_tvalid``, ``prp_rvalid``) are low from edge 5.
 
 A reset must be held low for at least four cycles of its own clock, with the clock running.
@@ -371,7 +377,8 @@ Event                       Outcome at the ports
 ``pcie_rst_n`` alone        The NVMe side has lost its commands. Translation stops, the SQ buffer is
                             emptied, and every outstanding tag is completed with IOERR (status byte,
                             element and index as usual). Translation restarts after that walk. A
-                            completion already taken before the reset has one of three outcomes:
+                            completion taken before the reset, or at its edges 1 to 3, has one of
+                            three outcomes:
                             it completes its request with its own status before the walk; it is
                             still in the crossing, is dropped with the flush without an event,
                             and the walk completes its request with IOERR; or it waits in the
@@ -423,7 +430,8 @@ at the 11th. The drain lasts longer while a request that translation has granted
 way to the SQ buffer, and step 4 waits for the pcie side to leave its own reset when
 ``pcie_rst_n`` is held longer than the handshake, so each edge from step 3 on is the earliest.
 The ports never reopen before the edges of steps 6 and 7. When no granted request is on its way
-and the descriptor ingress is empty, they reopen exactly at them.
+and the three-beat queue in front of the chain buffer is not full, they reopen exactly at them.
+That queue fills only while the chain-buffer slot that the next packet needs is still taken.
 
 A core reset goes through the same handshake with the sides exchanged. Its edges depend on how
 long the pcie side takes to drain its reads and entries, and are not given here.

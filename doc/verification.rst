@@ -342,9 +342,10 @@ What the bench does not check
 
 * The length of the crossing flush after a core reset, which is not visible at the ports beyond
   the ready and valid rules above.
-* Bits that the port note leaves undefined: flit bits above the data of a write, head bits 23:21,
-  bits 63:48 of an event head and the queue field of a completion event, and the data of WRAP and
-  reserved-burst beats.
+* Bits that the port note leaves undefined: flit bits above the data of a write.
+* Bits that the port note gives as zero and the bench does not compare: head bits 23:21, bits
+  63:48 of an event head, the queue field of a completion event, and the data of SLVERR beats of
+  WRAP and reserved bursts and of reads that a core reset ends.
 * The order of completion events among themselves and against punts and malformed-packet events.
 * Whether the read slave accepts the full eight reads ahead of data. The bench requires at least
   one.
