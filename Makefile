@@ -33,35 +33,12 @@ SYNTH_THREADS := 4
 PLACE_THREADS := 8
 LAYOUT_NETLIST := $(NETLIST)
 
-# ECO
-# The 900 MHz grade is release 1.3, a metal-only change on the routed base of release 1.2. The base
-# is built from rtl/ with the 1.3 patch taken back out, and the scripts under eco/ change it into the
-# current layout. The patch of release 1.1 stays for the status run, which must fail on the RTL
-# before it. The 1 GHz grade is a layout of rtl/ of its own and ends at the final stage.
-ECO_SCRIPTS ?= eco/status_map_1_3.tcl
-# Release 1.3 was routed with the clock wires held at the LEF's spacing. A new change sets rule, which
-# keeps the clocks' non-default spacing.
-ECO_CLOCK_SPACING ?= lef
-export ECO_CLOCK_SPACING
-BASE_PATCHES := eco/status_map_1_3.patch
-OLD_PATCHES := eco/status_map.patch eco/status_map_1_3.patch
-BASE_RTL_DIR := $(BUILD)/rtl_1_2
-OLD_RTL_DIR := $(BUILD)/rtl_1_0
-BASE_SYNTH := $(BUILD)/synth_1_2$(QUEUE_SUFFIX)
-ifeq ($(GRADE),)
-FINAL_STAGE := 10_eco
-LAYOUT_NETLIST := $(BASE_SYNTH)/$(DESIGN).v
-# The placed base is proved against the RTL that it was built from.
-EQ_SYNTH := $(BASE_SYNTH)
-else
 FINAL_STAGE := 9_final
-endif
 
-export KIT_DIR LIB_DIR SDC LAYOUT_NETLIST ECO_SCRIPTS FINAL_STAGE
-export ECO_NETLIST := $(NETLIST)
+export KIT_DIR LIB_DIR SDC LAYOUT_NETLIST FINAL_STAGE
 export FLOW_DIR := $(FLOW)
 
-.PHONY: all synth sram-accesses macro-paths timer-paths pool-order-check signoff-grade ci-grades bench-ratio worst-paths congestion-map wire-lengths eco-timing status-run floorplan place cts global-route route finish gds layout handoff eco picture check-floorplan check-floorplan-fault equivalence early ci-flow ci bench model signoff mutant-proofs mutant-proofs-fault FORCE
+.PHONY: all synth sram-accesses macro-paths timer-paths pool-order-check signoff-grade ci-grades bench-ratio worst-paths congestion-map wire-lengths status-run floorplan place cts global-route route finish gds layout handoff picture check-floorplan check-floorplan-fault equivalence early ci-flow ci bench model signoff mutant-proofs mutant-proofs-fault FORCE
 all: place
 
 include tools/tools.mk
@@ -106,32 +83,26 @@ $(eval $(call synthesis_rule,$(SYNTH)))
 
 synth: $(NETLIST)
 
-# RTL WITHOUT THE ECO PATCHES
-# $(call patched_rtl_rule,FOLDER,PATCHES) copies rtl/ and takes the patches out, the last first.
+# RTL BEFORE EACH CHANGE
+# The status map patches of releases 1.1 and 1.3 are taken back out of a copy of rtl/, and the LBA
+# shift patch puts the narrow shift sum of releases 1.0 to 1.6 back in. The bench runs on each copy.
+# $(call patched_rtl_rule,FOLDER,PATCHES,DIRECTION) copies rtl/ and applies the patches, the last
+# first when they are taken out.
 define patched_rtl_rule
 $(eval $(call sum_rule,$(1).sum,$(RTL) $(2)))
 $(1)/files.txt: $(1).sum
 	rm -rf $(1) && mkdir -p $(1)
 	cp -r rtl $(1)/rtl
-	for patch in $(shell printf '%s\n' $(2) | tac); do \
-	    patch -R -d $(1) -p1 --fuzz=0 --no-backup-if-mismatch < $$$$patch || exit 1; done
+	for patch in $(shell printf '%s\n' $(2) | $(if $(3),cat,tac)); do \
+	    patch $(if $(3),--forward,-R) -d $(1) -p1 --fuzz=0 --no-backup-if-mismatch < $$$$patch || exit 1; done
 	printf '%s\n' $(abspath $(addprefix $(1)/,$(RTL))) > $$@
 endef
-$(eval $(call patched_rtl_rule,$(BASE_RTL_DIR),$(BASE_PATCHES)))
-$(eval $(call patched_rtl_rule,$(OLD_RTL_DIR),$(OLD_PATCHES)))
-
-# The base layout's synthesis, of the release 1.2 RTL.
-$(BASE_SYNTH):
-	mkdir -p $@
-$(BASE_SYNTH)/files.txt: $(BASE_RTL_DIR)/files.txt | $(BASE_SYNTH)
-	@if ! cmp -s $< $@; then cp $< $@; fi
-$(BASE_SYNTH)/parameters.txt: FORCE | $(BASE_SYNTH)
-	@echo "NUM_QUEUES=$(NUM_QUEUES)" > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-$(eval $(call sum_rule,$(BASE_SYNTH)/synth.sum,$(BASE_SYNTH)/files.txt $(BASE_SYNTH)/parameters.txt \
-    $(addprefix $(BASE_RTL_DIR)/,$(RTL)) tools/synth.tcl $(SDC) $(LIB_DIR)/libraries.sum))
-$(eval $(call synthesis_rule,$(BASE_SYNTH)))
-$(addprefix $(BASE_RTL_DIR)/,$(RTL)): $(BASE_RTL_DIR)/files.txt ;
+BASE_RTL_DIR := $(BUILD)/rtl_1_2
+OLD_RTL_DIR := $(BUILD)/rtl_1_0
+SHIFT_RTL_DIR := $(BUILD)/rtl_1_6
+$(eval $(call patched_rtl_rule,$(BASE_RTL_DIR),eco/status_map_1_3.patch))
+$(eval $(call patched_rtl_rule,$(OLD_RTL_DIR),eco/status_map.patch eco/status_map_1_3.patch))
+$(eval $(call patched_rtl_rule,$(SHIFT_RTL_DIR),tests/cases/shift_7_wrap.patch,forward))
 
 # LAYOUT
 # The layout stages read their own constraints, the functional ones with scan_en free.
@@ -158,50 +129,6 @@ $(eval $(call stage_rule,8_1_global_route,flow/global_route.tcl,$(FLOW)/7_cts.od
 $(eval $(call stage_rule,8_2_detailed_route,flow/detailed_route.tcl,$(FLOW)/8_1_global_route.odb $(SDC)))
 $(eval $(call stage_rule,8_3_route_repair,flow/route_repair.tcl,$(FLOW)/8_2_detailed_route.odb $(SDC)))
 $(eval $(call stage_rule,9_final,flow/finish.tcl,$(FLOW)/8_3_route_repair.odb $(SDC)))
-
-# ECO STAGE
-# The changed logic is taken from the synthesis of rtl/ and mapped onto the spare masters. The stage
-# runs only on the release 1.2 base, which the start check holds to its sum.
-ECO := $(BUILD)/eco
-$(ECO)/status_cone.v: $(NETLIST) eco/extract_cone.py $(LIB_DIR)/libraries.sum
-	mkdir -p $(ECO)
-	python3 eco/extract_cone.py --netlist $(NETLIST) --registers 'u_completion.u_completion_unit.front_status[*' \
-	    --module status_cone --verilog $@ --ports $(ECO)/status_cone_ports.txt \
-	    --liberty $(sort $(wildcard $(LIB_DIR)/SS/asap7sc7p5t_*.lib))
-$(eval $(call spare_map_rule,$(ECO)/status_cone_spares.v,$(ECO)/status_cone.v))
-export ECO_CONE := $(ECO)/status_cone_spares.v
-export ECO_CONE_PORTS := $(ECO)/status_cone_ports.txt
-
-$(FLOW)/9_final.start: $(FLOW)/9_final.odb
-	$(MAKE) --no-print-directory start-check
-	sha256sum $(FLOW)/9_final.def > $@
-# The edit, the routing of the changed nets in a scratch database, the splice of their wiring into
-# the edited DEF, and the final database with its timing.
-ECO_STEPS := flow/eco.tcl flow/eco_route.tcl flow/eco_splice.py flow/eco_finish.tcl
-$(FLOW)/10_eco_parameters.txt: FORCE | $(FLOW)
-	@echo "ECO_CLOCK_SPACING=$(ECO_CLOCK_SPACING)" > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-$(eval $(call sum_rule,$(FLOW)/10_eco.sum,flow/common.tcl flow/outlines.tcl $(FLOW)/floorplan.txt $(ECO_STEPS) $(FLOW)/9_final.start $(FLOW)/9_final.odb \
-    $(ECO_SCRIPTS) $(ECO)/status_cone_spares.v $(ECO)/status_cone_ports.txt $(LAYOUT_SDC) $(FLOW)/10_eco_parameters.txt))
-$(FLOW)/10_eco.odb: $(FLOW)/10_eco.sum
-	SDC=$(LAYOUT_SDC) $(call layout_stage,flow/eco.tcl,$(FLOW)/10_eco.log)
-	SDC=$(LAYOUT_SDC) $(call layout_stage,flow/eco_route.tcl,$(FLOW)/10_eco_route.log)
-	python3 flow/eco_splice.py --edited $(FLOW)/10_eco_edit.def --routed $(FLOW)/10_eco_routed.def \
-	    --nets $(FLOW)/10_eco_nets.txt --out $(FLOW)/10_eco.def
-	SDC=$(LAYOUT_SDC) $(call layout_stage,flow/eco_finish.tcl,$(FLOW)/10_eco_finish.log)
-eco: $(FLOW)/10_eco.odb
-
-# Worst setup at SS and hold at FF through every pin of the cone, on the base and after the change,
-# each on its own stage's extraction.
-eco-timing: $(FLOW)/10_eco.odb scripts/eco_timing.tcl
-	for stage in 9_final 10_eco; do \
-	    ECO_TIMING_STAGE=$$stage ECO_SPARES=$(SPARE_USED) ECO_TIMING_OUT=$(ECO)/timing_$$stage.txt SDC=$(LAYOUT_SDC) \
-	    $(call layout_stage,scripts/eco_timing.tcl,$(ECO)/timing_$$stage.log) || exit 1; done
-	for stage in 9_final 10_eco; do tail -n +2 $(ECO)/timing_$$stage.txt | sort > $(ECO)/timing_$$stage.sorted; done
-	(echo "pin base_setup_ss_ps base_hold_ff_ps eco_setup_ss_ps eco_hold_ff_ps"; \
-	    join -a 2 -e - -o 0,1.2,1.3,2.2,2.3 $(ECO)/timing_9_final.sorted $(ECO)/timing_10_eco.sorted) \
-	    | column -t > $(ECO)/timing.txt
-	cat $(ECO)/timing.txt
 
 # The worst setup endpoints of a stage at SS, one path each, with their units. WORST_SDC and
 # WORST_SPEF give the final layout sign-off's functional constraints and parasitics.
@@ -278,14 +205,7 @@ $(FLOW)/$(DESIGN).gds: $(FLOW)/$(FINAL_STAGE).odb flow/gds_merge.py
 	    --lef $(CELL_LEFS) --cells $(CELL_GDS) --abstract '^fakeram' --top $(DESIGN) -o $(FLOW)/$(DESIGN).tmp.gds
 	mv $(FLOW)/$(DESIGN).tmp.gds $@
 
-# The release 1.2 base streamed the same way, for the mask list.
-BASE_GDS := $(FLOW)/$(DESIGN)_base.gds
-$(BASE_GDS): $(FLOW)/9_final.start flow/gds_merge.py
-	$(PYTHON) flow/gds_merge.py --tech $(KIT_DIR)/KLayout/asap7.lyt --def $(FLOW)/9_final.def \
-	    --lef $(CELL_LEFS) --cells $(CELL_GDS) --abstract '^fakeram' --top $(DESIGN) -o $(FLOW)/$(DESIGN)_base.tmp.gds
-	mv $(FLOW)/$(DESIGN)_base.tmp.gds $@
-
-layout: gds $(FLOW)/$(FINAL_STAGE).png $(FLOW)/$(FINAL_STAGE)_units.png $(if $(GRADE),,$(BASE_GDS) $(FLOW)/10_eco_area.png)
+layout: gds $(FLOW)/$(FINAL_STAGE).png $(FLOW)/$(FINAL_STAGE)_units.png
 
 # HAND-OFF VIEWS
 # Everything comes from the final database. Each timing view is written in a run of its own with its
@@ -294,8 +214,8 @@ HANDOFF := $(BUILD)/handoff$(GRADE_SUFFIX)
 VIEW_CORNERS := SS TT FF
 view_suffix = $(shell echo $(1) | tr A-Z a-z)
 HANDOFF_LIBS := $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/$(DESIGN)_$(call view_suffix,$(corner)).lib)
-HANDOFF_FILES := $(addprefix $(HANDOFF)/$(DESIGN),.odb .def .gds .v .spef .sdc .lef _pins.txt _vt_census.txt \
-    $(if $(GRADE),,_masks.txt)) $(HANDOFF_LIBS)
+HANDOFF_FILES := $(addprefix $(HANDOFF)/$(DESIGN),.odb .def .gds .v .spef .sdc .lef _pins.txt _vt_census.txt) \
+    $(HANDOFF_LIBS)
 export HANDOFF_DIR := $(HANDOFF)
 
 handoff: $(HANDOFF_FILES)
@@ -334,12 +254,6 @@ $(HANDOFF)/$(DESIGN)_%.lib: $(HANDOFF)/$(DESIGN).spef $(HANDOFF)/views.sdc flow/
 $(HANDOFF)/$(DESIGN)_vt_census.txt: $(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN).gds scripts/vt_census.py
 	$(CHECK_PYTHON) scripts/vt_census.py --netlist $(HANDOFF)/$(DESIGN).v --gds $(HANDOFF)/$(DESIGN).gds \
 	    --top $(DESIGN) > $@.tmp 2>&1 || (cat $@.tmp; exit 1)
-	mv $@.tmp $@
-
-# The masks that the release re-makes: the layers where the GDS differs from the release 1.2 base.
-$(HANDOFF)/$(DESIGN)_masks.txt: $(FLOW)/$(DESIGN).gds $(BASE_GDS) scripts/mask_list.py $(MASK_NAMED)
-	mkdir -p $(HANDOFF)
-	$(call mask_list,$(FLOW)/$(DESIGN).gds,$@.tmp) > $(HANDOFF)/masks.log 2>&1 || (cat $(HANDOFF)/masks.log; exit 1)
 	mv $@.tmp $@
 
 include scripts/handoff.mk
@@ -391,14 +305,15 @@ model:
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
 
-# The short runs of the status map rows: each passes on rtl/ and fails on the RTL before its release.
+# The short runs of the status map rows and of the LBA shift: each passes on rtl/ and fails on the
+# RTL before its change.
 BENCH_FILES := $(addprefix tb/,stream_hold_checker.sv axi_read_checker.sv noc_router_model.sv reset_port_checker.sv \
     vblk_xlat_tb.sv)
 BENCH_MODELS := sim/macros/ICGx1_ASAP7_75t_R.sv $(addprefix sim/macros/,$(addsuffix .sv,$(SRAM_MASTERS)))
 STATUS_RUN := $(BUILD)/status_run
 # $(call status_case,CASE,FILE_LIST,LOG)
 status_case = $(call simulate,$(2),vblk_xlat_tb,$(3),+test=$(1)) || true
-status-run: $(BASE_RTL_DIR)/files.txt $(OLD_RTL_DIR)/files.txt
+status-run: $(BASE_RTL_DIR)/files.txt $(OLD_RTL_DIR)/files.txt $(SHIFT_RTL_DIR)/files.txt
 	mkdir -p $(STATUS_RUN)
 	printf '%s\n' $(abspath $(RTL) $(BENCH_MODELS) $(BENCH_FILES)) > $(STATUS_RUN)/rtl.f
 	printf '%s\n' $$(cat $(BASE_RTL_DIR)/files.txt) $(abspath $(BENCH_MODELS) $(BENCH_FILES)) > $(STATUS_RUN)/rtl_1_2.f
@@ -414,6 +329,15 @@ status-run: $(BASE_RTL_DIR)/files.txt $(OLD_RTL_DIR)/files.txt
 	    ! grep -q '^BENCH PASS' $(STATUS_RUN)/$$log.log || { echo "$$log: passed"; exit 1; }; \
 	    grep -q 'status byte 1, expected 2' $(STATUS_RUN)/$$log.log || { tail -5 $(STATUS_RUN)/$$log.log; exit 1; }; \
 	    echo "$$log:" && grep -h '^BENCH FAIL' $(STATUS_RUN)/$$log.log; done
+	printf '%s\n' $$(cat $(SHIFT_RTL_DIR)/files.txt) $(abspath $(BENCH_MODELS) $(BENCH_FILES)) > $(STATUS_RUN)/rtl_1_6.f
+	$(call status_case,shift_7,$(STATUS_RUN)/rtl.f,$(STATUS_RUN)/shift_7_rtl.log)
+	$(call status_case,shift_7,$(STATUS_RUN)/rtl_1_6.f,$(STATUS_RUN)/shift_7_rtl_1_6.log)
+	grep -q '^BENCH PASS' $(STATUS_RUN)/shift_7_rtl.log || { tail -5 $(STATUS_RUN)/shift_7_rtl.log; exit 1; }
+	@echo "shift_7_rtl: BENCH PASS"
+	! grep -q '^BENCH PASS' $(STATUS_RUN)/shift_7_rtl_1_6.log || { echo "shift_7_rtl_1_6: passed"; exit 1; }
+	grep -q '^BENCH FAIL: .*submission entry matches no request in order: .*ffff' $(STATUS_RUN)/shift_7_rtl_1_6.log \
+	    || { tail -5 $(STATUS_RUN)/shift_7_rtl_1_6.log; exit 1; }
+	@echo "shift_7_rtl_1_6:" && grep -h '^BENCH FAIL' $(STATUS_RUN)/shift_7_rtl_1_6.log | cut -c1-160
 
 # A LISTED MISS OF THE 1 GHZ BENCH
 # At exactly 1.000 and 2.000 ns the two clocks keep one phase, so the sweep of short pcie resets in

@@ -50,8 +50,8 @@ Second round
 1   Firmware serves a punted chain and writes used slot 10      high      firmware completion packet; the block          ``config``; pipeline model
     while the block still holds index 10 for its own                      writes element and index, so the index has  `  `pipeline_operations``
     completion                                                            one owner
-2   A 4 KiB write at sector 5 on 4 KiB blocks is translated to  high      block-alignment punt (reason 7) at the         ``punt``
-    LBA 0; 512 bytes gives NLB of FFFFh                                   translator, with the shift in stream order
+2   A 4 KiB write at sector 5 on 4 KiB blocks is translated to  high      block-alignment punt (reason 7) at the         ``punt`` (shifts 0 to 3); ``shift_7``
+    LBA 0; 512 bytes gives NLB of FFFFh                                   translator, with the shift in stream order     (shift 7, ``make status-run``)
 3   A legal 64 KiB chain has 19 descriptors and never           high      slots of 19 descriptors; a longer chain        ``translate`` (17 data descriptors),
     completes in an 18-descriptor slot                                    keeps 19 and is punted with its count          ``punt`` (more than 19)
 4   A request translated during the abort walk is failed to     high      translation stops at the pcie reset and        ``pcie_reset``; message model

@@ -24,15 +24,12 @@ Command                         What it does
                                 1 GHz grade, the placement steps of the compact derivative, and
                                 the bench, pool write-order check and placement steps of the
                                 PRP pool derivative
-``make layout``                 the 1.2 base from ``rtl/`` without the 1.3 patch (synthesis,
-                                floorplan, placement, spare cells, scan, clock trees, routing, the
-                                repair on the extracted routes, fill), its start check, the
-                                metal-only ECO stage, both GDS and the pictures
-``make finish``                 the base layout alone (``build/flow/9_final``)
-``make eco``                    the ECO stage on it (``build/flow/10_eco``)
-``make eco-timing``             setup and hold through the status cone, before and after the ECO
-``make status-run``             the short status cases on ``rtl/`` (must pass) and on the RTL
-                                before their release (must fail)
+``make layout``                 the layout of ``rtl/`` (synthesis, floorplan, placement, spare
+                                cells, scan, clock trees, routing, the repair on the extracted
+                                routes, fill), its GDS and the pictures
+``make finish``                 the layout without GDS and pictures (``build/flow/9_final``)
+``make status-run``             the short status and LBA shift cases on ``rtl/`` (must pass) and
+                                on the RTL before each change (must fail)
 ``make handoff``                the hand-off views and their manifest
 ``make views``                  copies the abstract, pin order and timing models into ``views/``
 ``make signoff``                for each configuration in turn, the layout and hand-off views,
@@ -56,7 +53,6 @@ Command                         What it does
 ``make congestion-map``         a map of the global routes' use of each gcell, by layer
 ``make wire-lengths``           the routed wire of each layer in the final layout
 ``make clock-delay``            each clock's insertion delay by level of the tree
-``make clock-spacing``          the ECO wires against the clocks' non-default spacing
 ``make vt-area``                count and area of each Vt in the final layout
 ``make own-checks-faults``      shows each own check failing on a planted fault
 ``make handoff-check-faults``   shows each hand-off check refusing a bad view
@@ -65,3 +61,7 @@ Command                         What it does
 ``make mutant-proofs``          proves the mutants that change no output equal to the RTL
 ``make model``                  the two protocol models, outside CI
 ==============================  ===============================================================
+
+The metal-only ECO of release 1.3 and its checks (start check, mask list, clock spacing of the ECO
+wires, the ECO picture) are built by ``make layout`` and ``make signoff`` at release 1.6, commit
+58a0ba0. Their scripts stay in ``eco/``, ``flow/eco*`` and ``scripts/``, outside the head's build.

@@ -331,11 +331,33 @@ The random runs draw SC 0x02 under SCT 0 among their statuses, but none of the r
 
 ``make status-run`` runs each case with the simulator on ``rtl/`` and on the RTL of the release
 before its rows: ``status`` on the 1.0 RTL and ``status_1_3`` on the 1.2 RTL (copies of ``rtl/``
-with the ECO patches taken back out). It passes only if both runs on ``rtl/`` end in ``BENCH PASS``
+with the status map patches taken back out). It passes only if both runs on ``rtl/`` end in ``BENCH PASS``
 and both older runs fail with a status byte of 1 where 2 is expected, so each case is seen to fail
 on the table that it replaced. On the 1.2 RTL ``status_1_3`` stops at its sixth failure, and all six
 are on SCT 0 SC 0x0B or SCT 1 SC 0x80. The same case with the 1.2 table as its expected statuses
 passes on that RTL, so nothing else in it fails.
+
+LBA shift 7
+===========
+
+At shift 7 the logical block is 65,536 bytes, so a read or write of exactly that length at a
+sector that is a multiple of 128 is the only one translated. The short case ``shift_7`` holds:
+
+* on queue 0 at shift 7, first a 512-byte read at sector 0 on head 0, then reads and writes of 512,
+  4,096, 32,768 and 65,024 bytes, all punted with reason 7;
+* a read and a write of 65,536 bytes, the write at page offset 512 with 17 page entries, both
+  translated with NLB 0 and completed;
+* 65,536-byte requests at sectors 0x3040 and 0x3081, punted with reason 7;
+* on queue 1 at shift 6, 512 and 65,024 bytes punted, 32,768 and 65,536 bytes translated with NLB
+  0 and 1, then the queue drained and moved to shift 7, where 32,768 bytes is punted and 65,536
+  bytes translated.
+
+The queue is drained before its move because the move sets used index 0 again on the same ring, so
+an outstanding completion could take a slot of either ring at one address, which the bench cannot
+tell apart. ``make status-run`` also runs ``shift_7`` on ``rtl/``, where it must pass, and on a copy
+of ``rtl/`` with ``tests/cases/shift_7_wrap.patch``, which puts back the 4-bit shift sum of releases
+1.0 to 1.6. There it must fail with a submission entry of NLB FFFFh where a punt is expected. The
+first six chains fail in that way, and the run stops at its sixth failure.
 
 What the bench does not check
 =============================

@@ -400,6 +400,47 @@ def punts():
     return case
 
 
+def shift_7():
+    case = Case("shift_7")
+    case.configure(0, shift=7)
+    case.configure(1, shift=6, sq_number=0x0706, namespace=0x0B)
+    data = lambda offset=0: case.data_address(offset)
+
+    # 512 bytes at sector 0, head 0
+    case.chain(0, TYPE_IN, 0, [(data(), 512)])
+
+    # Lengths short of one block
+    for number, length in enumerate((512, 4096, 32768, 65024)):
+        case.chain(0, TYPE_IN, 0x2000 + 0x100 * number, [(data(), length)])
+        case.chain(0, TYPE_OUT, 0x2080 + 0x100 * number, [(data(), length)])
+
+    # One whole block
+    # The write starts at page offset 512, so its 65,536 bytes take 17 page entries.
+    case.chain(0, TYPE_IN, 0x3000, [(data(), 65536)])
+    case.chain(0, TYPE_OUT, 0x0000_0123_4567_8980, [(data(512), 65536)])
+
+    # Sector off the block
+    case.chain(0, TYPE_IN, 0x3040, [(data(), 65536)])
+    case.chain(0, TYPE_OUT, 0x3081, [(data(), 65536)])
+
+    # Shift 6 beside it
+    case.chain(1, TYPE_IN, 0x40, [(data(), 512)])
+    case.chain(1, TYPE_IN, 0x1000, [(data(), 65024)])
+    case.chain(1, TYPE_OUT, 0x1040, [(data(), 32768)])
+    case.chain(1, TYPE_IN, 0x1080, [(data(), 65536)])
+
+    # Queue 1 moved to shift 7
+    # The queue is drained first, because this queue operation sets used index 0 again on the same
+    # ring, and an outstanding completion could then take a slot of either ring at one address.
+    case.quiet()
+    case.configure(1, shift=7, sq_number=0x0707, namespace=0x0B)
+    case.chain(1, TYPE_OUT, 0x1100, [(data(), 32768)])
+    case.chain(1, TYPE_IN, 0x1180, [(data(), 65536)])
+    case.flush(0)
+    case.quiet()
+    return case
+
+
 def configuration():
     case = Case("config")
     case.knob(KNOB_DELAY_MIN, 60)
@@ -880,6 +921,7 @@ RUNS = {
     "core_reset": core_reset,
     "pcie_reset": pcie_reset,
     "exhaust": exhaustion,
+    "shift_7": shift_7,
 }
 
 RANDOM_SEEDS = (1, 2)

@@ -81,6 +81,17 @@ class ModelTest(unittest.TestCase):
         self.assertEqual((self.chain(1, TYPE_IN, 4, [(0x1000, 4096)]).head >> 8) & 0xFF, 7)
         self.assertEqual((self.chain(5, TYPE_IN, 4, [(0x1000, 1000)]).head >> 8) & 0xFF, 8)
 
+    def test_shift_7(self):
+        self.configure(2, shift=7)
+        punt = self.chain(2, TYPE_IN, 0, [(0x10000, 512)])
+        self.assertIsInstance(punt, vm.Punt)
+        self.assertEqual((punt.head >> 8) & 0xFF, vm.REASON_BLOCK)
+        request = self.chain(2, TYPE_IN, 256, [(0x10000, 65536)])
+        self.assertIsInstance(request, vm.Request)
+        words = dwords(request.sqe)
+        self.assertEqual(words[10], 2)
+        self.assertEqual(words[12], 0)
+
     def test_long_chain_punt(self):
         punt = self.chain(0, TYPE_IN, 0, [(0x1000, 512)] * 21)
         self.assertEqual((punt.head >> 48) & 0xFF, 19)

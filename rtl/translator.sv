@@ -190,7 +190,7 @@ module translator
   end
 
   assign sector_mask = ~(7'h7f << fetch_shift);
-  assign length_mask = ~(16'hffff << (4'd9 + 4'(fetch_shift)));
+  assign length_mask = ~(16'hffff << (5'd9 + 5'(fetch_shift)));
   assign block_bad = read_write && ((sector[6:0] & sector_mask) != '0 || (length[15:0] & length_mask) != '0);
 
   always_comb begin

@@ -23,12 +23,8 @@ CHECK_START_DEF ?= $(FLOW)/2_scan_swap.def
 GDS_M7_LAYER ?= 70/0
 SPARE_STAGE_DEF ?= $(FLOW)/5_spares.def
 SPARE_MIX ?= flow/spare_mix.txt
-# The 1 GHz grade has had no metal-only change, so none of its spares is used.
-SPARE_USED ?= $(if $(GRADE),,eco/spares_used.txt)
-
-# The routed base that the ECO starts from: release 1.2's final DEF.
-START_RELEASE_DEF ?= $(FLOW)/9_final.def
-START_RELEASE_SHA256 := 216dc67805f9d03ec20e78094823114c5c5310d7769bdd6d0a3aaf0229ecc5b7
+# A list of the spares that a metal-only change has used. No layout of the head has one.
+SPARE_USED ?=
 
 # The check's own bounds on the tree; the specification sets none.
 CLOCK_SKEW_PERCENT ?= 10
@@ -43,15 +39,11 @@ KIT_LEFS = $(KIT_DIR)/lef/asap7_tech_1x_201209.lef $(KIT_DIR)/lef/asap7sc7p5t_28
 RVT_MODELS = $(sort $(wildcard $(KIT_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_*.v))
 SRAM_MODELS := $(addprefix sim/macros/,$(addsuffix .sv,$(SRAM_MASTERS)))
 
-# The start check and the mask list judge the ECO of the 900 MHz grade only.
-ECO_CHECKS := start-check mask-list
-ECO_FAULTS := fault-spare-unlisted fault-start-release fault-mask-move fault-mask-vt
-OWN_CHECKS := scan-shift-check reset-x-check vt-census outline-check m7-check clock-tree-check spare-check \
-    $(if $(GRADE),,$(ECO_CHECKS))
+OWN_CHECKS := scan-shift-check reset-x-check vt-census outline-check m7-check clock-tree-check spare-check
 OWN_FAULTS := fault-scan-enable fault-scan-length fault-reset fault-vt-netlist fault-vt-gds \
     fault-outline fault-start-utilization fault-m7 fault-clock-tree fault-sram-clock \
     fault-spare-count fault-spare-distance fault-spare-untied fault-spare-loaded fault-spare-chain fault-spare-resized \
-    fault-spare-listed $(if $(GRADE),,$(ECO_FAULTS))
+    fault-spare-listed
 
 .PHONY: vt-area leakage own-checks own-checks-faults $(OWN_CHECKS) $(OWN_FAULTS) reset-x-rtl reset-x-netlist
 
@@ -317,91 +309,3 @@ fault-spare-listed: | $(CHECKS)/faults
 	{ $(if $(SPARE_USED),cat $(SPARE_USED);) echo "spare_0_xor2_0"; } > $(CHECKS)/faults/spares_listed.txt
 	$(call spare_check,$(CHECK_DEF)) --used $(CHECKS)/faults/spares_listed.txt > $(CHECKS)/faults/$@.log 2>&1; \
 	    status=$$?; $(call refused,$@,used spare: spare_0_xor2_0 is listed as used but is still tied)
-
-# The list of used spares loses its first entry, which the layout still uses.
-fault-spare-unlisted: | $(CHECKS)/faults
-	awk '/^spare_/ && !done { done = 1; next } { print }' $(SPARE_USED) > $(CHECKS)/faults/spares_unlisted.txt
-	! cmp -s $(SPARE_USED) $(CHECKS)/faults/spares_unlisted.txt
-	$(call spare_check,$(CHECK_DEF)) --used $(CHECKS)/faults/spares_unlisted.txt > $(CHECKS)/faults/$@.log 2>&1; \
-	    status=$$?; $(call refused,$@,untied spare input: spare_)
-
-# CLOCK RULE SPACING OF THE ECO WIRES
-# Release 1.3 was routed with the clock wires held at the LEF's spacing, so the check reports its
-# figures without requiring them clean. CLOCK_SPACING_OPTIONS=--require-clean fails any run below the rule.
-CLOCK_SPACING_DEF ?= $(FLOW)/10_eco.def
-CLOCK_SPACING_NETS ?= $(FLOW)/10_eco_nets.txt
-CLOCK_SPACING_OPTIONS ?=
-# $(call clock_spacing,DEF)
-clock_spacing = $(CHECK_PYTHON) scripts/clock_spacing.py --def $(1) --nets $(CLOCK_SPACING_NETS) \
-    --lef $(KIT_DIR)/lef/asap7_tech_1x_201209.lef
-
-.PHONY: clock-spacing clock-spacing-fault
-clock-spacing: | $(CHECKS)
-	$(call clock_spacing,$(CLOCK_SPACING_DEF)) $(CLOCK_SPACING_OPTIONS) > $(CHECKS)/clock_spacing.log 2>&1; \
-	    status=$$?; cat $(CHECKS)/clock_spacing.log; test $$status -eq 0
-
-# The first listed net gets a 1 um wire beside the first horizontal clock wire that carries a rule,
-# with the centre lines one rule spacing apart, so the wires are at the LEF's spacing but inside the rule's.
-clock-spacing-fault: | $(CHECKS)/faults
-	set -- $$(awk '/^NONDEFAULTRULES/ { rules = 1 } /^END NONDEFAULTRULES/ { rules = 0 } \
-	    rules && $$1 == "+" && $$2 == "LAYER" && $$6 == "SPACING" { spacing[$$3] = $$7 } \
-	    /^NETS/ { nets = 1 } nets && /^    - / { ruled = / \+ NONDEFAULTRULE / } \
-	    nets && ruled && $$1 == "NEW" && ($$2 in spacing) && $$3 == "(" && $$9 == "*" { \
-	        print $$2, $$4, $$5 + spacing[$$2]; exit }' $(CLOCK_SPACING_DEF)); \
-	test $$# -eq 3 || { echo "fault $@: no horizontal clock wire with a rule in $(CLOCK_SPACING_DEF)"; exit 1; }; \
-	awk -v net="$$(head -n 1 $(CLOCK_SPACING_NETS))" -v wire="$$1 ( $$2 $$3 ) ( $$(($$2 + 1000)) * )" \
-	    '/^NETS/ { nets = 1 } nets && $$1 == "-" { here = ($$2 == net) } \
-	    nets && here && !done && / \+ USE SIGNAL ;$$/ { \
-	        sub(/ \+ USE SIGNAL ;$$/, " + ROUTED " wire " + USE SIGNAL ;"); done = 1 } \
-	    nets && here && !done && /^ +\+ ROUTED / { sub(/\+ ROUTED /, "+ ROUTED " wire "\n      NEW "); done = 1 } \
-	    { print }' \
-	    $(CLOCK_SPACING_DEF) > $(CHECKS)/faults/clock_spacing.def
-	! cmp -s $(CLOCK_SPACING_DEF) $(CHECKS)/faults/clock_spacing.def
-	$(call clock_spacing,$(CHECKS)/faults/clock_spacing.def) --require-clean > $(CHECKS)/faults/$@.log 2>&1; \
-	    status=$$?; $(call refused,$@,CLOCK SPACING FAIL: 1 of [0-9]* nets run)
-
-# MASK LIST
-# Release 1.3 is a metal-only ECO on the release 1.2 base, so only the named metal and via layers may change.
-MASK_BASE_GDS ?= $(FLOW)/$(DESIGN)_base.gds
-MASK_ECO_GDS ?= $(FLOW)/$(DESIGN).gds
-MASK_NAMED ?= eco/mask_layers_1_3.txt
-# The GDS merge writes the soft placement blockages on a layer number that the kit's map leaves free.
-MASK_FLOW_LAYERS ?= PLACEMENT_BLK=31/0
-
-# $(call mask_list,GDS,REPORT)
-mask_list = $(CHECK_PYTHON) scripts/mask_list.py --base $(MASK_BASE_GDS) --eco $(1) --named $(MASK_NAMED) \
-    --top $(DESIGN) --tech $(KIT_DIR)/KLayout/asap7.lyt $(addprefix --flow-layer ,$(MASK_FLOW_LAYERS)) --out $(2)
-
-mask-list: | $(CHECKS)
-	$(call mask_list,$(MASK_ECO_GDS),$(CHECKS)/mask_list.txt) > $(CHECKS)/mask_list.log 2>&1; status=$$?; \
-	    cat $(CHECKS)/mask_list.log; test $$status -eq 0
-
-# One logic cell of the ECO layout moves one placement site east.
-fault-mask-move: | $(CHECKS)/faults
-	$(CHECK_PYTHON) scripts/plant_mask_fault.py move $(MASK_ECO_GDS) $(CHECKS)/faults/mask_move.gds --top $(DESIGN)
-	$(call mask_list,$(CHECKS)/faults/mask_move.gds,$(CHECKS)/faults/mask_move.txt) > $(CHECKS)/faults/$@.log 2>&1; \
-	    status=$$?; $(call refused,$@,FAIL placed cells differ)
-
-# One RVT logic cell of the ECO layout becomes its LVT twin.
-fault-mask-vt: | $(CHECKS)/faults
-	$(CHECK_PYTHON) scripts/plant_mask_fault.py vt $(MASK_ECO_GDS) $(CHECKS)/faults/mask_vt.gds --top $(DESIGN) \
-	    --lvt-gds $(KIT_DIR)/gds/asap7sc7p5t_28_L_220121a.gds
-	$(call mask_list,$(CHECKS)/faults/mask_vt.gds,$(CHECKS)/faults/mask_vt.txt) > $(CHECKS)/faults/$@.log 2>&1; \
-	    status=$$?; $(call refused,$@,FAIL LVT (98/0) changed)
-
-# RELEASE 1.2 START
-start-check:
-	@test -s $(START_RELEASE_DEF) || { echo "start-check: $(START_RELEASE_DEF) is missing"; exit 1; }
-	@sum=$$(sha256sum < $(START_RELEASE_DEF) | cut -d' ' -f1); \
-	if [ "$$sum" != "$(START_RELEASE_SHA256)" ]; then \
-	    echo "start-check: $(START_RELEASE_DEF) is not release 1.2's layout (SHA-256 $$sum)"; exit 1; fi; \
-	echo "start-check: $(START_RELEASE_DEF) is release 1.2's layout (SHA-256 $$sum)"
-
-# The first fill cell of the start layout moves one site east.
-fault-start-release: | $(CHECKS)/faults
-	awk '!done && /^    - FILLER_/ { $$(NF-4) = $$(NF-4) + 54; done = 1 } { print }' $(START_RELEASE_DEF) \
-	    > $(CHECKS)/faults/start_release.def
-	! cmp -s $(START_RELEASE_DEF) $(CHECKS)/faults/start_release.def
-	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) start-check \
-	    START_RELEASE_DEF=$(CHECKS)/faults/start_release.def > $(CHECKS)/faults/$@.log 2>&1; status=$$?; \
-	    $(call refused,$@,is not release 1.2)

@@ -7,7 +7,7 @@ INTEGRATION_PYTHON ?= $(or $(PYTHON_EXE),python3)
 INTEGRATION_RST_CHECK := import docutils.core, sys; \
     docutils.core.publish_doctree(open(sys.argv[1]).read(), settings_overrides={"halt_level": 2})
 
-.PHONY: picture-units picture-eco integration-figures integration-figures-fault integration-inputs
+.PHONY: picture-units integration-figures integration-figures-fault integration-inputs
 
 # PICTURE BY UNIT
 # The final layout with its cells coloured by unit, its SRAMs named and the reserved M7 stripes shaded.
@@ -21,16 +21,6 @@ picture-units: $(UNITS_PICTURE)
 
 $(UNITS_PICTURE): $(UNITS_DEF) flow/picture_units.py
 	$(INTEGRATION_PYTHON) flow/picture_units.py --def $(UNITS_DEF) --lef $(UNITS_LEFS) --out $@
-	test -s $@
-
-# PICTURE OF THE ECO AREA
-# The used spares, the old gates and the wiring of the routed nets, in the window that they span.
-ECO_PICTURE ?= $(FLOW)/10_eco_area.png
-picture-eco: $(ECO_PICTURE)
-$(ECO_PICTURE): $(FLOW)/10_eco.odb flow/picture_eco.py flow/picture_units.py
-	cd flow && $(INTEGRATION_PYTHON) picture_eco.py --def $(abspath $(FLOW)/10_eco.def) \
-	    --lef $(abspath $(KIT_DIR)/lef/asap7_tech_1x_201209.lef $(UNITS_LEFS)) --nets $(abspath $(FLOW)/10_eco_nets.txt) \
-	    --spares $(abspath $(FLOW)/10_eco_spares.txt) --old $(abspath $(FLOW)/10_eco.log) --out $(abspath $@)
 	test -s $@
 
 # INTEGRATION FIGURES

@@ -3,16 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/synth/vblk_xlat.v"
-def = "build/flow/10_eco.def"
+def = "build/flow/9_final.def"
 gds = "build/flow/vblk_xlat.gds"
-
-# Release 1.3 is a metal-only change on the routed base of release 1.2, rebuilt in the same run.
-# The changed nets are routed on M2 to M5 with pin access on M1, so the layers above stay as they
-# were: the M7 stripes stay free and the supply layers M8 and M9 keep their shapes.
-[frozen]
-start = "build/flow/9_final.def"
-keep = ["base_layers", "pins", "pin_order", "outline", "clock_tree"]
-layers = ["V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
 
 [[mode]]
 name = "func"
