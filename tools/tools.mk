@@ -13,15 +13,6 @@ $(1)/$(DESIGN).v: $(1)/synth.sum
 	grep -h 'FLOW-040' $(1)/synth.log
 endef
 
-# SPARE MAPPING
-# $(call spare_map_rule,OUT,CONE) maps a cone onto the gate masters of the spare mix.
-define spare_map_rule
-$(1): $(2) tools/spare_map.tcl flow/spare_mix.txt $(LIB_DIR)/libraries.sum
-	$(SYNTHESIS) tools/spare_map.tcl $(2) $(LIB_DIR) flow/spare_mix.txt $(1) > $(1:.v=.log) 2>&1 \
-	    || (tail -20 $(1:.v=.log); exit 1)
-	grep -h -A20 '^=== ' $(1:.v=.log)
-endef
-
 # LAYOUT STAGES
 # $(call layout_stage,SCRIPT,LOG) runs one flow script.
 layout_stage = $(LAYOUT) $(1) > $(2) 2>&1 || (grep -h -B2 -A8 'Error' $(2) | tail -40; exit 1)
