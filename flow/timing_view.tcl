@@ -11,6 +11,11 @@ set ::clock_tree_built 1
 read_constraints $handoff_dir/views.sdc
 read_spef $handoff_dir/$design.spef
 
+# The router's timer takes the inputs of a gate that carry one signal as switching together unless
+# the hook turns that off. The chip's timer reads each input's table alone, and with the inputs
+# together the hold check of prp_arvalid at SS came out 12.8 ps above the block's own.
+if {[llength [info commands ::time_inputs_one_by_one]]} { ::time_inputs_one_by_one }
+
 set view $handoff_dir/${design}_[string tolower $corner].lib
 write_timing_model -library_name ${design}_[string tolower $corner] $view
 
