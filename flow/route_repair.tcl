@@ -25,6 +25,27 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 repair_timing -setup -setup_margin 90 -skip_pin_swap -skip_gate_cloning
 repair_timing -hold -hold_margin 10 -setup_margin 0 {*}$::hold_repair_options
+
+# SCAN ENABLE TREE
+# Repair leaves the tree alone, so a tree buffer whose loads see more than 300 ps at the slow corner
+# on the extracted routes becomes the largest buffer here. The limit is 320 ps. Sign-off's
+# extraction read these pins up to 4 ps slower than the router's, and a BUFx12 in place of a BUFx8
+# still left them at 315 ps once routed again.
+set database [ord::get_db]
+foreach inst [$block getInsts] {
+    if {![string match scan_enable_* [$inst getName]]} continue
+    set worst 0
+    foreach pin [get_pins -of_objects [get_nets [[[$inst findITerm Y] getNet] getName]] -filter "direction == input"] {
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+    if {$worst <= 300} continue
+    set master [[$inst getMaster] getName]
+    unset_dont_touch [get_cells [$inst getName]]
+    $inst swapMaster [$database findMaster BUFx16f_ASAP7_75t_R]
+    set_dont_touch [get_cells [$inst getName]]
+    puts "scan_en tree: [$inst getName] from $master to BUFx16f_ASAP7_75t_R, loads at [format %.1f $worst] ps"
+}
+
 detailed_placement
 
 # Every net of a new, resized or moved cell is routed again.
