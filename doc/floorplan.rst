@@ -408,14 +408,18 @@ the three models in ``views/``, and ``make handoff-check`` reads every view back
 Changes to the final layout
 ---------------------------
 
-``make eco`` runs the scripts of ``ECO_SCRIPTS`` on the routed base, and only after the start
-check has held the base to its release's sum. The scripts only reconnect pins: a new cell, or a
+Release 1.3 changed the routed base of release 1.2 in metal alone, and release 1.7 lays out every
+configuration afresh, so the ECO stage is no longer part of the head's build. Its scripts stay in
+the tree, and ``make eco`` builds it at release 1.6 (commit 58a0ba0), as follows. It runs the
+scripts of ``ECO_SCRIPTS`` on the routed base, and only after the start check has held the base to
+its release's sum. The scripts only reconnect pins: a new cell, or a
 cell moved or resized, stops the stage. The nets that they list are routed again on M2 to M5 in a
 scratch database read from the edited DEF, in which every other net is held as special wiring, so
 the router moves no other wire. Their wiring is spliced into the edited DEF and encoded into the
 edited database, which must write the spliced DEF back byte for byte. The stage then extracts the
 result and reports the paths through the drivers of the changed nets. The result is ``10_eco``,
-the final stage of release 1.3 (section Changes in release 1.3 of *vblk_xlat integration notes*).
+the final stage of releases 1.3 to 1.6 (section Changes in release 1.3 of *vblk_xlat integration
+notes*).
 
 Timing constraints
 ==================

@@ -35,9 +35,10 @@ Clock skew and insertion delay                         clock tree check (own); s
 Hold of 6 ps left for the chip's flat timing           sign-off (goal on the worst hold slack)
 Hand-off views right for their use                     hand-off checks (own)
 Spare cells for metal-only changes, by the plan        spare check (own)
-A metal-only change starts from the released base      start check (own)
-A metal-only change re-makes only metal and via        mask list (own); sign-off (frozen) for cells,
-masks                                                  pins, outline, clock tree and the upper layers
+A metal-only change starts from the released base      start check (own), at release 1.6
+A metal-only change re-makes only metal and via        mask list (own), at release 1.6; sign-off
+masks                                                  (frozen) for cells, pins, outline, clock tree
+                                                       and the upper layers
 =====================================================  ==================================================
 
 Sign-off reports the die size and the final utilization, but the requirement is on the
@@ -63,11 +64,7 @@ Variable               Default                                Read by
 ``SPARE_MIX``          ``flow/spare_mix.txt``                 spare check
 ``CHECK_GDS``          ``build/handoff/vblk_xlat.gds``        Vt census, M7
 ``CHECK_SPEF``         ``build/handoff/vblk_xlat.spef``       clock tree, when the file exists
-``SPARE_USED``         ``eco/spares_used.txt``                spare check
-``START_RELEASE_DEF``  ``build/flow/9_final.def``             start check
-``MASK_BASE_GDS``      ``build/flow/vblk_xlat_base.gds``      mask list
-``MASK_ECO_GDS``       ``build/flow/vblk_xlat.gds``           mask list
-``MASK_NAMED``         ``eco/mask_layers_1_3.txt``            mask list
+``SPARE_USED``         empty (no spare used)                  spare check
 =====================  =====================================  ==============================================
 
 The checks
@@ -195,7 +192,7 @@ timing*), the chain list and the kit's LEF files. It fails unless:
 * every spare input other than a flop's clock is on its own cluster's tie net, and every spare
   flop's clock is on a clock net of the design;
 * no spare output drives anything, and the tie nets reach only their own cluster;
-* every spare that a metal-only change took is named in ``eco/spares_used.txt`` and is in use
+* every spare that a metal-only change took is named in the list of used spares and is in use
   (an input off its tie net or a load on its output), and only those are exempt from the two
   rules above;
 * no spare is in a scan chain, in the netlist or in the chain list;
@@ -215,8 +212,11 @@ pass over spares in use.
 Start of a metal-only change
 ============================
 
-Release 1.3 is a metal-only change on the routed base of release 1.2, which ``make layout``
-rebuilds from ``rtl/`` with the 1.3 patch taken out. The start check holds that base's final DEF
+The start check and the mask list judge a metal-only change. Each configuration of the head is a
+layout of ``rtl/`` of its own with all its spares free, so neither runs in its build, and both run
+at release 1.6 (commit 58a0ba0) on the change of release 1.3. There release 1.3 is a metal-only
+change on the routed base of release 1.2, which ``make layout`` rebuilds from ``rtl/`` with the
+1.3 patch taken out. The start check holds that base's final DEF
 to the SHA-256 of release 1.2's (``216dc678...``), and the ECO stage runs only after it has
 passed. Its fault moves the first fill cell of a copy one site east.
 
@@ -260,9 +260,10 @@ section Hand-off views, and ``make handoff-check-faults`` shows each one refusin
 Both grades and the derivatives
 ===============================
 
-``make own-checks GRADE=1ghz``, ``GRADE=compact`` and ``GRADE=prp256`` run every check above but
-the start check and the mask list, which judge the 900 MHz grade's ECO. None has used a spare, so
-the spare check reads no list of used spares, and ``fault-spare-unlisted`` does not apply. The
+``make own-checks`` runs every check above but the start check and the mask list in each of the
+four configurations, with ``GRADE=1ghz``, ``GRADE=compact`` or ``GRADE=prp256`` for all but the
+900 MHz grade. None has used a spare, so the spare check reads no list of used spares, and
+``fault-spare-unlisted`` does not apply. The
 outline check holds the compact derivative to 70% starting utilization, counting its spare cells
 and their ties from the spare stage's DEF with the scan netlist and the macros. The PRP pool
 derivative takes the 900 MHz grade's slot, so its hand-off checks compare its abstract and pin
@@ -280,8 +281,6 @@ Reports beside the checks, none of them in ``make own-checks``:
   fails with ``BENCH_RATIO_PERIOD=0.998``, where the run passes.
 * ``make clock-delay`` splits each clock's insertion delay into the stages of its tree, one timer
   run a clock and corner. It fails on a missing input and on a clock that reaches no register.
-* ``make clock-spacing`` measures the ECO's rerouted nets against the clocks' non-default spacing.
-  ``make clock-spacing-fault`` plants a wire inside the rule, which ``--require-clean`` refuses.
 * ``make vt-area`` counts the cells of each Vt in the final layout with their area.
 * ``make worst-paths`` lists the worst setup endpoints of a stage at SS with their units. Beside
   each slack it gives the endpoint's slack with a gate's inputs read one by one from their tables,
