@@ -47,6 +47,31 @@ Requirements on firmware
 * A punt of a chain of more than 19 descriptors carries the first 19. Firmware reads the rest
   from the descriptor table with the head index and the next fields.
 
+Changes in release 1.7
+======================
+
+Release 1.7 mends the block-alignment check at LBA shift 7. On a queue at shift 7 (64 KiB logical
+blocks) a read or write whose data length is not 65,536 bytes is now punted to firmware with
+reason 7, as section Chain checks of *vblk_xlat ports and packet formats* states. Releases 1.0 to
+1.6 translated it with NLB FFFFh, which asks the drive for 65,536 blocks (4 GiB) whatever the
+buffer. Queues at shifts 0 to 6 and every other behaviour at the ports are unchanged, so firmware
+sees more punts only on a queue that it sets to shift 7.
+
+* Every configuration is a new layout of the mended RTL, from synthesis on. For the 900 MHz grade
+  this ends the metal-only change of release 1.3: every mask is new, base layers included, and
+  all 918 spares are free again.
+* The abstracts and pin orders of all four configurations are byte-identical to release 1.6's, so
+  each fits the slot that it had.
+* The timing models are renewed, and are now written with each gate input read from its own table
+  (section Timing views). A chip must read the 1.7 models of its configuration.
+* The GDS, netlist, SPEF and routed database are new files, and ``MANIFEST.txt`` names release 1.7.
+* Setup at SS and hold at FF are +99.6 and +8.9 ps in the 900 MHz grade (1.6: +111.0 and +8.6),
+  +82.4 and +9.8 ps in the 1 GHz grade (+93.1 and +8.8), +97.5 and +9.2 ps in the compact
+  derivative (+100.8 and +9.7) and +98.3 and +8.6 ps in the PRP pool derivative (+118.4 and +9.1).
+  Every configuration still meets its limits.
+* In the 1 GHz grade the second level of the ``scan_en`` buffer tree is a ``BUFx16f``, sized up by
+  the flow because its loads passed 300 ps of slew at SS.
+
 Changes in release 1.6
 ======================
 
@@ -268,20 +293,24 @@ Spare cells
 *vblk_xlat floorplan, grid and timing*, section Spare cells, gives the mix, the count and the rule
 that places them. The table *Spare clusters* in *vblk_xlat integration figures* is the spare map:
 each cluster's place in the block and the clock of its flops. The picture at the top of the README
-frames and numbers every cluster. Each cluster holds the same 18 spares (inverters, buffers, NAND2,
+frames and numbers every cluster. Each configuration has clusters of its own, and in release 1.7
+none of its spares is used. Each cluster holds the same 18 spares (inverters, buffers, NAND2,
 NOR2, NAND3, NOR3, AOI21, OAI21, AOI22, OAI22, XOR2, AO22 and two ``SDFHx1`` flops) with its own
 ``TIELOx1`` and ``TIEHIx1``. Every functional standard cell lies within 30 um (Manhattan) of a full
 cluster, and the farthest lies 25.2 um away.
 
-In the base layout every spare input is on its cluster's tie-low net ``spare_N_zero``, every
+In a layout before any metal-only change every spare input is on its cluster's tie-low net ``spare_N_zero``, every
 spare output is open, and the tie-high output ``spare_N_one`` drives nothing. A spare flop's clock
 is on a leaf of its cluster's clock tree, and its ``D``, ``SI`` and ``SE`` are tied low.
 
-A metal-only change is made on the routed 1.2 database as follows, as release 1.3 did:
+Release 1.3 was made in metal alone on the routed 1.2 database, and a later metal-only change is
+made the same way on its release's database. The head's build has no ECO stage, because release
+1.7 is a new layout. The stage and its checks are built at release 1.6 (commit 58a0ba0), whose
+Makefile is the model for bringing them back with the new base's sum:
 
 1. Change ``rtl/`` and keep the change as a patch under ``eco/``. ``make layout`` takes the patches
-   of later releases back out of a copy, rebuilds the 1.2 base from it, and the start check holds
-   its final DEF to release 1.2's sum before the ECO stage runs.
+   of later releases back out of a copy, rebuilds the base from it, and the start check holds
+   its final DEF to the released sum before the ECO stage runs.
 2. The ECO stage takes the changed registers' fan-in cone from the synthesis of ``rtl/`` and maps it
    onto the spare masters. A script under ``eco/`` gives each gate the nearest free spare of its
    kind, takes each used input off its tie net, reconnects the loads and lists every net whose pins
@@ -534,7 +563,6 @@ Abstract             ``vblk_xlat.lef``              ``make handoff``      ``hand
 Pin order            ``vblk_xlat_pins.txt``         ``make handoff``      ``handoff-lef-check``       exact to 1 nm
 Timing views         ``vblk_xlat_{ss,tt,ff}.lib``   ``make handoff``      ``handoff-liberty-check``   1 ps optimistic, 10 ps pessimistic
 Vt census            ``vblk_xlat_vt_census.txt``    ``make handoff``      ``handoff-netlist-check``   no SLVT instance
-Mask list            ``vblk_xlat_masks.txt``        ``make handoff``      ``mask-list`` (own check)   only the named metal and via layers change
 ===================  =============================  ====================  ==========================  ==========================================
 
 The netlist, SPEF, constraints, abstract and pin order come from one run of ``flow/handoff.tcl``,
@@ -542,8 +570,8 @@ and each timing view from a run of ``flow/timing_view.tcl`` with its corner alon
 
 Each configuration writes its views into a folder of its own, and ``make views`` (with the same
 ``GRADE=``) copies its abstract, pin order and three timing views into the repository. The routed
-database, DEF, GDS, netlist, SPEF, SDC, Vt census and mask list are built and not kept. The mask
-list against release 1.2 belongs to the 900 MHz grade alone. All four use the macro name
+database, DEF, GDS, netlist, SPEF, SDC and Vt census are built and not kept. All four use the
+macro name
 ``vblk_xlat``, so a chip takes every view of one configuration from its folder.
 
 ====================  ==================  ===========================  ====================
@@ -599,17 +627,19 @@ The block's input budgets are taken from the mean clock arrival, and the model h
 latency outside it, so only these absolute figures compare. A figure may be at most 1 ps
 optimistic (more room than the block has) and at most 10 ps pessimistic. The tables are read at
 zero slew and the constraints' 10 fF load, between their index points, which puts the model up to
-0.6 ps off in either direction. The views are written by the router's timer, which computes some
-cell delays a few ps apart from OpenSTA: in release 1.1 its hold requirement at ``cqe_tvalid`` at
-SS was 6.9 ps later than OpenSTA's. A pessimistic figure costs the chip margin but hides no
+0.6 ps off in either direction. A pessimistic figure costs the chip margin but hides no
 violation, so it gets the wider bound.
 
-In the base layout of release 1.2 the writer put the setup check of a falling ``prp_arvalid`` at
-SS 3.45 ps below the block's own, although the router's timer and OpenSTA agree on that path
-within 0.03 ps. The path runs from the pin through three full adders, and the rising edge of the
-same pin agreed exactly. The check refused the SS view at 2.48 ps optimistic. The cause inside the writer
-was not found, so ``flow/timing_view.tcl`` raises every setup table of every view by
-4 ps after writing it. No view is then optimistic for setup, and the chip pays 4 ps at each input.
+The views are written by the router's timer. By default it times the inputs of a gate that carry one
+signal as switching together, where OpenSTA reads each input's table alone, so
+``flow/timing_view.tcl`` turns that off before writing. Without it the SS view of release 1.7 asked
+for a hold arrival at ``prp_arvalid`` 12.78 ps later than the block's own timing, and with it every
+hold figure of the four configurations lies within 0.31 ps. The views of releases 1.1 and 1.2,
+written with the inputs together, were off at ``cqe_tvalid`` (hold, 6.9 ps pessimistic) and at a
+falling ``prp_arvalid``, whose path runs through three full adders (setup, 3.45 ps optimistic).
+Whether the same cause lay behind them was not tested on those layouts. Every setup table of every
+view is still raised by 4 ps after writing, so no view is optimistic for setup, and the chip pays 4
+ps at each input.
 
 Ports that are not compared:
 
@@ -627,9 +657,9 @@ Netlist, parasitics and constraints
 -----------------------------------
 
 OpenSTA reads the netlist with the SPEF and lists every driver without parasitics. A driver
-passes only if its net has no load, so that no wire was ever drawn. There are 30 such drivers:
-13 unused ``CON`` outputs of full adders and the unused read bits ``rd_out[127:111]`` of the
-context SRAM. A net with a load and no driver fails, and so does a cell that no library holds. The
+passes only if its net has no load, so that no wire was ever drawn. Besides the spare outputs,
+the 900 MHz grade of release 1.7 has 29 such drivers: 11 unused ``CON`` outputs and one ``SN``
+output of full adders, and the unused read bits ``rd_out[127:111]`` of the context SRAM. A net with a load and no driver fails, and so does a cell that no library holds. The
 Vt census of the netlist and the GDS is printed with it.
 
 The constraints are the functional mode's as the flow writes them after the clock tree, with
@@ -644,19 +674,19 @@ sum in the manifest.
 Results on the final layout
 ---------------------------
 
-``make handoff-check`` on the hand-off of r28, the base layout of release 1.2:
+``make handoff-check`` on the hand-off of the 900 MHz grade of release 1.7 (r60):
 
 =====================  ===========================================================================
 Check                  Result
 =====================  ===========================================================================
-Abstract               11 M7 pieces, none within 0.032 um of a stripe, 11,088 routed M7 shapes
+Abstract               11 M7 pieces, none within 0.032 um of a stripe, 11,701 routed M7 shapes
                        covered, 1,215 pins equal to the DEF and the pin order
-Timing views, SS       2,170 figures, largest 0.43 ps optimistic, 4.34 ps pessimistic
-Timing views, TT       2,170 figures, largest 0.17 ps optimistic, 4.27 ps pessimistic
-Timing views, FF       2,170 figures, largest 0.08 ps optimistic, 4.13 ps pessimistic
-Netlist and SPEF       50,733 nets, 1,001 drivers without load and without parasitics (the spare
+Timing views, SS       2,170 figures, largest 0.26 ps optimistic, 4.27 ps pessimistic
+Timing views, TT       2,170 figures, largest 0.12 ps optimistic, 4.12 ps pessimistic
+Timing views, FF       2,170 figures, largest 0.09 ps optimistic, 4.09 ps pessimistic
+Netlist and SPEF       51,399 nets, 998 drivers without load and without parasitics (the spare
                        outputs among them), none other
-Vt census (netlist)    47,025 RVT, 3,141 LVT, 0 SLVT, 7 macros
+Vt census (netlist)    47,454 RVT, 3,382 LVT, 0 SLVT, 7 macros
 Constraints            read without a message, two clocks, ``scan_en`` at 0
 =====================  ===========================================================================
 

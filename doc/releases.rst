@@ -5,7 +5,8 @@ vblk_xlat releases
 Each release is one commit of this repository. Its release run is ``make signoff
 SIGNOFF_FLAGS=--release`` in a clean checkout of that commit with an empty build folder, and its
 record is kept in ``runs/`` under the title given below. The RTL is frozen at commit d452176, and
-the status map changes of releases 1.1 and 1.3 are its only changes since.
+the status map changes of releases 1.1 and 1.3 and the LBA shift mend of release 1.7 are its only
+changes since.
 
 =======  =======  ===========================================================  ======================
 Release  Commit   What changed                                                 Record
@@ -24,39 +25,80 @@ Release  Commit   What changed                                                 R
                   order in a die a quarter smaller                             6b9cb43, r43)*
 1.6      58a0ba0  the PRP pool derivative, the PRP pool in one 256x256 SRAM    *Release 1.6 (commit
                   in the 900 MHz grade's die and pins                          58a0ba0, r54)*
+1.7      7a3f2c9  the length check at LBA shift 7; new layouts of all four     *Release 1.7 (commit
+                  configurations from synthesis on                             7a3f2c9, r60)*
 =======  =======  ===========================================================  ======================
 
 The steps behind them are recorded in *Closing under the frozen outline (r19 to r23)*, *ECO for
 release 1.1: status map (r25)*, *Spare cells in the base of 1.2 (r27, r28)*, *Metal-only ECO for
 release 1.3: two status map rows (r31)*, *The 1 GHz grade: a second implementation of the same RTL
-(r33)*, *Compact derivative of the 900 MHz block* and *PRP pool derivative of the 900 MHz block*.
+(r33)*, *Compact derivative of the 900 MHz block*, *PRP pool derivative of the 900 MHz block* and
+*Release 1.7 (commit 7a3f2c9, r60)*.
 
 Building a release
 ==================
 
 The head builds four configurations, the 900 MHz grade by default and the others with ``GRADE=``,
-each in folders that carry its name:
+each in folders that carry its name. Each is laid out from ``rtl/`` (``rtl/prp256/`` for the pool
+of the PRP pool derivative) from synthesis to ``9_final``, with every spare free:
 
-* The 900 MHz grade is release 1.3 byte for byte (final DEF 9f7008ca..., GDS ba07a735...), with
-  its LEF, pin order and timing models unchanged. ``make layout`` rebuilds the 1.2 base from
-  ``rtl/`` with the 1.3 patch taken out, holds its final DEF to release 1.2's sum, and then runs
-  the metal-only ECO of 1.3.
-* The 1 GHz grade (``GRADE=1ghz``) is release 1.4's layout (final DEF cab6a68d..., GDS
-  83f5c929...), closed at core_clk 1.000 ns at SS in the same outline, with every PIN section and
-  the pin order identical to the 900 MHz grade's. Its views are under ``views/1ghz`` and its
-  sign-off file is ``signoff/vblk_xlat_1ghz.toml``.
-* The compact derivative (``GRADE=compact``) is release 1.5's layout of the same RTL with the 900
-  MHz constraints and pin order in a die of 198.018 x 132.030 um (26,144 um2) sized for 70%
-  starting utilization (final DEF 3d7e316d..., GDS 15cb0a9b...). Its views are under
-  ``views/compact`` and its sign-off file is ``signoff/vblk_xlat_compact.toml``.
-* The PRP pool derivative (``GRADE=prp256``) has the PRP pool in one ``fakeram7_256x256``
-  (``rtl/prp256/``, file list ``design_prp256.json``), with the 900 MHz constraints, die and pins,
-  so that the chip can put it into the 900 MHz grade's slot. Its views are under ``views/prp256``
-  and its sign-off file is ``signoff/vblk_xlat_prp256.toml``.
+* The 900 MHz grade: final DEF 28ff79eb..., GDS e51f0cd7..., views under ``views/``, sign-off file
+  ``signoff/vblk_xlat.toml``.
+* The 1 GHz grade (``GRADE=1ghz``), closed at core_clk 1.000 ns at SS in the same outline, with
+  every PIN section and the pin order identical to the 900 MHz grade's: final DEF 928aad5d...,
+  views under ``views/1ghz``, sign-off file ``signoff/vblk_xlat_1ghz.toml``.
+* The compact derivative (``GRADE=compact``), the same RTL with the 900 MHz constraints and pin
+  order in a die of 198.018 x 132.030 um (26,144 um2) sized for 70% starting utilization: final DEF
+  c57e8d9c..., views under ``views/compact``, sign-off file ``signoff/vblk_xlat_compact.toml``.
+* The PRP pool derivative (``GRADE=prp256``), with the PRP pool in one ``fakeram7_256x256`` (file
+  list ``design_prp256.json``) and the 900 MHz constraints, die and pins, so that the chip can put
+  it into the 900 MHz grade's slot: final DEF 46ee6bf8..., views under ``views/prp256``, sign-off
+  file ``signoff/vblk_xlat_prp256.toml``.
 
-An earlier release, 1.0 to 1.5, is built by checking its commit out and running ``make signoff
-SIGNOFF_FLAGS=--release`` there. The head's 900 MHz grade also builds release 1.3, its 1 GHz grade
-release 1.4's layout and its compact derivative release 1.5's.
+An earlier release, 1.0 to 1.6, is built by checking its commit out and running ``make signoff
+SIGNOFF_FLAGS=--release`` there. The metal-only ECO stage, its start check and its mask list,
+which made release 1.3, are built that way at release 1.6 (commit 58a0ba0), whose 900 MHz grade
+is release 1.3 byte for byte.
+
+Release 1.7
+===========
+
+The release run r60 built the four layouts side by side and signed them off in turn in 2 hours 22
+minutes. Each gave SIGNOFF PASS with nothing open, 30 checks passed and frozen, antenna, levels
+and faults not applicable, with the lock, equivalence, RTL, rebuilt and record checks passed, and
+every own check, the spare check and every hand-off check passed for each. Every final DEF equals
+that of its record run (r55, r57, r58, r59), and every view equals the committed one.
+
+======================================  ==============  ==============  ==============  ==============
+Figure (r60)                            900 MHz grade   1 GHz grade     Compact         PRP pool
+======================================  ==============  ==============  ==============  ==============
+core_clk period                         1.111 ns        1.000 ns        1.111 ns        1.111 ns
+Setup, func, SS                         +99.6 ps        +82.4 ps        +97.5 ps        +98.3 ps
+pcie_clk setup, SS                      +431.8 ps       +417.8 ps       +445.4 ps       +298.7 ps
+Scan shift and crossings, SS            +546.8 ps       +459.9 ps       +493.2 ps       +516.0 ps
+Hold, FF                                +8.9 ps         +9.8 ps         +9.2 ps         +8.6 ps
+Static IR drop (goal 1.5%)              1.065%          1.193%          1.076%          0.887%
+Power, bench workload at TT             52.48 mW        58.14 mW        52.38 mW        44.38 mW
+Starting utilization                    51.96%          52.01%          69.88%          51.91%
+Spare clusters, all full                51              51              42              49
+Placed instances with spares and ties   50,836          50,861          49,711          50,758
+LVT cells (no SLVT)                     3,382           5,586           2,968           3,460
+======================================  ==============  ==============  ==============  ==============
+
+The timing, drop and power figures are from the sign-off reports of r60, the rest from its own
+checks, and the instance counts from the layout's summary. *Release 1.7 (commit 7a3f2c9, r60)*
+gives the layouts and the runs.
+
+Pictures
+--------
+
+``runs/units.png`` shows the layout of the 900 MHz grade with its cells coloured by
+unit, the seven SRAMs named, the reserved M7 stripes shaded and the 51 spare cell clusters framed
+and numbered, and ``runs/routed.png`` the same layout as routed. ``runs/eco_1_3_area.png`` shows the
+spares and wires of the 1.3 change. ``runs/grade_1ghz_units.png`` and ``runs/grade_1ghz_routed.png``
+show the 1 GHz grade, ``runs/compact_units.png`` and ``runs/compact_routed.png`` the compact
+derivative, and ``runs/prp256_units.png`` and ``runs/prp256_routed.png`` the PRP pool derivative,
+all of release 1.7.
 
 Release 1.6
 ===========
@@ -124,13 +166,3 @@ Power, bench workload at TT            52.3 mW, 45.4 mW in     58.2 mW, 50.7 mW 
                                        the SRAMs; leakage      the SRAMs; leakage      the SRAMs; leakage      the SRAMs; leakage
                                        0.920 mW                0.924 mW                0.920 mW                0.534 mW
 =====================================  ======================  ======================  ======================  ======================  ====================
-
-Pictures
---------
-
-``runs/units.png`` shows the layout of the 900 MHz grade (release 1.3) with its cells coloured by
-unit, the seven SRAMs named, the reserved M7 stripes shaded and the 51 spare cell clusters framed
-and numbered. ``runs/routed.png`` shows the same layout as routed, and ``runs/eco_1_3_area.png`` the
-spares and wires of the 1.3 change. ``runs/grade_1ghz_units.png`` and ``runs/grade_1ghz_routed.png``
-show the 1 GHz grade, ``runs/compact_units.png`` and ``runs/compact_routed.png`` the compact
-derivative, and ``runs/prp256_units.png`` and ``runs/prp256_routed.png`` the PRP pool derivative.

@@ -345,20 +345,20 @@ The named risks are handled in the architecture:
 * The 512-bit entry, the 256-bit list write and the completion fields are registered at both
   ends, and no wide bus carries logic across the block.
 
-The four risks as measured on the layout of release 1.3 (r31), from its sign-off run and
-``make closing-figures``. The base layout of release 1.2 (r28) measured the same but for M4 at
-29.8% and the search at +134.0 ps:
+The four risks as measured on the 900 MHz layout of release 1.7 (r55), from its sign-off run and
+``make closing-figures``:
 
 =============================  ==============================================================  ===========
 Risk                           Measured                                                        Limit
 =============================  ==============================================================  ===========
-Routing of the west-to-east    global-route overflow 0; track use in the channel between       none
-buses with M7 partly reserved  the SRAM rows M2 14.8%, M4 29.9%, M6 20.6%; M7 outside the
-                               stripes 8.3%, inside 0
-Context SRAM read on the       +845 ps from the read pins to their register, +670 ps           0 ps
-completion path                from that register on, +528 ps into the address pins
+Routing of the west-to-east    one overflowing track at global route and no router             none
+buses with M7 partly reserved  violation in the final routes; track use in the channel
+                               between the SRAM rows M2 14.9%, M4 30.6%, M6 22.2%; M7
+                               outside the stripes 8.6%, inside 0
+Context SRAM read on the       +888 ps from the read pins to their register, +743 ps           0 ps
+completion path                from that register on, +470 ps into the address pins
                                (func, SS)
-256-tag free-list search       +134.1 ps, 17 levels, ``back_tag`` to ``grant_tag``             0 ps
+256-tag free-list search       +134.1 ps, 20 levels, ``back_tag`` to ``grant_tag``             0 ps
                                (func, SS)
 Completion to used-ring write  7 core cycles on the bench, every completion the same           8 cycles
 =============================  ==============================================================  ===========
@@ -368,11 +368,11 @@ latency.
 
 The 1 GHz grade of release 1.4 times the same RTL at 1,000 ps with 30 ps of setup uncertainty, so
 the same cones have about 108 ps less, about 760 ps, or about 17 RVT or 22 LVT levels. Synthesis
-maps the deeper cones to LVT. On its layout (r33) the four risks measured: one overflowing track at
-global route and no router violation in the final routes, M4 33.4% in the channel and no wire inside
-the M7 stripes; +763.1 ps from the context SRAM's read pins, +577.1 ps from their register and
-+325.8 ps into the address pins; +94.1 ps and 21 levels on the tag search; and 7 cycles to the
-used-ring write.
+maps the deeper cones to LVT. On its layout of release 1.4 (r33) the four risks measured: one
+overflowing track at global route and no router violation in the final routes, M4 33.4% in the
+channel and no wire inside the M7 stripes; +763.1 ps from the context SRAM's read pins, +577.1 ps
+from their register and +325.8 ps into the address pins; +94.1 ps and 21 levels on the tag search;
+and 7 cycles to the used-ring write.
 
 Unit notes
 ==========

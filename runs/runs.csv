@@ -63,3 +63,12 @@ r54,release,41703,10_eco,98.7,0,10.1,0,0,0,10700.8,0.551,50166,release 1.6 (900 
 r54,release_1ghz,42321,9_final,89.9,0,10.3,0,1,0,10813.6,0.555,51680,release 1.6 (1 GHz grade): the same run; DEF and GDS equal to release 1.4; SIGNOFF PASS with lock equiv rtl rebuilt and record; every own spare and hand-off check passes
 r54,release_compact,41710,9_final,91.2,0,10.5,0,0,0,10686.3,0.736,50093,release 1.6 (compact derivative): the same run; DEF GDS and LEF equal to release 1.5; SIGNOFF PASS with lock equiv rtl rebuilt and record; every own spare and hand-off check passes
 r54,release_prp256,41654,9_final,104.3,0,10.2,0,0,0,10664.9,0.550,50114,release 1.6 (PRP pool derivative): the same run; DEF equal to r53 and LEF equal to the 900 MHz grade's; SIGNOFF PASS with lock equiv rtl rebuilt and record (setup +118.4 ps; hold +9.1 ps; drop 0.888%; 44.5 mW); every own spare and hand-off check passes
+r55,900mhz,41790,9_final,92.1,0,10.1,0,1,0,10770.0,0.554,50836,release 1.7 layout of the 900 MHz grade from rtl/ with the LBA shift 7 mend (DEF 28ff79eb); SIGNOFF PASS with --record (setup +99.6 ps; hold +8.9 ps; drop 1.065%; 52.48 mW); the hand-off Liberty check refused the SS view at prp_arvalid (12.78 ps pessimistic) until the views were written with each gate input read alone
+r56,1ghz,41997,9_final,,,,,,,,,,1 GHz grade from rtl/ before the scan_en tree rule; sign-off stopped after electrical failed (slew 0.3273 ns at scan_enable_1_1/A against 0.32 ns); router figures not kept
+r57,1ghz,41997,9_final,82.2,0,10.2,0,1,0,10763.9,0.553,50861,1 GHz grade with the scan_en tree buffer sized up to BUFx16f by route repair (DEF 928aad5d); SIGNOFF PASS with --record (setup +82.4 ps; hold +9.8 ps; drop 1.193%; 58.14 mW); every own and hand-off check passes
+r58,compact,41790,9_final,90.5,0,10.1,0,1,0,10687.3,0.736,49711,compact derivative from rtl/ (DEF c57e8d9c); SIGNOFF PASS with --record (setup +97.5 ps; hold +9.2 ps; drop 1.076%; 52.38 mW); its own and hand-off checks were run again in r60
+r59,prp256,41734,9_final,89.8,0,10.2,0,2,0,10709.6,0.551,50758,PRP pool derivative from rtl/ (DEF 46ee6bf8); sign-off with --record wrote its figures (setup +98.3 ps; hold +8.6 ps; 44.38 mW); its verdict and the own and hand-off checks were lost with the build folder and run again in r60
+r60,release,41790,9_final,92.1,0,10.1,0,1,0,10770.0,0.554,50836,release 1.7 (900 MHz grade): make signoff --release from a clean checkout of 7a3f2c9; DEF equal to r55; SIGNOFF PASS with lock equiv rtl rebuilt and record; every own spare and hand-off check passes
+r60,release_1ghz,41997,9_final,82.2,0,10.2,0,1,0,10763.9,0.553,50861,release 1.7 (1 GHz grade): the same run; DEF equal to r57; SIGNOFF PASS with lock equiv rtl rebuilt and record; every own spare and hand-off check passes
+r60,release_compact,41790,9_final,90.5,0,10.1,0,1,0,10687.3,0.736,49711,release 1.7 (compact derivative): the same run; DEF equal to r58; SIGNOFF PASS with lock equiv rtl rebuilt and record; every own spare and hand-off check passes
+r60,release_prp256,41734,9_final,89.8,0,10.2,0,2,0,10709.6,0.551,50758,release 1.7 (PRP pool derivative): the same run; DEF equal to r59; SIGNOFF PASS with lock equiv rtl rebuilt and record (pcie_clk setup +298.7 ps; drop 0.887%); every own spare and hand-off check passes
